@@ -1,76 +1,97 @@
 Cambrils-VPERM interface
 ========================
 
-Cambrils-VPERM is driven by a vector core through three valid/ready buses on its west edge and
-writes results on its east edge. A 4,096-bit vector register is four beats of 1,024 bits, and a
-beat is 32 granules of 32 bits. Lane ``l`` of a bus is granule ``l`` (bits ``32l+31:32l``).
+Cambrils-VPERM is driven by a vector core through three valid/ready buses on its west edge, and it
+writes results on its east edge. A register port on its own clock gives access to counters,
+status and the thermal and droop sensor. A 4,096-bit vector register is four beats of 1,024
+bits, and a beat is 32 granules of 32 bits. Lane ``l`` of a bus is granule ``l``, which is bits
+``32l+31:32l``.
 
-Clocks and resets
------------------
+The west-edge and east-edge buses are synchronous to the rising edge of ``clk``, and the
+register port to that of ``rp_clk``. ``ts_alarm`` belongs to no clock. Scan chains 0 to 35 shift
+on ``clk`` and chain 36 on ``rp_clk``.
+
+Clocks, resets and test
+-----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Direction
+     - Dir
+     - Width
      - Description
    * - ``clk``
      - in
-     - 1.0 GHz core clock. Every port except the register port is synchronous to its rising edge.
+     - 1
+     - 1.0 GHz core clock.
    * - ``rst_n``
      - in
-     - Reset of the ``clk`` domain, active low, asynchronous assertion and release at the port.
-       Synchronized by two ``clk`` flops inside the spine and applied synchronously.
+     - 1
+     - Reset of the ``clk`` domain, active low. Assertion and release are asynchronous at the
+       port. Two ``clk`` flops in the spine synchronize it, and it is applied synchronously.
    * - ``rp_clk``
      - in
+     - 1
      - 250 MHz register-port clock, asynchronous to ``clk``.
    * - ``rp_rst_n``
      - in
+     - 1
      - Reset of the ``rp_clk`` domain, active low, synchronized by two ``rp_clk`` flops.
    * - ``scan_en``
      - in
+     - 1
      - Scan shift enable. Held low in functional mode.
-   * - ``scan_in[36:0]``, ``scan_out[36:0]``
+   * - ``scan_in``, ``scan_out``
      - in, out
-     - Scan chains. Chains 0 to 31 are the partitions' (eight each, ``u_lg0`` first), chains 32
-       to 35 are the spine's ``clk`` chains and chain 36 is the ``rp_clk`` chain.
+     - 37, 37
+     - Scan chains. Chains 0 to 31 belong to the partitions, eight each with ``u_lg0`` first.
+       Chains 32 to 35 are the spine's ``clk`` chains, and chain 36 is the ``rp_clk`` chain.
 
 A reset must be held low for at least four cycles of its own clock, with that clock running.
 
 West edge
 ---------
 
-Every bus transfers in a cycle where both valid and ready are high. ``op_ready``, ``ix_ready``
-and ``uop_ready`` are registered. A sender may raise valid at any time and must hold the beat
-until it is taken.
-
 .. list-table::
    :header-rows: 1
 
    * - Port
+     - Dir
      - Width
      - Description
    * - ``uop_valid``, ``uop_ready``
+     - in, out
      - 1, 1
      - Micro-op handshake.
    * - ``uop_data``
+     - in
      - 64
-     - Decoded micro-op, see the micro-op format.
+     - Decoded micro-op, in the micro-op format below.
    * - ``op_valid``, ``op_ready``
+     - in, out
      - 1, 1
      - Operand bus handshake.
    * - ``op_data``
+     - in
      - 1,024
      - One source beat, granule ``l`` in bits ``32l+31:32l``.
    * - ``ix_valid``, ``ix_ready``
+     - in, out
      - 1, 1
      - Index and mask bus handshake.
    * - ``ix_index``
+     - in
      - 384
-     - 32 indices of 12 bits, lane ``l`` in bits ``12l+11:12l``, unsigned.
+     - 32 unsigned indices of 12 bits, lane ``l`` in bits ``12l+11:12l``.
    * - ``ix_mask``
+     - in
      - 32
      - One mask bit per lane.
+
+A bus transfers in every cycle in which its valid and ready are both high. ``op_ready``,
+``ix_ready`` and ``uop_ready`` are registered. A sender may raise valid at any time, and it must
+then hold valid and the data unchanged until the transfer.
 
 East edge
 ---------
@@ -79,32 +100,89 @@ East edge
    :header-rows: 1
 
    * - Port
+     - Dir
      - Width
      - Description
    * - ``res_valid``
+     - out
      - 1
      - A result write is present. There is no back-pressure.
    * - ``res_data``
+     - out
      - 1,024
      - Result beat.
    * - ``res_we``
+     - out
      - 32
-     - Granule write enables. A 64-bit element drives both of its granules' enables.
+     - Granule write enables. A 64-bit element drives the enables of both its granules.
    * - ``res_beat``
+     - out
      - 5
      - Destination beat within the destination register group.
    * - ``res_last``
+     - out
      - 1
      - Last write of the micro-op.
    * - ``red_valid``
+     - out
      - 1
-     - Scalar reduction result present, one cycle.
+     - A scalar reduction result is present, for one cycle.
    * - ``red_data``
+     - out
      - 64
      - Reduction result. A 32-bit result is zero-extended.
    * - ``ts_alarm``
+     - out
      - 1
-     - Droop alarm from the sensor, not registered.
+     - Droop alarm from the sensor toward the chip's clock stretcher. It is not registered and
+       belongs to no clock.
+
+The consumer must take every write in the cycle in which ``res_valid`` or ``red_valid`` is high.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rp_req``
+     - in
+     - 1
+     - Request, held high until the acknowledge.
+   * - ``rp_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read.
+   * - ``rp_addr``
+     - in
+     - 8
+     - Register number.
+   * - ``rp_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``rp_ack``
+     - out
+     - 1
+     - Acknowledge, high for one ``rp_clk`` cycle.
+   * - ``rp_rdata``
+     - out
+     - 32
+     - Read data, valid in the cycle in which ``rp_ack`` is high.
+
+All register-port signals are synchronous to ``rp_clk``. The master raises ``rp_req`` with
+``rp_we``, ``rp_addr`` and ``rp_wdata`` and holds all four until it samples ``rp_ack`` high. It
+then lowers ``rp_req`` for at least one cycle before the next request. ``rp_ack`` and
+``rp_rdata`` are driven by flops. ``rp_rdata`` is zero in every cycle but the acknowledge of a
+read, and a write's acknowledge carries zero.
+
+An ``rp_clk`` register acknowledges on the second ``rp_clk`` edge after it sees the request. A
+``clk`` register takes 6 to 8 ``rp_clk`` cycles, because the request and the acknowledge each
+pass a synchronizer. The master must not rely on either figure.
 
 Micro-op format
 ---------------
@@ -135,24 +213,24 @@ Micro-op format
      - Unsigned compare for ``REDMIN`` and ``REDMAX``.
    * - 15:11
      - reserved
-     - Must be zero; ignored.
+     - Must be zero, ignored.
    * - 26:16
      - ``vl``
      - Vector length in elements, 0 to VLMAX. A larger value is taken as VLMAX.
    * - 31:27
      - reserved
-     - Must be zero; ignored.
+     - Must be zero, ignored.
    * - 47:32
      - ``offset``
      - Slide amount in elements, unsigned.
    * - 63:48
      - reserved
-     - Must be zero; ignored.
+     - Must be zero, ignored.
 
-Derived values: EPB (elements per beat) is 32 for 32-bit and 16 for 64-bit elements. VLMAX is
-``LMUL * 128`` for 32-bit and ``LMUL * 64`` for 64-bit elements. Element ``e`` of a group lies in
-beat ``e / EPB``. For 32-bit elements it is granule ``e mod 32``. For 64-bit elements it is the
-granule pair ``2(e mod 16)`` (low word) and ``2(e mod 16) + 1`` (high word).
+EPB (elements per beat) is 32 for 32-bit and 16 for 64-bit elements. VLMAX is ``LMUL * 128``
+for 32-bit and ``LMUL * 64`` for 64-bit elements. Element ``e`` of a group lies in beat
+``e / EPB``. A 32-bit element is granule ``e mod 32``. A 64-bit element is the granule pair
+``2(e mod 16)`` (low word) and ``2(e mod 16) + 1`` (high word).
 
 .. list-table::
    :header-rows: 1
@@ -162,38 +240,43 @@ granule pair ``2(e mod 16)`` (low word) and ``2(e mod 16) + 1`` (high word).
      - Operation
    * - 0
      - ``LOAD``
-     - Write ``4 * LMUL`` operand beats into bank group ``group``, beat ``b`` to row ``32 * group + b``.
+     - Write ``4 * LMUL`` operand beats into bank group ``group``, beat ``b`` to row
+       ``32 * group + b``.
    * - 1
      - ``SLIDEUP``
-     - ``vd[i] = vs2[i - offset]`` for ``offset <= i < vl``. Elements below ``offset`` are not written.
+     - ``vd[i] = vs2[i - offset]`` for ``offset <= i < vl``. Elements below ``offset`` are not
+       written.
    * - 2
      - ``SLIDEDOWN``
      - ``vd[i] = vs2[i + offset]`` if ``i + offset < VLMAX``, else 0, for ``i < vl``.
    * - 3
      - ``GATHER``
-     - ``vd[i] = src[index[i]]`` if ``index[i] < VLMAX``, else 0, for ``i < vl``, where ``src`` is
-       bank group ``group`` read as elements of the micro-op's width.
+     - ``vd[i] = src[index[i]]`` if ``index[i] < VLMAX``, else 0, for ``i < vl``, where ``src``
+       is bank group ``group`` read as elements of the micro-op's width.
    * - 4
      - ``COMPRESS``
-     - The elements ``vs2[i]``, ``i < vl``, whose mask bit is set, packed in order from element 0.
+     - The elements ``vs2[i]``, ``i < vl``, whose mask bit is set, packed in order from element
+       0.
    * - 8 to 13
      - ``REDSUM``, ``REDMIN``, ``REDMAX``, ``REDAND``, ``REDOR``, ``REDXOR``
-     - Reduction of the active elements ``vs2[i]``, ``i < vl``, to one scalar. Sum wraps at the
-       element width. With no active element the result is the identity (0, the largest value,
-       the smallest value, all ones, 0, 0).
+     - Reduction of the active elements ``vs2[i]``, ``i < vl``, to one scalar. The sum wraps at
+       the element width. With no active element the result is the identity (0, the largest
+       value, the smallest value, all ones, 0, 0).
    * - others
      - reserved
      - Accepted and completed with no transfer on any other bus.
 
-Elements above ``vl`` (the tail) are never written. With ``masked`` set, an element whose mask bit
-is clear is not written (slides, gather) or not counted (reductions). ``COMPRESS`` always uses
-the mask.
+Elements at or above ``vl`` (the tail) are never written. With ``masked`` set, an element whose
+mask bit is clear is not written (slides, gather) or not counted (reductions). ``COMPRESS``
+always uses the mask. ``REDMIN`` and ``REDMAX`` compare as signed numbers unless ``unsigned`` is
+set.
 
 Beats taken by each micro-op
 ----------------------------
 
-The sender sends exactly the beats below, in ascending order, after the micro-op itself has been
-sent (the buses are independent, so a beat may arrive before the unit asks for it).
+The sender sends exactly the beats below, in ascending order on each bus, after the micro-op
+itself has been sent. The buses are independent, so a beat may be offered before the unit asks
+for it.
 
 .. list-table::
    :header-rows: 1
@@ -220,25 +303,21 @@ sent (the buses are independent, so a beat may arrive before the unit asks for i
    * - reductions
      - 0 to ``ceil(vl / EPB) - 1``
      - ``ceil(vl / EPB)`` when ``masked``
+   * - reserved
+     - none
+     - none
 
 Index and mask beat ``j`` serves the elements of beat ``j``. For 64-bit elements, element ``j``
-of the beat uses lane ``2j``, and the odd lanes are ignored.
-
-Ordering between micro-ops
---------------------------
-
-Micro-ops take effect in the order received. The beats of a ``LOAD`` are taken only after every
-earlier ``GATHER`` has retired its last beat, and a ``GATHER`` reads no bank before the last
-write of every earlier ``LOAD`` has been performed. A bank row is therefore never written while
-a gather can still read it, and a gather never reads a row that an earlier load has still to
-write.
+of the beat uses lane ``2j`` of both ``ix_index`` and ``ix_mask``, and the odd lanes are
+ignored. Operations other than ``GATHER`` ignore ``ix_index``.
 
 Result writes
 -------------
 
-Results leave in micro-op order and, within a micro-op, in ascending ``res_beat``. A micro-op
-with a vector destination (slides, gather, compress) ends with exactly one write carrying
-``res_last``.
+Result writes leave in micro-op order and, within a micro-op, in ascending ``res_beat``.
+Reduction results leave in micro-op order among themselves. The order between a write on the
+result bus and a ``red_valid`` cycle of a neighbouring micro-op is free. A micro-op with a vector
+destination (slides, gather, compress) ends with exactly one write that carries ``res_last``.
 
 .. list-table::
    :header-rows: 1
@@ -251,21 +330,24 @@ with a vector destination (slides, gather, compress) ends with exactly one write
      - 0 to ``ceil(vl / EPB) - 1``, zero beats included
    * - ``COMPRESS``
      - 0 to ``ceil(k / EPB) - 1``, where ``k`` is the number of selected elements
+   * - reductions
+     - one ``red_valid`` cycle with the result on ``red_data``
+   * - ``LOAD``, reserved
+     - none
 
-When that range is empty (``vl`` = 0, a slide-up past ``vl``, a compress with no selected
-element) the micro-op writes once, with ``res_beat`` 0, all ``res_we`` low, ``res_data`` zero
-and ``res_last`` high. Granules that are not written carry zero in ``res_data``.
+In a written beat, ``res_we`` is high for exactly the granules of elements that the micro-op
+writes. Granules that are not written carry zero in ``res_data``.
 
-A slide or compress result beat leaves at most 9 cycles after the last source beat that it
-needs was taken on the operand bus.
+When the range of beats is empty (``vl`` = 0, a slide-up with ``vl <= offset``, a compress with
+no selected element), the micro-op writes once, with ``res_beat`` 0, all ``res_we`` low,
+``res_data`` zero and ``res_last`` high.
 
-Register port
--------------
+A slide or compress result beat leaves at most 9 cycles after the last source beat that it needs
+was taken on the operand bus. Beats that need no source beat, such as the zero beats of a
+slide-down beyond VLMAX, have no such bound.
 
-The register port runs on ``rp_clk``. The master raises ``rp_req`` with ``rp_we``, ``rp_addr``
-and ``rp_wdata`` and holds all four until it samples ``rp_ack`` high. ``rp_ack`` is high for one
-cycle, with read data on ``rp_rdata`` in that cycle. The master then lowers ``rp_req`` for at
-least one cycle before the next request. Addresses are register numbers.
+Registers
+---------
 
 .. list-table::
    :header-rows: 1
@@ -290,17 +372,20 @@ least one cycle before the next request. Addresses are register numbers.
      - ``rp_clk``
      - RW
      - Bits 7:0 alarm threshold code, bit 8 sensor enable. Reset 0. Drives the sensor's
-       configuration pins.
+       configuration pins. The sensor raises its alarm while it is enabled and its reading is
+       above the threshold code.
    * - 0x03
      - ``TS_DATA``
      - ``rp_clk``
      - RO
-     - Bits 7:0 the sensor's last reading, bit 8 the alarm, synchronized to ``rp_clk``.
+     - Bits 7:0 the sensor's last reading, one ``rp_clk`` cycle behind the sensor. Bit 8 the
+       alarm, synchronized to ``rp_clk``, two to three cycles behind ``ts_alarm``.
    * - 0x10
      - ``UOP_COUNT``
      - ``clk``
      - RW
-     - Micro-ops completed, wraps. A write sets it.
+     - Micro-ops completed, wraps. A write sets it. Every micro-op counts once it completes,
+       ``LOAD`` and reserved opcodes included.
    * - 0x11
      - ``REPLAY_COUNT``
      - ``clk``
@@ -310,28 +395,129 @@ least one cycle before the next request. Addresses are register numbers.
      - ``STATUS``
      - ``clk``
      - RO
-     - Bit 0 busy (a micro-op is in progress), bit 1 a gather is in flight.
+     - Bit 0 busy (a micro-op is in progress), bit 1 a gather is in flight. Sampled in the
+       ``clk`` cycle that performs the read.
    * - others
      - reserved
      - ``rp_clk``
      - RO
      - Read 0, writes ignored, acknowledged.
 
-An access to a ``clk`` register is acknowledged only after the ``clk`` side has performed it.
+Bits that a register does not define read 0 and ignore writes. A write to a read-only register
+or a reserved address is ignored and acknowledged. An access to a ``clk`` register is
+acknowledged only after the ``clk`` side has performed it, so a read that follows the
+acknowledge of a write returns the written value, unless the count has moved on since. A write
+to ``UOP_COUNT`` or ``REPLAY_COUNT`` wins over a count event in the same ``clk`` cycle, and that
+event is not counted.
+
+Ordering between micro-ops
+--------------------------
+
+Micro-ops take effect in the order received. The beats of a ``LOAD`` are taken only after every
+earlier ``GATHER`` has retired its last beat, and a ``GATHER`` reads no bank before the last
+write of every earlier ``LOAD`` has been performed. A bank row is therefore never written while
+a gather can still read it, and a gather never reads a row that an earlier load has still to
+write.
+
+Back-pressure
+-------------
+
+The unit may hold any ready low in any cycle, and a sender may hold its valid low for as long as
+it likes. Neither loses a beat or repeats one. A transfer on one bus may wait for a transfer on
+another, for example an operand beat of a compress for its mask beat. The sender must therefore
+offer each bus's beats without waiting for transfers on the other buses, apart from sending each
+micro-op before its beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Ready is low in these cases
+     - When the sender stalls
+   * - ``uop``
+     - The micro-op queue is full. The ``clk`` domain is in reset or in the three cycles after.
+     - The unit finishes the micro-ops it holds and then idles.
+   * - ``op``
+     - The next beat belongs to a micro-op that the unit has not started. An operation that uses the
+       mask waits for the mask beat of the same number. Any micro-op after a gather, a ``LOAD``
+       included, waits for the gather to retire. A slide or compress waits for its result slots, so
+       that its results still leave within 9 cycles. A reduction takes one beat every other cycle
+       when the partitions have fewer than eight fold ALUs. Reset and the three cycles after.
+     - The micro-op waits. Results already owed keep leaving, and the latency bound counts from
+       the transfer.
+   * - ``ix``
+     - The next beat belongs to a micro-op that the unit has not started. The arbiter's index
+       store is full. Reset and the three cycles after.
+     - The gather, or the masked or compress operation, waits.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Bank rows
+     - A ``LOAD`` writes a group that an earlier ``GATHER`` still reads or replays.
+     - The ``LOAD`` beats wait until the gather has retired its last beat. The gather returns
+       the old data.
+   * - Bank rows
+     - A ``GATHER`` reads a group that an earlier ``LOAD`` is still writing.
+     - The gather takes no grant before the last ``LOAD`` write. It returns the new data.
+   * - Result bus
+     - Writes of consecutive micro-ops.
+     - Micro-op order, one write a cycle, and the latency bound holds for every beat that needs
+       a source beat.
+   * - East edge
+     - A result write and a reduction result of neighbouring micro-ops.
+     - The order between the two buses is free.
+   * - Counter
+     - A write to ``UOP_COUNT`` or ``REPLAY_COUNT`` and a count event in the same cycle.
+     - The write wins, and the event is lost.
+   * - ``res_last``
+     - A micro-op with a vector destination and nothing to write.
+     - One write with ``res_beat`` 0, ``res_we`` zero, ``res_data`` zero and ``res_last`` high.
+   * - ``clk`` register
+     - An access while the ``clk`` domain is in reset or in the three ``clk`` cycles after.
+     - Held and not acknowledged, then performed and acknowledged once the ``clk`` side is out
+       of reset.
+   * - ``clk`` register
+     - An access pending when ``rst_n`` falls.
+     - It is acknowledged exactly once. Depending on when the reset takes effect, it is
+       performed before it, and the reset then clears the register, or after it. A read-back
+       of a write returns the written value or 0.
+   * - ``clk`` register
+     - ``rp_rst_n`` asserted while an access is pending.
+     - The access is lost. A write may or may not have been performed, and it is not
+       acknowledged.
+   * - Register port
+     - A request raised while the ``rp_clk`` domain is in reset or in the three ``rp_clk``
+       cycles after.
+     - ``rp_ack`` stays low, and the request is performed after those cycles, since the master
+       holds it.
 
 Resets
 ------
 
-Each domain can be reset while the other runs.
+Each domain can be reset while the other runs. A reset takes effect two cycles of its own clock
+after the port falls, because it passes a two-flop synchronizer, and it ends two cycles after
+the port rises.
 
-- While ``rst_n`` is low and for three ``clk`` cycles after it rises, ``op_ready``,
-  ``ix_ready`` and ``uop_ready`` are low and ``res_valid`` and ``red_valid`` are low. Micro-ops and
-  beats in flight are dropped and give no result and no ``res_last``. Bank contents are kept
-  but undefined for gather until the next ``LOAD``. ``clk`` registers return to 0.
+- From the third ``clk`` cycle after ``rst_n`` falls until three ``clk`` cycles after it rises,
+  ``op_ready``, ``ix_ready``, ``uop_ready``, ``res_valid`` and ``red_valid`` are low. A transfer
+  taken in the first cycles after ``rst_n`` falls is dropped with the other work in flight.
+  Micro-ops and beats in flight are dropped and give no result and no ``res_last``. Bank
+  contents are kept, but they are undefined for a gather until the next ``LOAD``. The ``clk``
+  registers return to 0.
 - A register-port access to a ``clk`` register during a ``clk`` reset is held, not
-  acknowledged, and performed once the ``clk`` side is out of reset; the master sees a longer
-  wait. ``rp_clk`` registers keep working.
-- While ``rp_rst_n`` is low and for three ``rp_clk`` cycles after it rises, ``rp_ack`` is low.
-  An access pending at that reset is lost: a write to a ``clk`` register may or may not have
-  been performed, and is not acknowledged. The ``clk`` side keeps running, and the crossing
-  returns to idle.
+  acknowledged, and performed once the ``clk`` side is out of reset. The master sees a longer
+  wait. The ``rp_clk`` registers keep working.
+- From the third ``rp_clk`` cycle after ``rp_rst_n`` falls until three ``rp_clk`` cycles after it
+  rises, ``rp_ack`` is low. An access pending at that reset is lost. A write to a ``clk`` register
+  may or may not have been performed, and it is not acknowledged. The ``clk`` side keeps running,
+  and the crossing returns to idle. The ``rp_clk`` registers return to their reset values.
+
+The first transfer offered after a reset ends is taken as soon as ready rises, and it is
+performed like any other.

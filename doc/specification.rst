@@ -1,11 +1,57 @@
 Cambrils-VPERM specification
 ============================
 
-.. This draft holds the internal interfaces that the RTL units are built against. The full
-   specification text is written around it.
+Cambrils-VPERM is the lane-crossing permute unit of a long-vector coprocessor. Every vector core
+of the target server processor has one, and the chip has 16 cores. The unit runs slides, gather
+by index, compress and integer reductions on 32-bit and 64-bit elements of 4,096-bit vector
+registers. A register is four beats of 1,024 bits, and the unit takes and writes one beat per
+cycle. Every operation moves its data through one nine-stage Benes network of 32-bit granules.
+
+We build it in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C). The plan counts about 105,000
+placed cells, 16 SRAM macros and one sensor black box. What is seen at the ports and registers is
+specified in the interface document. This document describes how the unit does it, and how it is
+floorplanned, clocked, powered and tested.
+
+Design
+------
+
+The unit is split into a lane-group partition, hardened once and placed four times, and a spine
+that stays flat in the top level. Lane group ``p`` holds granules ``8p`` to ``8p + 7``, which are
+bits ``256p`` to ``256p + 255`` of a beat. Operands enter each partition on its west edge and
+results leave on its east edge, so data moves west to east inside the partitions and north to
+south between them and the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Planned cells
+     - Contents
+   * - ``vperm_lg``
+     - ``u_lg0`` to ``u_lg3``
+     - 22,000 each
+     - Input registers for its 256-bit operand slice, its 8 indices and the full 32-bit mask.
+       Four 128 x 64 banks. The index and mask queue. Network stages 0 to 2 and 6 to 8. Result
+       staging, the slide merge and compress packing. ``FOLD_ALUS`` fold ALUs.
+   * - ``vperm_spine``
+     - ``u_spine``
+     - 17,000
+     - Network stages 3 to 5 over all 32 granules. The gather arbiter, the micro-op sequencer,
+       the register port and ``clk``-side registers, the sensor and its interface, and the reset
+       synchronizers of both domains.
+
+A partition learns its number from the tied input pins ``lg_id[1:0]``, because a hardened block
+is instantiated without parameter overrides.
+
+Both levels came out larger than planned at their first synthesis. The partition has 31,502
+cells with eight fold ALUs, and the gather arbiter alone has 48,472. We therefore set
+``FOLD_ALUS`` to 4, and the section Open points lists what else follows.
 
 Module names
 ------------
+
+Every module sits in its own file under the module's name.
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +59,7 @@ Module names
    * - Module
      - Role
    * - ``vperm``
-     - Top level: four ``vperm_lg`` instances ``u_lg0`` to ``u_lg3`` and ``u_spine``.
+     - Top level, with four ``vperm_lg`` instances ``u_lg0`` to ``u_lg3`` and ``u_spine``.
    * - ``vperm_spine``
      - Network stages 3 to 5, gather arbiter, micro-op sequencer, register port, sensor
        interface, reset synchronizers. Holds ``u_ts`` (``vperm_ts``).
@@ -32,42 +78,537 @@ Module names
    * - ``vperm_ts``
      - Sensor black box (views written from the sensor figures).
 
-Partition ports
----------------
+Operations
+----------
 
-Port names of ``vperm_lg`` start with a prefix that fixes their edge, because the floorplan
-scripts place pins by name.
+The micro-op format, the beats that each micro-op takes and the result writes are given in the
+interface document. Here we describe how each operation uses the network and the banks.
+``EPB`` is the number of elements per beat (32 for 32-bit and 16 for 64-bit elements), and
+``VLMAX`` is ``LMUL * 128`` or ``LMUL * 64`` elements.
 
 .. list-table::
    :header-rows: 1
 
-   * - Prefix
-     - Edge
-     - Contents
-   * - ``op_``, ``ix_``
-     - west
-     - Operand slice (256 bits), the partition's 8 indices, the full 32-bit mask, and the
-       handshake signals that the partition needs to capture them.
-   * - ``res_``
-     - east
-     - ``res_data[255:0]``, ``res_we[7:0]``.
-   * - ``xo_``, ``xi_``
-     - spine-facing
-     - Network crossings to and from the spine. A bus that carries one field per local granule
-       keeps granule ``k`` in bits ``[W*k +: W]``, so the pin script can put granule ``k``'s
-       outbound and inbound pins side by side.
-   * - ``sq_``, ``st_``
-     - spine-facing
-     - Control from the sequencer and arbiter (inputs) and status to the spine (outputs).
-   * - ``clk``, ``rst_n``
-     - spine-facing, near the west corner
-     - ``rst_n`` is the spine's synchronized ``clk`` reset.
-   * - ``lg_id``
-     - spine-facing
-     - Tied at the top to the instance number.
-   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - west
-     - Eight chains. ``scan_out`` is tied low in the RTL and stitched by the flow.
+   * - Operation
+     - Network setting
+     - Rate
+   * - ``LOAD``
+     - None. Operand slices go from the partition's input registers to its banks.
+     - One beat a cycle.
+   * - ``SLIDEUP``, ``SLIDEDOWN``
+     - Rotation by the slide amount modulo a beat. Input half straight, output half routed by
+       destination.
+     - One source beat a cycle.
+   * - ``COMPRESS``
+     - Routing by rank through the input half, output half straight.
+     - One source beat a cycle.
+   * - ``GATHER``
+     - Bank words enter stage 4 and route by destination lane. The older element wins a switch.
+     - 16 elements a cycle without bank or switch conflicts.
+   * - Reductions
+     - Lane-by-lane combining in the fold ALUs, then rotations by 16, 8, 4, 2 and 1 granules.
+     - One source beat every other cycle with 4 fold ALUs, and one a cycle with 8.
+
+Slides
+~~~~~~
+
+A slide by ``offset`` elements splits the amount into a beat part ``q = offset / EPB`` and a
+rotation ``r = offset mod EPB``. Every source beat is rotated by ``r`` elements (``r`` granules
+for 32-bit, ``2r`` granules for 64-bit elements), so each element lands in its destination
+granule. Result beat ``b`` of a slide-up takes its low ``r`` elements from rotated source beat
+``b - q - 1`` and the rest from rotated source beat ``b - q``. A slide-down mirrors this with
+source beats ``b + q`` and ``b + q + 1``. The slide merge in each partition keeps the previous
+rotated beat and picks each granule from the previous or the current one.
+
+With ``r`` = 0 every result beat comes from one source beat. Otherwise a source beat completes
+one result beat. The last source beat can complete two, when the second of them ends at ``vl``
+or at ``VLMAX`` before it needs a later source beat.
+
+Elements at or above ``vl`` keep their ``res_we`` low. With ``masked`` set, the mask beat that
+serves a result beat clears the enables of its inactive elements. A slide-down also writes the
+beats whose elements all lie beyond ``VLMAX``. These zero beats need no source beat, and the
+sequencer produces them itself.
+
+Compress
+~~~~~~~~
+
+Each selected element is routed by its rank, which is the running count of elements packed so
+far plus the mask prefix count below its lane, taken modulo a beat. Each partition computes the
+prefix counts of its own lanes from the full 32-bit mask and keeps the running offset itself, so
+the offset never crosses a partition boundary. Compress packing in each partition appends the
+routed elements to the open result beat and writes the beat when it is full. A source beat can
+therefore complete the open beat and fill part of the next. The last beat is written when the
+last source beat has been packed.
+
+For 64-bit elements the mask bit of element ``j`` is lane ``2j``, the rank counts pairs, and the
+pair moves as one.
+
+Ordering and result slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Micro-ops take effect in the order received. Their result writes leave in that order, and so do
+their reduction results, while the order between the two buses is free. The sequencer books one
+result-bus slot for each write that a micro-op owes, zero beats and the single empty ``res_last``
+write included. It takes a source beat of a slide or a compress only when the slots of the result
+beats that this source beat completes leave within the bound of 9 cycles. While earlier writes still
+hold the bus, ``op_ready`` is low.
+
+The sequencer does this with credit counters behind ``op_ready`` and ``ix_ready``. It admits the
+beats of the next micro-op only when the current one has at most two slots left, or three after
+a compress, so no beat waits in a queue long enough to break the bound. Slots that take no source
+beat have slots of their own: the extra result beat that a slide-up writes after its last source
+beat, the zero beats of a far slide-down, and the empty write. The last write of a micro-op can
+share a cycle with the first slot of the next one when that slot writes nothing (a slide-down
+with ``r`` other than 0, a compress whose first beat fills no result beat, or a reduction), so
+back-to-back slide-downs and compresses keep one operand beat a cycle.
+
+This matters after a far slide-down. Take a 32-bit slide-down of LMUL 8, ``vl`` 1,024, by 512
+elements. The sender sends only source beats 16 to 31, taken in cycles 0 to 15. Result beats 0
+to 15 leave in cycles 6 to 21, and zero beats 16 to 31 leave in cycles 22 to 37. A slide-up by
+one that follows has its first source beat taken no earlier than cycle 29, so its first result
+still leaves within 9 cycles of that beat. Without the booking the beat would be taken in cycle
+16 and its result would leave 22 cycles later.
+
+A ``LOAD`` and a ``GATHER`` share the banks, and the interface document, section Ordering between
+micro-ops, fixes their order. The sequencer holds ``op_ready`` low for the beats of a ``LOAD`` until
+every earlier gather has retired its last beat (arbiter ``busy`` low, no command pending and the
+index buffer empty), and it sends a gather's command to the arbiter only after the last bank write
+of every earlier ``LOAD``. Every other micro-op after a gather also waits for the arbiter to go
+idle, which keeps the result order without merging two result streams. A gather whose last beat has
+all 32 indices in bank 0 takes 32 cycles of grants, and the rule keeps a following ``LOAD`` of the
+same group from replacing words that this gather still has to read, or read again after a lost
+switch.
+
+Network
+-------
+
+The network is a nine-stage Benes network over the 32 granules of a beat. Each stage is a column
+of 16 switches, and a switch exchanges two 32-bit granules whose indices differ in one bit.
+Stage ``s`` exchanges index bit ``s`` for ``s`` = 0 to 4 and bit ``8 - s`` for ``s`` = 5 to 8.
+Stages 0 to 2 and 6 to 8 therefore work on bits 0 to 2 and stay inside one partition, with four
+switches per stage in each, and stages 3 to 5 work on the partition bits and sit in the spine.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Stage
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Index bit exchanged
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+   * - Placed in
+     - partition
+     - partition
+     - partition
+     - spine
+     - spine
+     - spine
+     - partition
+     - partition
+     - partition
+
+Stages 0 to 4 form the input half and stages 4 to 8 the output half, so stage 4 belongs to both.
+Every granule carries a destination tag through the network. A routing switch sends each granule
+to the output whose index bit equals the same bit of its tag, and a straight switch passes both
+granules through. No switch setting is computed centrally. A conflict is two granules that want
+the same output of one switch, and an empty granule (not selected, or not granted) never claims
+an output.
+
+Controls
+~~~~~~~~
+
+Every operation sets the stages and the tags in closed form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Stages 0 to 3
+     - Stage 4
+     - Stages 5 to 8
+     - Tag of the granule entering at granule ``g``
+   * - Slide or fold, a rotation by ``r`` granules
+     - straight
+     - route
+     - route
+     - ``(g + r) mod 32``
+   * - Compress
+     - route
+     - route
+     - straight
+     - ``(offset + p) mod 32`` for a selected lane, where ``p`` is the number of selected
+       lanes below ``g`` and ``offset`` is the running count of packed elements
+   * - Gather
+     - not used
+     - route
+     - route
+     - destination lane
+
+A 64-bit element moves as the granule pair ``2j`` and ``2j + 1``, and the tags of its two words
+differ only in bit 0. A rotation by ``r`` elements is therefore a rotation by ``2r`` granules,
+and a compress rank counts elements and is doubled. Stages 0 and 8, which exchange bit 0, are
+held straight for 64-bit elements.
+
+A granted gather element enters stage 4 at the granule that holds it, which is ``index mod 32``
+for a 32-bit element and the pair at ``2 (index mod 16)`` for a 64-bit element. When two granted
+elements want one switch output, the one with the lower (age, lane) continues, and the other is
+dropped, reported as lost and replayed. All grants of one cycle enter stage 4 in the same cycle,
+because the bank read has the same depth in all four partitions, so elements granted in
+different cycles never meet.
+
+Conflict-free claims
+~~~~~~~~~~~~~~~~~~~~
+
+The routing proof of the network model checks the claims below and exits with an error when any
+of them fails. It runs in CI (``make proofs``) in about 15 s on one thread. We have seen it fail
+on two injected faults. A mirrored stage order fails the four compress claims and the check of
+hand-worked beats, and switches that steer by the wrong bit fail all twelve claims. No
+stage-order fault can fail the rotation claims, because rotations pass the output half for every
+order of its stages, so the steering fault is the one that shows those checks can fail.
+
+A self-routing path depends only on the granule's entry position and its tag, so a set of
+granules passes without a conflict exactly when no two of their paths share a switch output. We
+use this to cover every mask at 32 granules by enumerating pairs of lanes, and the model checks
+the argument against its switch-level simulation on 40,000 random gather grant sets. The small
+network has 8 granules and five stages that exchange bits 0, 1, 2, 1 and 0. At that size the
+switch model passes exactly 4,096 of the 40,320 permutations through the output half, one for
+each of its 2^12 switch settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Claim
+     - Cases
+     - Result
+   * - Every rotation passes the output half
+     - 8 rotations and 4 pair rotations at 8 granules, 32 rotations and 16 pair rotations at
+       32 granules
+     - No conflict, every granule at its tag.
+   * - Compress by rank passes the input half
+     - Every mask and every offset at 8 granules, for granules and pairs (2,112 cases)
+     - No conflict, every selected granule at its rank.
+   * - Compress by rank at 32 granules
+     - All ones, empty, alternating, single bits and every run of lanes (runs that wrap from
+       lane 31 to lane 0 included), each with every offset (51,264 cases), and 20,000 random
+       masks and offsets for granules and as many for pairs
+     - No conflict.
+   * - Compress by rank at 32 granules, every mask
+     - Every pair of selected lanes, every rank of the lower lane and every possible gap
+       between the two ranks, for granules and pairs (185,472 cases)
+     - No two paths meet.
+   * - Identity and rotation gathers
+     - Every rotation at 32 bits (32) and at 64 bits (16)
+     - No two elements share a switch output, so every grant set is delivered in full.
+
+Gathers whose routes collide in the output half are capped below 16 elements a cycle, which the
+section Gather states with its figures.
+
+Pipeline
+--------
+
+``op_ready`` and ``ix_ready`` are registered, and a queue of three entries stands behind each of
+them in every partition. The spine keeps the same occupancy from the registered handshake, so it
+knows in every cycle whether a partition holds the beat that the next slot needs.
+
+The sequencer offers one slot a cycle to all four partitions. A slot names the queue heads that
+it takes and the network setting for its beat, and it goes ahead only when those heads are
+present, which the spine and the partitions work out alike. A slide beat taken on the operand bus
+in cycle 0 goes in cycle 1 and reaches the ports in cycle 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - partition, west
+     - Operand beat taken into the queue.
+   * - 1
+     - partition
+     - Slot goes. Stages 0 to 2, register at the spine edge (``xo_``).
+   * - 2
+     - spine
+     - Crossing from the partition, stage 3, register.
+   * - 3
+     - spine
+     - Stages 4 and 5, register at the spine edge (``xi_``).
+   * - 4
+     - partition
+     - Crossing from the spine, stages 6 to 8, register.
+   * - 5
+     - partition, east
+     - Slide merge, compress packing, fold ALU step or staging read into the result registers.
+   * - 6
+     - partition, east
+     - The result registers drive ``res_*``.
+
+Inner and outer partitions keep the same depth. The crossings in cycles 2 and 4 start and end at
+a register, with only stage 3 or stages 6 to 8 on the far side. The east-edge control of a slot
+(``sq_out_*``) leaves a spine flop, is registered in the partition, and acts one cycle later.
+
+A compress slot goes one cycle later than a slide slot, because the prefix counts of its mask
+beat are computed into a register first. Its mask beat must therefore have been present in the
+cycle before. The latencies below assume that the mask beat of a compress arrives no later than
+its operand beat. In a smoke test of the RTL, slides reached 7 cycles and compresses 8.
+
+One source beat can complete two result beats, and the result bus carries one beat a cycle, so
+the second of them leaves a cycle after the first. Two cases reach it:
+
+- A 32-bit slide-down by 1 of LMUL 1 with ``vl`` 128. Source beat 3 completes result beats 2 and
+  3, which leave 6 and 7 cycles after it.
+- A compress with 31, then 32, 32 and 32 selected elements. The last source beat completes two
+  result beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Latency
+     - Worst latency
+     - Bound
+   * - Slides
+     - 6 cycles
+     - 7 cycles
+     - 9 cycles
+   * - Compress
+     - 7 cycles
+     - 8 cycles
+     - 9 cycles
+
+Slides keep two spare cycles and compress keeps one, for crossing registers that placement may
+ask for.
+
+Gather
+------
+
+Banks
+~~~~~
+
+A gather reads a source group that a ``LOAD`` has written into the banks. Each partition holds
+four banks of 128 rows of 64 bits, 16 in all, which is four LMUL-8 groups. Beat ``b`` of group
+``g`` is row ``32g + b``, and bank ``k`` (0 to 15) holds granules ``2k`` and ``2k + 1``, so
+banks 0 to 3 are in ``u_lg0``. Element ``e`` of a 32-bit gather lies in bank ``(e mod 32) / 2``,
+row ``32g + e / 32``, in the half ``e mod 2`` of the word. Element ``e`` of a 64-bit gather lies
+in bank ``e mod 16``, row ``32g + e / 16``, and fills the whole word. An index at or above
+``VLMAX`` reads no bank and gives zero.
+
+Each bank is read at most once per cycle, so the unit reaches 16 elements a cycle when every bank
+is read in every cycle. A 64-bit beat without bank conflicts is granted in one cycle, and a
+32-bit beat in two.
+
+Arbiter and replay
+~~~~~~~~~~~~~~~~~~
+
+The arbiter's pending set has one slot per lane. A slot holds its lane's oldest undelivered
+element, which is a replay, or else the element of the next beat. Every cycle each bank is
+granted to the oldest slot that requests it, ordered by beat age and then lane. A granted slot
+refills in the next cycle from indices that the arbiter already holds, so the partition queues
+stay outside this loop. The pending set, the 16 picks and the slot update form the spine's one
+single-cycle loop.
+
+A granted element reads its bank in the next cycle and its word crosses to stage 4. When it
+loses a switch it is dropped, its lane is reported as not delivered, and it takes its slot
+again ahead of newer elements. A beat retires in order when all its lanes are delivered, and
+result staging then writes it with ``res_we`` set for its active lanes. Elements that are masked
+off or out of range take no grant and are marked delivered at once. Staging returns zero for
+every granule of a retiring beat that no delivery wrote.
+
+Gather loop and beat window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Index beats reach the arbiter through the partitions' queues, the ``xo_index`` crossing and a
+three-entry buffer in the spine, and the mask comes from the spine's own copy. The arbiter's grant
+registers drive the banks directly (``sq_gnt_*``). A granted word leaves its partition through
+the ``xo_`` register like a slide beat. In the table, grant cycle ``g`` is the cycle in which the
+grant is on the arbiter's outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+   * - ``g - 2``
+     - spine
+     - The index beat is taken into a window entry. Each element whose lane slot is free goes
+       straight into the slot.
+   * - ``g - 1``
+     - spine
+     - The grant loop picks an element for each bank and loads the grant registers.
+   * - ``g``
+     - partition
+     - The grant crosses to the bank, which takes the row address. The partition registers the
+       element's lane, age and entry.
+   * - ``g + 1``
+     - partition
+     - The bank word (218 ps after the clock at SS) is placed at its granule and goes into the
+       ``xo_`` register.
+   * - ``g + 2``
+     - spine
+     - Crossing, stage 3 straight, register.
+   * - ``g + 3``
+     - spine
+     - Stages 4 and 5, where the older (age, lane) wins, ``xi_`` register.
+   * - ``g + 4``
+     - partition
+     - Crossing, stages 6 to 8, stage-8 register. An element that lost a switch is gone.
+   * - ``g + 5``
+     - partition, spine
+     - Deliveries are written to staging, and the stage-8 valid bits cross to the spine's
+       delivery register.
+   * - ``g + 6``
+     - spine
+     - ``dlv_lane`` reaches the arbiter (``DLV_LAT`` = 6). A lost element takes its slot again.
+       The oldest beat retires in this cycle when this report delivers its last element.
+   * - ``g + 7``
+     - spine
+     - The entry is free, and the next index beat enters it.
+
+An entry is therefore reused every ``DLV_LAT + 3`` cycles, 9 with ``DLV_LAT`` = 6. A 64-bit
+gather without conflicts needs one beat a cycle, so ``WINDOW`` must be at least ``DLV_LAT + 3``.
+A 32-bit beat takes two grant cycles, so it needs ``(DLV_LAT + 4) / 2``, which is 5. We set
+``WINDOW`` to 12, which covers ``DLV_LAT`` up to 9 and so leaves three cycles for crossing
+registers. ``TW`` is 4. In the arbiter's own test, gathers without conflicts get 16 grants in
+every steady cycle at 32 and 64 bits with ``DLV_LAT`` of 8 and 9. With 10 the 64-bit rate falls
+to 14.84, which is 16 x 12/13, as the count predicts.
+
+A retiring beat leaves the arbiter in cycle ``r``, the staging read is registered into the
+result flops in ``r + 2``, and the write is on the ports in ``r + 3``. Result staging in each
+partition holds 12 entries of 256 bits with a written bit per granule, so a retiring entry gives
+zero in every granule that no delivery wrote, and the entry clears its written bits on retire.
+
+Bound on colliding routes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat can be free of bank conflicts and still collide in the output half. We keep the
+self-routing output half and the replay of the younger element, and we state the bound. The
+throughput goal of 16 elements a cycle applies to gathers with neither bank nor switch
+conflicts. The transpose figure is measured and reported on its own, and it stays on the
+project's list of misses until the first four stages can be set up per beat.
+
+We define the 4 x 8 transpose on 32-bit elements within one beat. Lane ``l = 4c + r`` (``r`` = 0
+to 3, ``c`` = 0 to 7) reads element ``8r + c`` of the same beat, so a 4 x 8 matrix stored
+row-major is written as its 8 x 4 transpose. The index of lane ``l`` in beat ``b`` is
+``32b + 8 (l mod 4) + l / 4``. Bank ``4r + m`` holds columns ``2m`` and ``2m + 1`` of row ``r``,
+so every bank is read exactly twice and the beat has no bank conflict. In the bit reversal, lane
+``l`` reads the element whose index is ``l`` with its five bits reversed, and it gives the same
+figures.
+
+After stage 5 an element of the transpose sits at granule (c2, c1, c2, c1, c0), where c2 to c0
+are the bits of its column. The beat's 32 elements therefore use only 8 outputs of stage 5, and
+at most 8 of 16 grants are delivered in a cycle, whatever the grant set and the ages. The bound
+is reached. A 4 x 4 transpose of 64-bit elements uses 4 outputs of stage 5 and is held to 4 of
+16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transpose grant sets checked
+     - Delivered in the cycle
+   * - All 65,536 sets that take one element from every bank
+     - 4 in 16 sets, 5 in 448, 6 in 4,704, 7 in 21,952 and 8 in 38,416
+   * - 20,000 random sets of up to 16 grants with random ages
+     - Never more than 8
+
+The arbiter's own grant sets are among the worst. Within a beat the lower lane wins each bank,
+so the four banks that hold one pair of columns all pick the same column, and only 4 of the 16
+grants are delivered. The routing proof also simulates the replay rules (one slot per lane,
+each bank to its oldest slot by age and lane, a lost element pickable again in the cycle after
+its report, in-order retirement) with ``WINDOW`` = 12 and ``DLV_LAT`` = 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream in the replay simulation
+     - Elements a cycle
+   * - Identity or rotation, 32 and 64 bits
+     - 16.00
+   * - 128 transpose beats back to back, first to last result write
+     - 4.07, never more than 4 in a cycle
+   * - One LMUL-8 transpose gather (32 beats), first to last result write
+     - 4.31
+   * - Bit reversal
+     - as the transpose
+
+The simulation rests on our model of the loop timing, not on the RTL. Its figures move by less
+than 0.1 for ``DLV_LAT`` from 6 to 10 and ``WINDOW`` from 10 to 14, and the bound of 8 does not
+depend on it. Beats of a short gather retire in a burst at its end, so a figure taken from the
+first to the last result write overstates a gather of a few beats. The bench therefore runs each
+transpose pattern over a whole LMUL-8 group.
+
+Replay model
+~~~~~~~~~~~~
+
+The grant, loss, replay, refill and retire rules and the ordering between ``LOAD`` and
+``GATHER`` are model-checked in Murphi before the arbiter's RTL. ``make model`` runs two models,
+which take 2 min 17 s together on four threads, and ``make -C model faults`` builds six copies
+with injected faults and requires each of them to fail (37 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Result
+   * - Protocol (``gather.m``)
+     - 4 lanes, 2 banks of 2 granules, a 2-stage output half, a window of 3 beats, up to 2
+       grant rounds in the network, programs of 3 micro-ops (``LOAD`` or ``GATHER``, 0 to 2
+       index beats, 32 or 64 bits, 2 groups)
+     - Passes, 2,809,689 states, about 30 s of search and 90 s for the liveness proof
+   * - Pipeline (``gather_pipe.m``)
+     - The arbiter's registers cycle by cycle (command pair, window entries with waiting and
+       in-flight bits per lane, slots with binary age, grant registers, the delivery delay line,
+       the network's report pipeline), 4 lanes, a window of 3, ``DLV_LAT`` = 2, 1 group,
+       programs of 3 micro-ops with up to 2 index beats per gather
+     - Passes, 388,623 states in about 8 s
+
+The protocol model takes its index beats from six patterns: identity, a 2 x 2 transpose that
+collides at a switch, all indices in one bank, masked and out-of-range elements, a 64-bit beat all
+in one bank, and a single 64-bit element. It keeps a version number for each bank group, and it
+checks that no element is lost or delivered twice, that every delivered element carries the version
+of its group that its gather must see, that beats retire in order, that the oldest waiting element
+is granted in every round, and that nothing starves or deadlocks. The pipeline model follows the
+arbiter's registers cycle by cycle and bounds progress. With ``DLV_LAT`` = 2 the oldest beat retires
+at most 10 cycles after the one before it, and the bound fails at 10 on a 2 x 2 transpose beat that
+loses twice. It grows by about two cycles for each further cycle of ``DLV_LAT``.
+
+The models leave out the full sizes (32 lanes, 16 banks, a window of 12 and ``DLV_LAT`` = 6),
+element data beyond the group versions, the other operations, and the result bus after
+retirement. Among the injected faults, an element reads a stale or half-written group without
+the ordering rule (after 3,786 states), and one round mixes grants of both widths without the
+width drain below (after 15,592 states).
+
+The models made us decide the following:
+
+- A lost element takes its lane's slot again only when it is older than the slot's occupant.
+  The displaced occupant keeps its waiting bit in the index store and is picked again in age
+  order. Letting every replay displace the occupant loses nothing, but it breaks the rule that
+  the oldest waiting element is granted in every round, which is what bounds the wait of the
+  oldest beat.
+- All grants of a cycle share one width. The arbiter takes no index beat of a gather of the
+  other width until its window has drained, so a change of width between gathers costs the
+  drain.
+- The ordering rule is kept by the sequencer, because the arbiter has no hold input. It raises
+  ``cmd_valid`` for a gather only after the last bank write of every earlier ``LOAD``, and it
+  takes the beats of a ``LOAD`` only when the arbiter is idle (``busy`` low, with no command
+  pending).
 
 Gather arbiter interface
 ------------------------
@@ -121,7 +662,7 @@ to the delivery report for it). ``TW`` is ``$clog2(WINDOW)``.
    * - ``gnt_sew64``
      - out
      - 1
-     - Width of the granted elements (all grants of a cycle share it).
+     - Width of the granted elements. All grants of a cycle share it.
    * - ``dlv_lane``
      - in
      - 32
@@ -148,8 +689,725 @@ Element ``e`` of a 32-bit gather lies in bank ``(e mod 32) / 2``, half ``e mod 2
 the lane fields and ``dlv_lane`` use the even lane ``2j`` of the pair, and ``ret_we`` sets both
 granules.
 
-Elements with an index at or above VLMAX, and masked-off elements, take no grant and are
-marked delivered at once. Result staging returns zero for every granule of a retiring entry
-that no delivery wrote, so such elements read as zero. The arbiter accepts the next gather's
-command and index beats while the previous gather is still retiring, so back-to-back gathers
-leave no gap on the result bus.
+Elements with an index at or above VLMAX, and masked-off elements, take no grant and are marked
+delivered at once. Result staging returns zero for every granule of a retiring entry that no
+delivery wrote, so such elements read as zero. The arbiter accepts the next gather's command and
+index beats while the previous gather is still retiring, so back-to-back gathers leave no gap on
+the result bus.
+
+Reductions
+----------
+
+A reduction first combines its source beats lane by lane in the fold ALUs of each partition.
+Masked-off and tail elements are replaced by the operation's identity before they are combined.
+Each fold ALU is 32 bits wide, and two of them pair for a 64-bit element. With ``FOLD_ALUS`` = 8
+a partition combines its 256-bit slice of a beat every cycle. With fewer it takes two passes per
+beat, and the sequencer takes a source beat only every other cycle. We use 4, which the first
+cell count of the partition asked for, so a reduction takes its source beats at half rate.
+
+Source beats pass the network with a rotation of 0 and are combined at the stage-8 register,
+where ``sq_out_we`` marks the active lanes. The accumulated beat is then folded through the
+network. Each fold sends the accumulator into stage 0 rotated by a distance of 16, 8, 4, 2 and
+then 1 granules and combines it with itself, and 64-bit elements stop after the distance of 2.
+The folds leave 5 cycles apart, or 6 with fewer than eight ALUs, so that the last ALU step has
+written the accumulator before the next fold reads it. Every granule then holds the result, and
+the spine takes it from the low two granules of ``u_lg1`` (``st_red``) into its ``red_data``
+register. ``red_valid`` rises 2 cycles after the last ALU step, and a reduction of LMUL 1 takes
+about 34 cycles. ``FOLD_ALUS`` may be set from 4 to 8, and the source-beat time doubles at 4.
+
+Partition ports
+---------------
+
+Port names of ``vperm_lg`` start with a prefix that fixes their edge, because the floorplan
+scripts place pins by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Edge
+     - Contents
+   * - ``op_``, ``ix_``
+     - west
+     - Operand slice (256 bits), the partition's 8 indices, the full 32-bit mask, and the
+       handshake signals that the partition needs to capture them.
+   * - ``res_``
+     - east
+     - ``res_data[255:0]``, ``res_we[7:0]``.
+   * - ``xo_``, ``xi_``
+     - spine-facing
+     - Network crossings to and from the spine. A bus that carries one field per local granule
+       keeps granule ``k`` in bits ``[W*k +: W]``, so the pin script can put granule ``k``'s
+       outbound and inbound pins side by side.
+   * - ``sq_``, ``st_``
+     - spine-facing
+     - Control from the sequencer and arbiter (inputs) and status to the spine (outputs).
+   * - ``clk``, ``rst_n``
+     - spine-facing, near the west corner
+     - ``rst_n`` is the spine's synchronized ``clk`` reset.
+   * - ``lg_id``
+     - spine-facing
+     - Tied at the top to the instance number.
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west
+     - Eight chains. ``scan_out`` is tied low in the RTL and stitched by the flow.
+
+The ports as built are listed below. ``TW`` is 4, and a width written ``8x32`` is a bus of
+eight fields of 32 bits, local granule ``k`` in bits ``[32k +: 32]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - spine, west corner
+     - Core clock, and the spine's synchronized ``clk`` reset (``u_spine.lg_rst_n``).
+   * - ``lg_id``
+     - in
+     - 2
+     - spine
+     - Instance number, tied 0 to 3 at the top.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - west
+     - Scan enable, also ``SE`` of the clock gates, and eight chains.
+   * - ``op_valid``, ``op_ready``
+     - in
+     - 1, 1
+     - west
+     - The top's ``op_valid``, and a copy of the spine's ``op_ready`` flop.
+   * - ``op_data``
+     - in
+     - 256
+     - west
+     - Operand slice, granules ``8p`` to ``8p + 7``.
+   * - ``ix_valid``, ``ix_ready``
+     - in
+     - 1, 1
+     - west
+     - The top's ``ix_valid``, and a copy of the spine's ``ix_ready`` flop.
+   * - ``ix_index``
+     - in
+     - 96
+     - west
+     - The eight local indices, lane ``k`` in bits ``[12k +: 12]``.
+   * - ``ix_mask``
+     - in
+     - 32
+     - west
+     - The full mask, for the prefix counts of compress.
+   * - ``res_data``, ``res_we``
+     - out
+     - 256, 8
+     - east
+     - Result slice and granule enables, from flops. Granules not written carry zero.
+   * - ``xo_data``, ``xo_valid``
+     - out
+     - 8x32, 8
+     - spine
+     - Stage-2 output register, or the bank words of a gather, and a valid bit per granule.
+   * - ``xo_tag``
+     - out
+     - 8x5
+     - spine
+     - Routing tag, which is the destination granule (rotation, gather lane) or the rank
+       (compress).
+   * - ``xo_age``, ``xo_entry``
+     - out
+     - 8x4, 8x4
+     - spine
+     - Gather only. Age of the element's beat (0 for the oldest) and its staging entry.
+   * - ``xo_index``
+     - out
+     - 8x12
+     - spine
+     - The index beat forwarded to the arbiter's ``ixb`` port.
+   * - ``xi_data``, ``xi_valid``
+     - in
+     - 8x32, 8
+     - spine
+     - Stage-5 output from the spine's flops, and a valid bit per granule.
+   * - ``xi_tag``
+     - in
+     - 8x3
+     - spine
+     - Destination bits 2 to 0, on which stages 6 to 8 route.
+   * - ``xi_age``, ``xi_entry``
+     - in
+     - 8x4, 8x4
+     - spine
+     - As on ``xo_``.
+   * - ``sq_in_*``
+     - in
+     - 28
+     - spine
+     - Input slot of this cycle, broadcast.
+   * - ``sq_out_*``
+     - in
+     - 32
+     - spine
+     - East-edge slot, registered in the partition and acted on one cycle later.
+   * - ``sq_gnt_*``
+     - in
+     - 89
+     - spine
+     - Grants of the four local banks, straight from the arbiter's registers.
+   * - ``st_dlv``
+     - out
+     - 8
+     - spine
+     - Stage-8 valid flops. A lane received a gather element this cycle.
+   * - ``st_red``
+     - out
+     - 64
+     - spine
+     - Fold accumulator of local granules 1 and 0. The spine reads that of ``u_lg1``.
+   * - ``st_fold_half``
+     - out
+     - 1
+     - spine
+     - Constant 1 when ``FOLD_ALUS`` is below 8, so a reduction beat takes two cycles.
+
+The input slot ``sq_in_*`` goes ahead ("go") only when the queue heads that it takes are present.
+For a compress slot the mask head must also have been present in the cycle before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``sq_in_valid``
+     - 1
+     - A slot is offered this cycle.
+   * - ``sq_in_pop_op``, ``sq_in_pop_ix``
+     - 1, 1
+     - The slot takes the operand queue head, and the index and mask queue head.
+   * - ``sq_in_net``
+     - 1
+     - The slot sends a beat into stage 0.
+   * - ``sq_in_fold``
+     - 1
+     - The network beat is the fold accumulator, not the operand head.
+   * - ``sq_in_compress``
+     - 1
+     - Stages 0 to 2 route by rank, for a compress. Otherwise they are straight.
+   * - ``sq_in_first``
+     - 1
+     - First beat of a compress, and the running offset restarts at 0.
+   * - ``sq_in_sew64``
+     - 1
+     - 64-bit elements, moved as granule pairs.
+   * - ``sq_in_rot``
+     - 5
+     - Rotation in granules. The destination is ``(granule + rot) mod 32``.
+   * - ``sq_in_bound``
+     - 6
+     - Compress, the number of granules of the beat below ``vl`` (0 to 32).
+   * - ``sq_in_load``, ``sq_in_row``
+     - 1, 7
+     - The operand head is written to the four banks, at this row (``32 * group + beat``).
+   * - ``sq_in_fwd``
+     - 1
+     - The index head goes out on ``xo_index`` for a gather.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``sq_out_write``
+     - 1
+     - Load the result registers.
+   * - ``sq_out_split``
+     - 6
+     - Granules below the split take the previous-beat register, the others the high source.
+   * - ``sq_out_hi_cur``
+     - 1
+     - The high source is the stage-8 register. Otherwise it is zero.
+   * - ``sq_out_store``
+     - 2
+     - Previous-beat register. 0 keeps it, 1 loads every granule, 2 loads the valid granules
+       (compress).
+   * - ``sq_out_we``
+     - 8
+     - Granule enables of the write, also the active lanes of a reduction beat. The spine
+       drives 32 bits, and partition ``p`` takes bits ``8p + 7`` to ``8p``.
+   * - ``sq_out_ret``, ``sq_out_entry``
+     - 1, 4
+     - Gather retire. The result is this staging entry, with zero in granules never written.
+   * - ``sq_out_stage``
+     - 1
+     - The stage-8 register holds gather deliveries, to be written to staging.
+   * - ``sq_out_red``, ``sq_out_red_op``
+     - 1, 3
+     - Fold ALU step with the stage-8 register. The operation is 0 sum, 1 min, 2 max, 3 and,
+       4 or, 5 xor.
+   * - ``sq_out_red_first``
+     - 1
+     - The accumulator starts from the identity.
+   * - ``sq_out_red_phase``
+     - 1
+     - Second half of a two-cycle ALU step, when ``FOLD_ALUS`` is below 8.
+   * - ``sq_out_red_unsigned``
+     - 1
+     - Unsigned min and max.
+   * - ``sq_out_sew64``
+     - 1
+     - 64-bit elements.
+
+The bank grants ``sq_gnt_valid[3:0]``, ``sq_gnt_row`` (4x7), ``sq_gnt_half[3:0]``,
+``sq_gnt_lane`` (4x5), ``sq_gnt_age`` (4x4), ``sq_gnt_entry`` (4x4) and ``sq_gnt_sew64`` carry
+the arbiter's ``gnt_*`` outputs for global banks ``4p`` to ``4p + 3``. The spine has the same
+ports widened to all 32 granules in global order, and it takes ``st_red`` from ``u_lg1`` and
+``st_fold_half`` from ``u_lg0``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is 2:1, wide, at 46% utilization. The plan counted 22,000 cells at about
+0.13 um2 each and four banks of 8.36 x 33.6 um (1,124 um2), which gave an outline of 8,700 um2,
+about 132 x 66 um. The first synthesis of the partition (Yosys, LVT cells only, ``FOLD_ALUS`` =
+8) gives more cells of the same mean size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First synthesis of ``vperm_lg``
+     - Count
+   * - Cells
+     - 31,502
+   * - Flops (all become ``SDFHx1``)
+     - 5,747
+   * - Clock gates (``ICGx1``)
+     - 121
+   * - Buffers
+     - 2,851
+   * - Standard-cell area
+     - 4,078 um2
+   * - Banks
+     - 4, 1,124 um2
+
+At 46% the standard cells and the banks ask for 11,300 um2, which is about 150 x 75 um at 2:1.
+The cell count is 43% above the plan and within the locked limit of 44,000. The partition flow
+uses 150.066 x 75.33 um (2,779 sites by 279 rows) until the RTL settles, with ``FOLD_ALUS`` now
+4. The sizes below are given for the plan's outline and for this one.
+
+The banks stand in one row flush with the outer edge, as two mirrored pairs. In each pair one
+bank is placed ``MY`` with its pins east and the other ``R0`` with its pins west, so the two face
+one pin-access channel. All 210 signal pins of a bank sit on one 33.6 um edge on M4, so a bank
+can't be turned. Two stacked banks would need 73.2 um against a partition 66 to 75 um tall, and
+a bank turned by 90 degrees leaves its M4 pins unable to escape on M4. The bank region is the
+outer 36 um, which is the bank height and a 2.4 um clearance. Stages 0 to 2 and 6 to 8, staging
+and the fold ALUs lie between the banks and the spine-facing edge.
+
+Pins sit on the edge that their prefix names. The west and east edges take pins on the
+horizontal layers, and the spine-facing edge on the vertical ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Tracks at 132 x 66 um
+     - Tracks at 150.1 x 75.3 um
+   * - West
+     - 405 (256 operand, 96 index, 32 mask, 4 handshake, 17 scan)
+     - 1,375 on M4 (48 nm pitch), 29% used
+     - 1,569 on M4, 26% used
+   * - East
+     - 264 (256 result data, 8 enables)
+     - 1,375 on M4, 19% used
+     - 1,569 on M4, 17% used
+   * - Spine-facing
+     - 1,042 (464 ``xo_``, 352 ``xi_``, 149 ``sq_``, 73 ``st_``, and ``clk``, ``rst_n``,
+       ``lg_id``)
+     - 2,145 on M5 (48 nm pitch) outside a 29 um sensor range, 49% used
+     - 2,522 on M5 outside the sensor range, 41% used
+
+Each local granule has its outbound and inbound pins side by side, in a column at the same x in
+every partition. The exchange partners of stages 3 to 5 differ only in the partition bits, so
+the middle stages run north to south in the spine and no network bit crosses the spine from west
+to east. Along the spine-facing edge, from the west:
+
+- The control pins (``sq_``, ``st_``, ``rst_n``, ``lg_id``) packed at one M5 track on both
+  sides of ``clk``, which sits about 20 um from the west corner.
+- Granule columns 0 to 3, each with its 58 ``xo_`` pins and then its 44 ``xi_`` pins at one M5
+  track, so a column is 102 pins and about 4.9 um wide. The columns are centred in equal slots
+  up to the sensor range, with gaps of 4 to 5 um between them.
+- The sensor range from x = 75.54 um to 104.54 um, free of pins. It is the sensor, its two 4 um
+  keep-outs and 0.5 um on each side, centred 60% along the width.
+- Granule columns 4 to 7, east of the sensor range.
+
+Top level
+~~~~~~~~~
+
+The four partitions stand in a column. North to south the column holds ``u_lg0``, a channel,
+``u_lg1``, the spine, ``u_lg2``, a channel and ``u_lg3``. The southern pair is mirrored about the
+x axis (``MX``), so every spine-facing edge faces the spine. A west strip and an east strip hold
+the port buffers and the clock entry. Every channel and strip is at most 12 um wide.
+
+The plan's spine of 40 um came from 17,000 cells. The first synthesis of the top's own logic,
+before the gather arbiter existed, gave 4,950 um2. With 15% more for scan flops and repair, at
+65% utilization across the die, and with the sensor's 28 x 24 um keep-out, the spine needs 56 um.
+With the real arbiter the top's own logic comes to 9,233 um2, which asks for about 96 um, so the
+spine will be set again once the arbiter's size is decided (section Open points).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Plan
+     - Floorplan script
+     - Derivation
+   * - Partition slot
+     - 132 x 66 um
+     - 150.066 x 75.33 um
+     - The partition outline, rounded up to whole sites and rows.
+   * - Strips, west and east
+     - 10 um
+     - 9.72 um (180 sites)
+     - Port buffers and the clock entry, under the 12 um limit.
+   * - Channels
+     - 10 um
+     - 8.1 um (30 rows)
+     - The outer partition's ``clk`` branch and repeaters for the crossing nets (1,039
+       buffers take about 80 um2), under the 12 um limit.
+   * - Spine
+     - 40 um
+     - 56.16 um (208 rows)
+     - The top's own cells at 65%, and the sensor with its keep-out.
+   * - Core margin
+     - 3 um
+     - 0.27 um (one row)
+     - Keeps the vias of the outer rails inside the die.
+   * - Die
+     - 152 x 330 um
+     - 169.5 x 374.2 um
+     - The slot and two strips wide, four slots, two channels, the spine and the margins
+       tall.
+
+The outer partitions cross their inner neighbour on M7, vertically, straight above their own pin
+columns. The plan counted about 700 such signals for an outer partition, and the RTL has 1,039,
+which is every spine-facing pin but ``clk``, which comes through the channel, and the tied
+``lg_id``. A 132 um partition has 2,062 M7 tracks at 64 nm pitch and a 150 um one has 2,344, so the
+crossing takes 50% or 44% of them before the power straps. The M7 pitch is wider than the M5 pin
+pitch, so the 102 wires of a granule column need about 6.5 um of M7 above a 4.9 um column and spread
+to its sides. The M7 straps of the top go only in the gaps between the pin columns, one ``VDD`` and
+``VSS`` pair in each gap of at least 5.6 um, 2 um clear of the columns. With gaps of 4 to 5 um
+between the granule columns, those straps go to the wider gaps beside the sensor range and the
+control pins. The crossing is the densest routing of the top, and the top's global route has to show
+it. We estimate an outer crossing at about 300 ps of wire and repeaters, which the
+register-to-register crossing cycles of the pipeline leave room for.
+
+The spine holds stages 3 to 5 in eight columns under the partitions' pin columns, the arbiter and
+sequencer at its centre and west, the register port at its west end, and the sensor.
+
+Sensor
+~~~~~~
+
+The analog team's thermal and droop sensor ``u_spine/u_ts`` is a 20 x 16 um black box east of
+the spine's centre, with its alarm pin facing east. A 4 um keep-out surrounds it as a hard
+placement blockage with M1 to M3 blocked, so it takes 28 x 24 um of the spine. The top centres
+it in the widest gap between the partitions' pin columns that lies east of their centre, which
+is the sensor range of the partition. The alarm runs about 56 um from the sensor pin to the
+``ts_alarm`` port on the east edge, against a limit of 200 ps from pin to port.
+
+The sensor has its own ``VDDA_TS`` supply at core voltage, fed from its own bump above it. We
+write its views from the stated figures.
+
+- The abstract has its digital pins on M4 on the west edge (``code[7:0]``, ``clk``, ``en`` and
+  ``thr[7:0]`` at a 0.576 um pitch) and ``alarm`` on M4 on the east edge. Its supplies are six
+  vertical M5 stripes each of ``VDDA_TS``, ``VSS`` and ``VDD``, over the full height, and M1 to
+  M3 are obstructed over the whole body.
+- The height of 16 um is not a multiple of the M4 pitch, so the sensor is placed ``R0`` or
+  ``MY`` only, with its origin on the 48 nm grid of the tracks. A flip about the x axis would
+  put its M4 pins 8 nm off the tracks.
+- The Liberty views have ``code`` 300 ps after ``clk`` at SS, ``en`` and ``thr`` with 120 ps
+  setup and 20 ps hold, and no timing arc on ``alarm``. The sensor draws 0.4 mW from
+  ``VDDA_TS``, 0.38 mW of leakage and 0.02 mW for its clock at 250 MHz, at every corner.
+
+Inside the spine, ``TS_CTRL`` drives ``en`` and ``thr`` straight from its ``rp_clk`` flops, and
+one ``rp_clk`` flop samples ``code``, which is synchronous to ``rp_clk``. The alarm goes to
+``ts_alarm`` without a flop, and a two-flop synchronizer brings it into ``TS_DATA``.
+
+Clocks
+------
+
+``clk`` enters at the west end of the spine. The top tree runs along the spine and up and down
+the west strip, and it reaches each partition's ``clk`` pin on the spine-facing edge about 20 um
+from the west corner. The mirrored partitions keep the pin at the same distance from the west
+corner, so all four internal trees are the same.
+
+The top balances its spine flops against the insertion delay inside the partitions, which their
+abstracts give. The outer partitions get the longer top branch, through the west strip and their
+channel, and the top tree adds the matching delay to the inner branches and the spine.
+
+Inside a partition, the banks' clock pins are served by a tree of their own that hangs on the
+register tree, so the bank read sits in the same cycle as the grant and data registers around
+it.
+
+``rp_clk`` serves the register port and the sensor interface only, at the spine's west end. It
+is asynchronous to ``clk``. An access to a ``clk`` register crosses by a full four-phase
+handshake, with a two-flop synchronizer (``vperm_sync``) on the request and on the
+acknowledge. The write flag, address and data are held in ``rp_clk`` flops while the request is
+high, and the read data in ``clk`` flops while the acknowledge is high, so they cross as
+qualified data without synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``u_regport`` ``csr_req``
+     - ``u_csr.u_req_sync``
+     - Synchronizer.
+   * - ``u_csr`` ``csr_ack``
+     - ``u_regport.u_ack_sync``
+     - Synchronizer.
+   * - ``u_regport`` ``we_q``, ``addr_q``, ``wdata_q``
+     - ``u_csr`` ``we_q``, ``addr_q``, ``wdata_q``
+     - Qualified by the synchronized request.
+   * - ``u_csr`` ``csr_rdata``
+     - ``u_regport`` ``rp_rdata``
+     - Qualified by the synchronized acknowledge.
+   * - ``u_ts`` ``alarm``
+     - ``u_regport.u_alarm_sync``
+     - Synchronizer. The pin is asynchronous.
+   * - ``rst_n``, ``rp_rst_n`` ports
+     - ``vperm_rst_sync``
+     - Reset synchronizer.
+
+The ``clk`` side captures the held fields on the third ``clk`` edge after the request rises at
+the earliest, which leaves them at least two ``clk`` periods and one ``rp_clk`` period. The
+constraints bound every path between the two clocks to 1.0 ns without clock latency and check
+no hold on them. The crossing relies on the minimum reset length of four cycles and on ``clk`` being
+faster than about 0.8 times ``rp_clk``, which holds in ``func`` by a factor of 4. The crossing is
+not used in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - ``func``
+     - 1.0 ns
+     - 8 ps, 30 ps
+   * - ``rp_clk``
+     - ``func``
+     - 4.0 ns
+     -
+   * - ``clk``, ``rp_clk``
+     - ``shift``
+     - 10.0 ns
+     -
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition's port budgets are our own. We derive them from the pipeline, in which every
+crossing starts at a register and ends at a register or a few switch levels after one. An outer
+partition's crossing runs about 300 ps of M7 over its inner neighbour, so the same budgets hold in
+all four placements. Budgets count from the mean clock arrival at the registers, like the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget in mode ``func``
+     - Reason
+   * - ``op_*``, ``ix_*``
+     - Input 450 ps and 500 ps
+     - The top's 400 ps and 450 ps and 50 ps of west strip. The buses meet their first flops
+       through an enable at most.
+   * - ``res_*``
+     - Output 450 ps
+     - The top's 400 ps and 50 ps of east strip. Results leave from flops.
+   * - ``xo_*``, ``st_*``
+     - Output 750 ps
+     - Outbound flops sit at the spine-facing edge and keep 250 ps of the cycle.
+   * - ``xi_*``
+     - Input 400 ps
+     - The spine flop, its edge buffer and the outer partition's M7 wire. Stages 6 to 8 follow
+       in the partition.
+   * - ``sq_*``, ``rst_n``
+     - Input 450 ps
+     - Control starts further west in the spine.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - Half the cycle at speed, 3 ns of the 10 ns cycle in ``shift``
+     - Tester strobes.
+
+Every input is driven by a ``BUFx4``. The ``xo_`` and ``st_`` outputs see 12 fF, the first stretch
+of M7 before the top's repeaters, and the result and scan outputs 4 fF. The banks have only a
+typical Liberty view, so they carry a 10% derate, and every other cell and net has 5% early and
+late.
+
+Resets
+------
+
+Each domain has one reset, active low, synchronized in its own domain by two flops and applied
+synchronously, because ASAP7 scan flops have no asynchronous reset. Only control state is reset,
+and datapath flops and bank contents are not. A reset of one domain leaves the other running,
+and the crossings between them return to idle. The visible outcome of each case is given in the
+interface document, section Resets.
+
+``rst_n`` alone
+  The sequencer, the arbiter, the skid buffers, the partitions' control state and the
+  ``clk``-side registers return to their reset values. Micro-ops and beats in flight are dropped
+  and give no result. ``op_ready``, ``ix_ready`` and ``uop_ready`` stay low while the reset is
+  asserted and for three ``clk`` cycles after ``rst_n`` rises, and ``res_valid`` and
+  ``red_valid`` stay low. The banks keep their contents, but a gather must follow a new
+  ``LOAD``. A register-port access to a ``clk`` register waits until the ``clk`` side is out of
+  reset, and the ``rp_clk`` registers keep working.
+
+``rp_rst_n`` alone
+  The register port, its crossing and the sensor interface return to idle, and ``TS_CTRL``
+  returns to 0, which disables the sensor. ``rp_ack`` stays low while the reset is asserted and
+  for three ``rp_clk`` cycles after it rises. An access pending at the reset is lost, and a
+  write to a ``clk`` register may or may not have been performed. The ``clk`` side keeps
+  running.
+
+The ``clk`` reset reaches each partition as ``rst_n`` on its spine-facing edge, already
+synchronized in the spine.
+
+Power
+-----
+
+The supplies are ``VDD``, ``VSS`` and the sensor's ``VDDA_TS``.
+
+- Partitions have M1 rails, and M5 and M6 straps, with their supply pins on M6. The banks get a
+  grid that reaches their M4 supply pins.
+- The top's own rows (spine, channels and strips) get M1 and M2 rails along the rows, M5 and
+  M6 straps on a 5.4 um pitch, and M7 straps. M6 and M8 both run horizontally, so only M7 straps
+  join these rows to the upper grid.
+- M7 straps over the partitions join the partitions' M6 pins to the upper grid. They go only in
+  the gaps between the spine-facing pin columns that are wide enough for a ``VDD`` and ``VSS``
+  pair with 2 um clear on each side (5.6 um), and in the strips, so the crossing tracks above the
+  columns stay free.
+- M9 straps run under the bump columns, and M8 straps tie them across the die every 10.8 um. The
+  via connections use the kit's cut pitches.
+- ``VDDA_TS`` has its own bump above the sensor and its own M6 to M8 straps over the sensor, down
+  to the sensor's M5 stripes. It is a distinct net in LVS.
+
+The bumps stand 40 um apart along a row, and rows are 40 um apart with every other row shifted by
+half a pitch, so the M9 straps run on a 20 um column pitch. Along a row ``VDD`` and ``VSS``
+alternate. The ``VDDA_TS`` bump sits over the sensor's middle row, where its M9 strap clears the
+other columns, and regular bumps within 30 um of it are dropped. On a 169.5 x 374.2 um die this
+gives eight M9 columns and nine rows, 36 sites before that drop. The IR analysis models each bump
+as 16 um of M9 strap under its pad, fed at five points along it.
+
+Static IR drop on ``VDD`` and ``VSS`` is limited to 3% per rail. The drops of the two levels add,
+so the limit is shared out between them. Every SRAM macro is taken to draw 3 mW, 12 mW for the
+four banks of a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Partition
+     - Top
+     - At 0.63 V
+   * - ``VDD``, ``VSS``
+     - 1%
+     - 2%
+     - 6.3 mV and 12.6 mV
+   * - ``VDDA_TS``
+     -
+     - 2%
+     - 12.6 mV
+
+Scan
+----
+
+Every flop is scanned. The flow swaps flops to ``SDFH*`` cells and stitches the chains by
+location in the team's own scripts, because the flow's own scan replacement fails on ASAP7.
+``SDFH*`` cells have only an inverted output, so the swap keeps the functional polarity and the
+chains account for the inversion. Chains never mix clocks. Clock gates are ``ICGx*`` cells
+from Yosys ``clockgate``, with ``SE`` on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Where
+   * - 0 to 31
+     - ``clk``
+     - Partitions, eight each, ``u_lg0`` first.
+   * - 32 to 35
+     - ``clk``
+     - Spine.
+   * - 36
+     - ``rp_clk``
+     - Register port and sensor interface.
+
+The partition declares ``scan_in[7:0]`` and ``scan_out[7:0]`` in its RTL, and the top brings
+every chain out. Shift runs at 100 MHz on both clocks in mode ``shift``, with ``scan_en`` high.
+In the first stitched top, before the arbiter was added, chain 36 held 134 flops and the four
+spine chains on ``clk`` 1,474 or 1,475 each, so the chains are balanced to one flop.
+
+Open points
+-----------
+
+The figures above that come from runs are first results on RTL that is still being written. We
+keep here what does not hold yet, and what has not been run.
+
+- The first synthesis of the partition gave 31,502 cells with eight fold ALUs, against 22,000
+  planned and a limit of 44,000. ``FOLD_ALUS`` is 4 from now on.
+- The first synthesis of the gather arbiter alone (``WINDOW`` = 12, ``DLV_LAT`` = 8, without
+  clock gating) gave 48,472 cells, 7,768 flops and 6,526 um2. The 32 lane modules take 34,300
+  cells, of which the index store is 3,840 flops, and the pairwise pick takes 8,246. Each entry
+  of the window costs about 4,000 cells there, and with ``DLV_LAT`` = 6 a window of 10 would
+  still leave one crossing register of margin.
+- The top synthesized with the real arbiter has 69,299 cells (9,233 um2), of which 62,926 are
+  logic without buffers and ties, and 12,805 flops. The arbiter takes about 29,000 cells and
+  6,800 flops, most of them its per-lane index store. The top's own cells are limited to 34,000,
+  twice the plan's spine, and the synthesized netlist may hold 51,000 without buffers and ties,
+  so the top misses its limit by about 12,000 cells. At 65% utilization with 15% for scan and
+  repair the spine would need about 96 um instead of 56. A smaller index store, with fewer beats
+  held per lane or the indices kept in the partitions' queues until needed, would bring both
+  back.
+- Placed timing of the partition at SS, after global placement and before repair, has a worst
+  slack of -452 ps. The long paths start at the partition's pins. A slot control is used in its
+  arrival cycle through the index queue into the prefix counts (-452 ps) and into the rank
+  routing of stages 0 to 2 (-381 ps), and stages 6 to 8 route on ``xi_tag`` right after the
+  crossing (-263 ps). Inside, the fold ALU and the merge take one cycle together (-101 ps). The
+  slot controls will be registered in the partition and issued a cycle earlier, and the prefix
+  counts computed from registers, which leaves the latency as it is. Stages 6 to 8 get either a
+  crossing register, which adds a cycle to every slide and compress (worst 8 and 9 cycles, the
+  second exactly at the bound), or their settings computed in the spine and sent registered,
+  which adds none.
+- Placed timing of the top at SS, with an earlier stand-in for the arbiter and before repair,
+  fails on the sequencer's decode of a queued micro-op into its remaining-beat count (31 levels,
+  -176 ps), on the index queue pointer into the slot select (-142 ps), and in stages 4 and 5,
+  where the (age, lane) comparison is a ripple chain of about 530 ps (-81 ps). A tree compare,
+  or an order bit computed at stage 3, takes the last one under the cycle.
+- The RTL has 1,039 crossing signals per outer partition against the 700 reviewed. The gaps of 4
+  to 5 um between granule columns are too narrow for an M7 strap pair, so the partitions' M6
+  grid meets M7 only in the strips, beside the sensor range and beside the control pins. The
+  partition and top IR analyses have to show that this is enough.
+- The transpose and bit-reversal gathers run near 4 elements a cycle, and their figure stays on
+  the list of misses.
+- The gather loop above was checked in the datapath with a stand-in arbiter, and the window in
+  the arbiter's own test. The two have not yet run together outside the bench.
+- The first bench runs on the unfinished RTL pass runs ``gather``, ``regs`` and ``reset``. The
+  others fail on reduction results, on the identity of an empty signed ``REDMIN``, and in run
+  ``gaps`` on a masked slide-down beat that leaves 11 cycles after its last source beat under
+  45% valid gaps. The four-state check fails, because Icarus cannot yet elaborate the RTL.
+- Clock tree, routing, extraction, IR drop, DRC, LVS and sign-off have not been run at either
+  level.
