@@ -1,0 +1,267 @@
+// Four-state check that no control output of vperm is unknown after both resets.
+`timescale 1ns / 1ps
+
+module vperm_xcheck_tb;
+
+  localparam int UOPS = 7;
+  localparam int OPERAND_BEATS = 14;
+  localparam int INDEX_BEATS = 9;
+  localparam int VECTOR_WRITES = 4;
+  localparam int REDUCTIONS = 1;
+  localparam int TIMEOUT_CYCLES = 3000;
+
+  // DUT PORTS
+  logic clk;
+  logic rst_n;
+  logic rp_clk;
+  logic rp_rst_n;
+  logic scan_en;
+  logic [36:0] scan_in;
+  logic [36:0] scan_out;
+  logic uop_valid;
+  logic uop_ready;
+  logic [63:0] uop_data;
+  logic op_valid;
+  logic op_ready;
+  logic [1023:0] op_data;
+  logic ix_valid;
+  logic ix_ready;
+  logic [383:0] ix_index;
+  logic [31:0] ix_mask;
+  logic res_valid;
+  logic [1023:0] res_data;
+  logic [31:0] res_we;
+  logic [4:0] res_beat;
+  logic res_last;
+  logic red_valid;
+  logic [63:0] red_data;
+  logic ts_alarm;
+  logic rp_req;
+  logic rp_we;
+  logic [7:0] rp_addr;
+  logic [31:0] rp_wdata;
+  logic rp_ack;
+  logic [31:0] rp_rdata;
+
+  vperm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rp_clk(rp_clk),
+    .rp_rst_n(rp_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .uop_valid(uop_valid),
+    .uop_ready(uop_ready),
+    .uop_data(uop_data),
+    .op_valid(op_valid),
+    .op_ready(op_ready),
+    .op_data(op_data),
+    .ix_valid(ix_valid),
+    .ix_ready(ix_ready),
+    .ix_index(ix_index),
+    .ix_mask(ix_mask),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_we(res_we),
+    .res_beat(res_beat),
+    .res_last(res_last),
+    .red_valid(red_valid),
+    .red_data(red_data),
+    .ts_alarm(ts_alarm),
+    .rp_req(rp_req),
+    .rp_we(rp_we),
+    .rp_addr(rp_addr),
+    .rp_wdata(rp_wdata),
+    .rp_ack(rp_ack),
+    .rp_rdata(rp_rdata)
+  );
+
+  // MICRO-OPS
+  // LOAD group 0 (LMUL 1), SLIDEUP by 3, masked SLIDEDOWN by 33, GATHER from group 0,
+  // COMPRESS, masked REDMAX, and a reserved opcode.
+  logic [63:0] uops [UOPS];
+  initial begin
+    uops[0] = {16'd0, 16'd0, 5'd0, 11'd128, 5'd0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 4'd0};
+    uops[1] = {16'd0, 16'd3, 5'd0, 11'd128, 5'd0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 4'd1};
+    uops[2] = {16'd0, 16'd33, 5'd0, 11'd100, 5'd0, 1'b0, 2'd0, 1'b1, 2'd0, 1'b0, 4'd2};
+    uops[3] = {16'd0, 16'd0, 5'd0, 11'd64, 5'd0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 4'd3};
+    uops[4] = {16'd0, 16'd0, 5'd0, 11'd40, 5'd0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 4'd4};
+    uops[5] = {16'd0, 16'd0, 5'd0, 11'd20, 5'd0, 1'b0, 2'd0, 1'b1, 2'd0, 1'b0, 4'd10};
+    uops[6] = {16'd0, 16'd0, 5'd0, 11'd9, 5'd0, 1'b0, 2'd0, 1'b0, 2'd0, 1'b0, 4'd7};
+  end
+
+  // Operand beats: 4 for the LOAD, 4 for the slide-up, 3 for the slide-down (source beats 1
+  // to 3), 2 for the compress and 1 for the reduction
+  function automatic logic [1023:0] operand(input int ordinal);
+    logic [1023:0] beat;
+    for (int g = 0; g < 32; g++) begin
+      beat[32*g +: 32] = 32'h0101_0101 * (ordinal + 1) + 32'(g) * 32'h0001_0003;
+    end
+    return beat;
+  endfunction
+
+  // Index beats: 4 for the slide-down, 2 for the gather, 2 for the compress, 1 for the reduction
+  function automatic logic [383:0] indices(input int ordinal);
+    logic [383:0] beat;
+    for (int l = 0; l < 32; l++) begin
+      beat[12*l +: 12] = 12'((l * 7 + ordinal * 5) % 128);
+    end
+    return beat;
+  endfunction
+
+  // CLOCKS AND RESETS
+  initial begin
+    clk = 1'b0;
+    forever #0.5 clk = ~clk;
+  end
+
+  initial begin
+    rp_clk = 1'b0;
+    #0.37;
+    forever #2.0 rp_clk = ~rp_clk;
+  end
+
+  // CHECKS
+  int cycle;
+  bit checking;
+  int last_count;
+  int red_count;
+
+  task automatic fail(input string message);
+    $display("XCHECK FAIL at %0t: %s", $time, message);
+    $finish;
+  endtask
+
+  // Icarus reports every concatenation as unknown, so the outputs are gathered in variables first.
+  logic [5:0] handshake;
+  logic [37:0] result_control;
+  logic [1:0] port_control;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    handshake = {uop_ready, op_ready, ix_ready, res_valid, red_valid, ts_alarm};
+    result_control = {res_we, res_beat, res_last};
+    if (checking) begin
+      if ($isunknown(handshake)) begin
+        fail($sformatf("unknown handshake output: uop_ready %b op_ready %b ix_ready %b res_valid %b red_valid %b ts_alarm %b",
+                       uop_ready, op_ready, ix_ready, res_valid, red_valid, ts_alarm));
+      end
+      if ($isunknown(result_control)) begin
+        fail($sformatf("unknown result control: res_we %b res_beat %b res_last %b", res_we, res_beat, res_last));
+      end
+      if (res_valid && res_last) begin
+        last_count = last_count + 1;
+      end
+      if (red_valid) begin
+        red_count = red_count + 1;
+      end
+      if (cycle > TIMEOUT_CYCLES) begin
+        fail($sformatf("watchdog: %0d of %0d res_last and %0d of %0d reductions after %0d cycles",
+                       last_count, VECTOR_WRITES, red_count, REDUCTIONS, cycle));
+      end
+    end
+  end
+
+  always @(posedge rp_clk) begin
+    port_control = {rp_ack, ts_alarm};
+    if (checking && $isunknown(port_control)) begin
+      fail($sformatf("unknown register-port output: rp_ack %b ts_alarm %b", rp_ack, ts_alarm));
+    end
+  end
+
+  // DRIVERS
+  // Each bus runs on its own, because a beat on one bus may wait for a beat on another.
+  task automatic send_uops;
+    for (int k = 0; k < UOPS; k++) begin
+      @(negedge clk);
+      uop_valid = 1'b1;
+      uop_data = uops[k];
+      do @(posedge clk); while (!uop_ready);
+      @(negedge clk);
+      uop_valid = 1'b0;
+    end
+  endtask
+
+  task automatic send_operands;
+    for (int k = 0; k < OPERAND_BEATS; k++) begin
+      @(negedge clk);
+      op_valid = 1'b1;
+      op_data = operand(k);
+      do @(posedge clk); while (!op_ready);
+      @(negedge clk);
+      op_valid = 1'b0;
+    end
+  endtask
+
+  task automatic send_indices;
+    for (int k = 0; k < INDEX_BEATS; k++) begin
+      @(negedge clk);
+      ix_valid = 1'b1;
+      ix_index = indices(k);
+      ix_mask = 32'hA5C3_0FF1 ^ (32'h1111_1111 * k);
+      do @(posedge clk); while (!ix_ready);
+      @(negedge clk);
+      ix_valid = 1'b0;
+    end
+  endtask
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data);
+    @(negedge rp_clk);
+    rp_req = 1'b1;
+    rp_we = write;
+    rp_addr = address;
+    rp_wdata = data;
+    do @(posedge rp_clk); while (rp_ack !== 1'b1 && cycle < TIMEOUT_CYCLES);
+    @(negedge rp_clk);
+    rp_req = 1'b0;
+  endtask
+
+  initial begin
+    cycle = 0;
+    checking = 1'b0;
+    last_count = 0;
+    red_count = 0;
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    uop_valid = 1'b0;
+    uop_data = '0;
+    op_valid = 1'b0;
+    op_data = '0;
+    ix_valid = 1'b0;
+    ix_index = '0;
+    ix_mask = '0;
+    rp_req = 1'b0;
+    rp_we = 1'b0;
+    rp_addr = '0;
+    rp_wdata = '0;
+
+    repeat (8) @(negedge rp_clk);
+    rst_n = 1'b1;
+    rp_rst_n = 1'b1;
+    @(negedge clk);
+    checking = 1'b1;
+
+    fork
+      send_uops();
+      send_operands();
+      send_indices();
+      begin
+        register_access(1'b0, 8'h00, 32'd0);
+        register_access(1'b1, 8'h01, 32'h1234_5678);
+        register_access(1'b1, 8'h02, 32'h0000_0110);
+        register_access(1'b0, 8'h10, 32'd0);
+        register_access(1'b0, 8'h12, 32'd0);
+      end
+    join
+
+    wait (last_count == VECTOR_WRITES && red_count == REDUCTIONS);
+    register_access(1'b0, 8'h10, 32'd0);
+    repeat (20) @(posedge clk);
+    $display("XCHECK PASS after %0d cycles", cycle);
+    $finish;
+  end
+
+endmodule
