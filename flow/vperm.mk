@@ -1,0 +1,101 @@
+# TOP LEVEL vperm
+# Each step runs again only when the content of its inputs changed (flow/common/stage.sh), and
+# every later step follows it, since its key includes the key of the step before.
+
+TOP_CONFIG := $(CURDIR)/flow/vperm/config.mk
+TOP_FLOW := $(CURDIR)/flow/vperm
+TOP_WORK := $(CURDIR)/build/vperm
+TOP_RESULTS := $(TOP_WORK)/results/asap7/vperm/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/vperm/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_STAGE := $(CURDIR)/flow/common/stage.sh
+TOP_COMMON := $(CURDIR)/flow/common
+
+# Views of the partition and the sensor, and the RTL list, may be pointed elsewhere for bring-up.
+TOP_LG_VIEWS ?= $(CURDIR)/build/vperm_lg/abstract
+TOP_TS_VIEWS ?= $(CURDIR)/views
+TOP_RTL ?= $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+# Flops map to DFFHQNx*, whose scan twins are SDFHx*; DFFHQx4 has none. The platform sets
+# DONT_USE_CELLS itself, so the list goes on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+TOP_THREADS := 4
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_RTL="$(TOP_RTL)" \
+  TOP_LG_VIEWS=$(TOP_LG_VIEWS) TOP_TS_VIEWS=$(TOP_TS_VIEWS)
+TOP_SETTINGS = $(TOP_DONT_USE) $(TOP_THREADS) $(TOP_RTL) $(TOP_LG_VIEWS) $(TOP_TS_VIEWS)
+TOP_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/check_flow.tcl
+
+# The partition's own flow writes its abstract, unless other views are named.
+TOP_VIEWS = $(if $(filter $(CURDIR)/build/vperm_lg/abstract,$(TOP_LG_VIEWS)),lg-abstract)
+
+.PHONY: top-synth top-floorplan top-place top-report top-picture top-check top-early top-bumps top-clean
+
+top-synth: $(TOP_VIEWS)
+	@$(TOP_STAGE) $(TOP_STAMPS) synth - $(TOP_RESULTS)/1_2_yosys.v \
+	  "$(TOP_RTL) $(TOP_CONFIG)#SOURCES $(TOP_CONFIG)#MACROS $(TOP_CONFIG)#LIBRARIES \
+	  $(TOP_CONFIG)#SYNTHESIS $(TOP_COMMON)/synth.tcl $(TOP_LG_VIEWS)/vperm_lg_slow.lib \
+	  $(TOP_TS_VIEWS)/vperm_ts_ss.lib" "$(TOP_SETTINGS)" \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys
+	@$(TOP_STAGE) $(TOP_STAMPS) netlist - $(TOP_RESULTS)/1_synth.odb \
+	  "$(TOP_RESULTS)/1_2_yosys.v $(CURDIR)/constraints/vperm.sdc $(TOP_CONFIG)#LIBRARIES \
+	  $(TOP_LG_VIEWS)/vperm_lg.lef $(TOP_TS_VIEWS)/vperm_ts.lef" "$(TOP_SETTINGS)" \
+	  $(TOP_ORFS) do-1_synth
+	@grep -E "cells|Chip area" $(TOP_WORK)/reports/asap7/vperm/base/synth_stat.txt | tail -3
+
+top-floorplan: top-synth
+	@$(TOP_STAGE) $(TOP_STAMPS) floorplan netlist $(TOP_RESULTS)/2_1_floorplan.odb \
+	  "$(TOP_CONFIG)#FLOORPLAN $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl \
+	  $(TOP_COMMON)/query.tcl $(TOP_COMMON)/scan_swap.tcl $(TOP_FLOW)/floorplan_scan.tcl \
+	  $(TOP_FLOW)/scan_enable.tcl $(TOP_COMMON)/layers.tcl $(TOP_COMMON)/rc.tcl" \
+	  "$(TOP_SETTINGS)" $(TOP_ORFS) do-2_1_floorplan
+	@$(TOP_STAGE) $(TOP_STAMPS) macros floorplan $(TOP_RESULTS)/2_2_floorplan_macro.odb \
+	  "" "" $(TOP_ORFS) do-2_2_floorplan_macro
+	@$(TOP_STAGE) $(TOP_STAMPS) tapcell macros $(TOP_RESULTS)/2_3_floorplan_tapcell.odb \
+	  "" "" $(TOP_ORFS) do-2_3_floorplan_tapcell
+	@$(TOP_STAGE) $(TOP_STAMPS) pdn tapcell $(TOP_RESULTS)/2_floorplan.odb \
+	  "$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/pdn_finish.tcl" "" \
+	  $(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	@$(TOP_STAGE) $(TOP_STAMPS) floorplan-checks pdn $(TOP_LOGS)/check_floorplan.log \
+	  "$(TOP_COMMON)/check_flow.tcl" "" \
+	  $(TOP_CHECK) RUN_LOG_NAME_STEM=check_floorplan FLOW_CHECK_ODB=2_floorplan.odb FLOW_CHECK_STAGE=floorplan
+
+top-place: top-floorplan
+	@$(TOP_STAGE) $(TOP_STAMPS) global-place floorplan-checks $(TOP_RESULTS)/3_3_place_gp.odb \
+	  "$(TOP_CONFIG)#PLACEMENT $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/supplies.tcl \
+	  $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_enable.tcl" "" \
+	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@$(TOP_STAGE) $(TOP_STAMPS) global-place-checks global-place $(TOP_LOGS)/check_global_place.log \
+	  "" "" $(TOP_CHECK) RUN_LOG_NAME_STEM=check_global_place FLOW_CHECK_ODB=3_3_place_gp.odb \
+	  FLOW_CHECK_STAGE=global_place
+	@$(TOP_STAGE) $(TOP_STAMPS) resize global-place-checks $(TOP_RESULTS)/3_4_place_resized.odb \
+	  "" "" $(TOP_ORFS) do-3_4_place_resized
+	@$(TOP_STAGE) $(TOP_STAMPS) detail-place resize $(TOP_RESULTS)/3_place.odb \
+	  "" "" $(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	@$(TOP_STAGE) $(TOP_STAMPS) place-checks detail-place $(TOP_LOGS)/check_place.log \
+	  "" "" $(TOP_CHECK) RUN_LOG_NAME_STEM=check_place FLOW_CHECK_ODB=3_place.odb FLOW_CHECK_STAGE=place
+
+top-report: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# QT_QPA_PLATFORM lets the layout viewer draw without a display.
+top-picture: top-place
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_WORK)/vperm_placed.png \
+	  openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl
+
+# CI holds the floorplan to its targets and runs sign-off's early checks on it, with its taps.
+# TOP_CHECK_STAGE=3_place does both on the placed database instead.
+TOP_CHECK_STAGE ?= 2_floorplan
+top-check: top-floorplan
+	TOP_DB=$(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl
+
+top-early: top-floorplan
+	signoff run signoff/vperm.toml --early $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb --out $(TOP_WORK)/early
+
+# The bump plan's feed points for sign-off, committed as signoff/vperm.bumps.toml.
+top-bumps: top-floorplan
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS=$(CURDIR)/signoff/vperm.bumps.toml \
+	  openroad -no_init -no_splash -exit $(TOP_FLOW)/bump_sources.tcl
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS)

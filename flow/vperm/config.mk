@@ -1,0 +1,79 @@
+export DESIGN_NAME = vperm
+export DESIGN_NICKNAME = vperm
+export PLATFORM = asap7
+
+VPERM_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_COMMON = $(VPERM_ROOT)/flow/common
+export TOP_FLOW = $(VPERM_ROOT)/flow/vperm
+
+# SOURCES
+# The RTL list is design.json's. The partition's own file stays out, so that its instances bind
+# to the Liberty black box: read from its RTL, slang would pass FOLD_ALUS to a cell that has no
+# parameters.
+TOP_RTL ?= $(addprefix $(VPERM_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(VPERM_ROOT)/design.json))
+export VERILOG_FILES = $(filter-out %/vperm_lg.sv,$(TOP_RTL))
+export SDC_FILE = $(VPERM_ROOT)/constraints/vperm.sdc
+
+# MACROS
+# The partition's abstract comes from its own flow, the sensor's views from the analog team.
+TOP_LG_VIEWS ?= $(VPERM_ROOT)/build/vperm_lg/abstract
+TOP_TS_VIEWS ?= $(VPERM_ROOT)/views
+export ADDITIONAL_LEFS = $(TOP_LG_VIEWS)/vperm_lg.lef $(TOP_TS_VIEWS)/vperm_ts.lef
+export ADDITIONAL_LIBS = $(TOP_LG_VIEWS)/vperm_lg_slow.lib $(TOP_TS_VIEWS)/vperm_ts_ss.lib
+TOP_FAST_LIBS = $(TOP_LG_VIEWS)/vperm_lg_fast.lib $(TOP_TS_VIEWS)/vperm_ts_ff.lib
+
+# LIBRARIES
+# As in the partition: LVT gives flops, clock gates and buffers, and SLVT serves timing repair.
+# Synthesis maps at the slow corner; repair sees slow and fast.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_FAST_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
+
+# SYNTHESIS
+# The spine is flat in the top. The partitions and the sensor are black boxes.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# FLOORPLAN
+# Die and core follow from the partition's outline (outline.tcl). Rows cover the core, and the
+# partitions and the sensor's keep-out cut them. The floorplan script places the macros and the
+# pins, so the macro placer and the pin placer find nothing left to do. Synthesis buffers come
+# out here and the resizer buffers again from placement, because chains of up to seven BUFx2
+# from synthesis stood on the broadcast nets of the spine.
+export DIE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl $(TOP_LG_VIEWS)/vperm_lg.lef die)
+export CORE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl $(TOP_LG_VIEWS)/vperm_lg.lef core)
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_scan.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_finish.tcl
+export FASTROUTE_TCL = $(FLOW_COMMON)/layers.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# Every pin is fixed before placement, so the chains are stitched after the timing-driven global
+# placement, not after the placement without pins, which the flow skips. The scan enable's
+# buffer tree is built again there from the placed loads.
+# Timing-driven global placement is off: its first resizing pass on this netlist did not end
+# within 15 minutes, while the resizing after placement takes about 90 seconds.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_COMMON)/supplies.tcl
+export SCAN_CHAINS = 32:clk 33:clk 34:clk 35:clk 36:rp_clk
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y

@@ -1,0 +1,81 @@
+export DESIGN_NAME = vperm_lg
+export DESIGN_NICKNAME = vperm_lg
+export PLATFORM = asap7
+
+VPERM_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_COMMON = $(VPERM_ROOT)/flow/common
+export LG_FLOW = $(VPERM_ROOT)/flow/vperm_lg
+
+# SOURCES
+# The partition's RTL is the file list of its design description.
+LG_RTL_LIST := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(VPERM_ROOT)/designs/vperm_lg.json)
+export VERILOG_FILES ?= $(addprefix $(VPERM_ROOT)/,$(LG_RTL_LIST))
+export SDC_FILE = $(VPERM_ROOT)/constraints/vperm_lg.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# LIBRARIES
+# LVT is the first Vt, so it gives the flops, clock gates and buffers; SLVT serves timing repair.
+# Synthesis maps at the slow corner; repair sees slow and fast.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
+
+# SYNTHESIS
+# Without the platform's adder map and ABC's generic pass, the final mapping sees whole adders
+# and comparators and maps them for delay. Flat synthesis keeps each register's full
+# hierarchical name, which is all that timing reports and equivalence need here.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# FLOORPLAN
+# Outline from the synthesized area at 46% utilization and 2:1, on the row and site grid. The
+# core lies 0.54 um (two rows) inside the die, and the banks stand on its north (outer) edge.
+export DIE_AREA = 0 0 150.066 75.330
+export CORE_AREA = 0.540 0.540 149.526 74.790
+export FOOTPRINT_TCL = $(LG_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LG_FLOW)/banks.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(LG_FLOW)/pdn.tcl
+export FASTROUTE_TCL = $(FLOW_COMMON)/layers.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Pins, columns and banks, in microns of the partition's own frame. The sensor's 20 um and its
+# 4 um keep-out on each side, with 0.5 um to spare on each side, centred 60% along the width,
+# stay free of pins.
+export LG_UTILIZATION = 46
+export LG_GRANULES = 8
+export LG_WEST_COLUMNS = 4
+export LG_SENSOR_GAP = 75.54 104.54
+export LG_CLOCK_X = 20.0
+export LG_CONTROL_TRACKS = 1
+export LG_COLUMN_TRACKS = 1
+export LG_PIN_MARGIN = 2.0
+export LG_BANK_REGION = 36.0
+export LG_BANK_CHANNEL = 10.0
+export LG_CHANNEL_DENSITY = 40
+export LG_M5_PITCH = 5.4
+export LG_M6_PITCH = 5.4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LG_FLOW)/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_COMMON)/supplies.tcl
+export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:clk
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y

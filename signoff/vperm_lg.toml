@@ -1,0 +1,111 @@
+include = "signoff/vperm_lg.limits.toml"
+design = "designs/vperm_lg.json"
+
+[files]
+synth = "build/vperm_lg/results/asap7/vperm_lg/base/1_2_yosys.v"
+odb = "build/vperm_lg/results/asap7/vperm_lg/base/6_final.odb"
+gds = "build/vperm_lg/results/asap7/vperm_lg/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vperm_lg.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vperm_lg.sdc"]
+
+# MACROS
+# The bench runs the whole unit, so the sensor of the spine needs its model too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "vperm_ts"
+model = ["views/vperm_ts_model.sv"]
+
+# PORT BUDGETS
+# Derived from the pipeline in the constraints: crossings to and from the spine are register to
+# register or register to a few mux levels, and the west and east edges add 50 ps of strip to the
+# top's budgets. Drivers and loads follow the constraints.
+[[timing.port]]
+name = ["op_*"]
+input_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["ix_*"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["res_*"]
+output_ns = [0.0, 0.450]
+load_ff = 4
+
+[[timing.port]]
+name = ["xo_*"]
+output_ns = [0.0, 0.750]
+load_ff = 12
+
+[[timing.port]]
+name = ["st_*"]
+output_ns = [0.0, 0.750]
+load_ff = 12
+
+[[timing.port]]
+name = ["xi_*"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["sq_*", "rst_n"]
+input_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["lg_id"]
+input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+load_ff = 4
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops become scan flops after floorplan and the chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["st_fold_half"]
+reason = "st_fold_half tells the spine whether a reduction beat takes two cycles; it is fixed by FOLD_ALUS"
