@@ -1,0 +1,1576 @@
+// Micro-op sequencer: input queues, slot issue to the partitions, result slots and output registers.
+module vperm_seq
+  import vperm_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,             // synchronized
+
+  // MICRO-OP, OPERAND AND INDEX HANDSHAKES
+  input  logic            uop_valid,
+  output logic            uop_ready,
+  input  logic [63:0]     uop_data,
+  input  logic            op_valid,
+  output logic            op_ready,
+  input  logic            ix_valid,
+  output logic            ix_ready,
+  input  logic [31:0]     ix_mask,
+
+  // INPUT SLOT
+  output logic            sq_in_valid,
+  output logic            sq_in_pop_op,
+  output logic            sq_in_pop_ix,
+  output logic            sq_in_net,
+  output logic            sq_in_fold,
+  output logic            sq_in_compress,
+  output logic            sq_in_first,
+  output logic            sq_in_sew64,
+  output logic [4:0]      sq_in_rot,
+  output logic [5:0]      sq_in_bound,
+  output logic            sq_in_load,
+  output logic [6:0]      sq_in_row,
+  output logic            sq_in_fwd,
+  output logic            net_compress,      // stage 3 routes by rank this cycle
+
+  // EAST SLOT
+  output logic            sq_out_write,
+  output logic [5:0]      sq_out_split,
+  output logic            sq_out_hi_cur,
+  output logic [1:0]      sq_out_store,
+  output logic [31:0]     sq_out_we,
+  output logic            sq_out_ret,
+  output logic            sq_out_stage,
+  output logic [TW-1:0]   sq_out_entry,
+  output logic            sq_out_red,
+  output logic [2:0]      sq_out_red_op,
+  output logic            sq_out_red_first,
+  output logic            sq_out_red_phase,
+  output logic            sq_out_red_unsigned,
+  output logic            sq_out_sew64,
+
+  // GATHER ARBITER
+  output logic            cmd_valid,
+  input  logic            cmd_ready,
+  output logic            cmd_sew64,
+  output logic [1:0]      cmd_group,
+  output logic [1:0]      cmd_lmul_log2,
+  output logic [10:0]     cmd_vl,
+  output logic            cmd_masked,
+  output logic            ixb_valid,
+  input  logic            ixb_ready,
+  output logic [383:0]    ixb_index,
+  output logic [31:0]     ixb_mask,
+  input  logic [15:0]     gnt_valid,
+  output logic [31:0]     dlv_lane,
+  input  logic            ret_valid,
+  input  logic [TW-1:0]   ret_tag,
+  input  logic [4:0]      ret_beat,
+  input  logic [31:0]     ret_we,
+  input  logic            ret_last,
+  input  logic            arb_busy,
+
+  // PARTITION STATUS
+  input  logic [383:0]    xo_index,
+  input  logic [31:0]     st_dlv,
+  input  logic [63:0]     st_red,
+  input  logic            st_fold_half,
+
+  // RESULT CONTROL AND SCALAR RESULT
+  output logic            res_valid,
+  output logic [4:0]      res_beat,
+  output logic            res_last,
+  output logic            red_valid,
+  output logic [63:0]     red_data,
+
+  // REGISTER EVENTS
+  output logic            uop_done,
+  output logic            busy
+);
+
+  // OPERATION KINDS
+  localparam logic [2:0] K_NOP = 3'd0;
+  localparam logic [2:0] K_LOAD = 3'd1;
+  localparam logic [2:0] K_SUP = 3'd2;
+  localparam logic [2:0] K_SDN = 3'd3;
+  localparam logic [2:0] K_GATH = 3'd4;
+  localparam logic [2:0] K_COMP = 3'd5;
+  localparam logic [2:0] K_RED = 3'd6;
+
+  // SEQUENCER PHASES
+  localparam logic [3:0] P_WAITG = 4'd0;
+  localparam logic [3:0] P_DISC = 4'd1;
+  localparam logic [3:0] P_SRC = 4'd2;
+  localparam logic [3:0] P_PH1 = 4'd3;
+  localparam logic [3:0] P_IDENT = 4'd4;
+  localparam logic [3:0] P_RWAIT = 4'd5;
+  localparam logic [3:0] P_FOLD = 4'd6;
+  localparam logic [3:0] P_TAIL = 4'd7;
+  localparam logic [3:0] P_FLUSH = 4'd8;
+  localparam logic [3:0] P_ZERO = 4'd9;
+  localparam logic [3:0] P_GATH = 4'd10;
+  localparam logic [3:0] P_EMPTY = 4'd11;
+
+  // Four idle cycles let the last fold ALU step write the accumulator before the next
+  // fold reads it at stage 0.
+  localparam logic [2:0] FOLD_GAP = 3'd4;
+
+  // WAKE-UP AFTER RESET
+  logic [1:0] wake_q;
+  logic       awake;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_q <= '0;
+    end else if (wake_q != 2'd3) begin
+      wake_q <= wake_q + 2'd1;
+    end
+  end
+
+  assign awake = wake_q == 2'd3;
+
+  // MICRO-OP QUEUE
+  logic        uop_take;
+  logic        uq_pop;
+  logic [1:0]  uq_wr;
+  logic [1:0]  uq_rd;
+  logic [1:0]  uq_next;
+  logic        uq_present;
+  logic        uq_aged;
+  logic        uq_second;
+  logic [1:0]  uq_count;
+  logic [63:0] uq_data [3];
+  logic [63:0] uq_head;
+
+  assign uop_take = uop_valid & uop_ready;
+  assign uq_head = uq_data[uq_rd];
+
+  vperm_queue_ctl u_uq (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .take    (uop_take),
+    .pop     (uq_pop),
+    .wr      (uq_wr),
+    .rd      (uq_rd),
+    .rd_next (uq_next),
+    .present (uq_present),
+    .aged    (uq_aged),
+    .second  (uq_second),
+    .count   (uq_count)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (uop_take && uq_wr == 2'(e)) begin
+        uq_data[e] <= uop_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uop_ready <= 1'b0;
+    end else begin
+      uop_ready <= awake & ((3'(uq_count) + 3'(uop_ready) - 3'(uq_pop)) <= 3'd2);
+    end
+  end
+
+  // OPERAND AND INDEX QUEUES
+  // Same control as in the partitions, so both sides agree on every slot.
+  logic        op_take;
+  logic        ix_take;
+  logic        go;
+  logic        op_pop;
+  logic        ix_pop;
+  logic [1:0]  opq_wr;
+  logic [1:0]  opq_rd;
+  logic [1:0]  opq_next;
+  logic        opq_present;
+  logic        opq_aged;
+  logic        opq_second;
+  logic [1:0]  opq_count;
+  logic [1:0]  ixq_wr;
+  logic [1:0]  ixq_rd;
+  logic [1:0]  ixq_next;
+  logic        ixq_present;
+  logic        ixq_aged;
+  logic        ixq_second;
+  logic [1:0]  ixq_count;
+  logic [31:0] ixq_mask [3];
+  logic [31:0] ix_head_mask;
+  logic [31:0] ix_next_mask;
+  logic        ix_next_seen;
+
+  assign op_take = op_valid & op_ready;
+  assign ix_take = ix_valid & ix_ready;
+  assign op_pop = go & sq_in_pop_op;
+  assign ix_pop = go & sq_in_pop_ix;
+  assign ix_head_mask = ixq_mask[ixq_rd];
+  assign ix_next_mask = ixq_mask[ixq_next];
+  assign ix_next_seen = ix_pop ? ixq_second : ixq_present;
+
+  vperm_queue_ctl u_opq (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .take    (op_take),
+    .pop     (op_pop),
+    .wr      (opq_wr),
+    .rd      (opq_rd),
+    .rd_next (opq_next),
+    .present (opq_present),
+    .aged    (opq_aged),
+    .second  (opq_second),
+    .count   (opq_count)
+  );
+
+  vperm_queue_ctl u_ixq (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .take    (ix_take),
+    .pop     (ix_pop),
+    .wr      (ixq_wr),
+    .rd      (ixq_rd),
+    .rd_next (ixq_next),
+    .present (ixq_present),
+    .aged    (ixq_aged),
+    .second  (ixq_second),
+    .count   (ixq_count)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (ix_take && ixq_wr == 2'(e)) begin
+        ixq_mask[e] <= ix_mask;
+      end
+    end
+  end
+
+  assign go = sq_in_valid
+            & (~sq_in_pop_op | opq_present)
+            & (~sq_in_pop_ix | (sq_in_compress ? ixq_aged : ixq_present));
+
+  // DECODE OF THE QUEUE HEAD
+  logic [3:0]  d_opc;
+  logic        d_sew64;
+  logic [1:0]  d_lmul;
+  logic        d_masked;
+  logic [1:0]  d_group;
+  logic        d_uns;
+  logic [10:0] d_vl_raw;
+  logic [15:0] d_off;
+  logic [10:0] d_vlmax;
+  logic [10:0] d_vl;
+  logic [2:0]  d_kind;
+  logic [4:0]  d_last;                       // last result beat
+  logic [5:0]  d_last_count;                 // elements in the last result beat
+  logic [4:0]  d_r;                          // slide amount within a beat, elements
+  logic [4:0]  d_j0;                         // first beat of a slide
+  logic [5:0]  d_n;                          // operand beats
+  logic [5:0]  d_nix;                        // index and mask beats
+  logic [5:0]  d_rem;                        // slots issued by the op, for admission
+  logic        d_empty;
+  logic        d_flush;                      // slide-up writes one beat after its last source
+
+  always_comb begin
+    logic [16:0] reach;
+    logic [16:0] last_source;
+    logic [5:0]  beats;
+    logic [5:0]  zeros;
+    logic [10:0] vl_minus;
+
+    d_opc = uq_head[3:0];
+    d_sew64 = uq_head[4];
+    d_lmul = uq_head[6:5];
+    d_masked = uq_head[7];
+    d_group = uq_head[9:8];
+    d_uns = uq_head[10];
+    d_vl_raw = uq_head[26:16];
+    d_off = uq_head[47:32];
+    d_vlmax = (d_sew64 ? 11'd64 : 11'd128) << d_lmul;
+    d_vl = (d_vl_raw > d_vlmax) ? d_vlmax : d_vl_raw;
+    vl_minus = d_vl - 11'd1;
+    d_last = d_sew64 ? vl_minus[8:4] : vl_minus[9:5];
+    d_last_count = 6'(d_vl - (d_sew64 ? {2'b0, d_last, 4'b0} : {1'b0, d_last, 5'b0}));
+    d_r = d_sew64 ? {1'b0, d_off[3:0]} : d_off[4:0];
+    beats = (d_vl == 11'd0) ? 6'd0 : {1'b0, d_last} + 6'd1;
+
+    case (d_opc)
+      OPC_LOAD: d_kind = K_LOAD;
+      OPC_SLIDEUP: d_kind = K_SUP;
+      OPC_SLIDEDOWN: d_kind = K_SDN;
+      OPC_GATHER: d_kind = K_GATH;
+      OPC_COMPRESS: d_kind = K_COMP;
+      OPC_REDSUM, OPC_REDMIN, OPC_REDMAX, OPC_REDAND, OPC_REDOR, OPC_REDXOR: d_kind = K_RED;
+      default: d_kind = K_NOP;
+    endcase
+
+    d_empty = 1'b0;
+    d_flush = 1'b0;
+    d_j0 = '0;
+    d_n = '0;
+    d_nix = '0;
+    d_rem = '0;
+    reach = '0;
+    last_source = '0;
+    zeros = '0;
+
+    case (d_kind)
+      K_LOAD: begin
+        d_n = 6'd4 << d_lmul;
+        d_rem = d_n;
+      end
+      K_SUP: begin
+        d_empty = {5'b0, d_vl} <= d_off;
+        d_nix = d_masked ? beats : 6'd0;
+        if (!d_empty) begin
+          reach = {6'b0, d_vl} - 17'd1 - {1'b0, d_off};
+          d_j0 = d_sew64 ? d_off[8:4] : d_off[9:5];
+          d_n = (d_sew64 ? reach[9:4] : {1'b0, reach[9:5]}) + 6'd1;
+          d_flush = ({1'b0, d_j0} + d_n) <= {1'b0, d_last};
+          d_rem = (d_masked ? {1'b0, d_j0} : 6'd0) + d_n + 6'(d_flush & d_masked);
+        end else begin
+          d_rem = d_nix;
+        end
+      end
+      K_SDN: begin
+        d_nix = d_masked ? beats : 6'd0;
+        d_empty = d_vl == 11'd0;
+        if (!d_empty && {5'b0, d_vlmax} > d_off) begin
+          reach = {6'b0, d_vl} - 17'd1 + {1'b0, d_off};
+          last_source = (reach > {6'b0, d_vlmax} - 17'd1) ? {6'b0, d_vlmax} - 17'd1 : reach;
+          d_n = d_sew64 ? (last_source[9:4] - {1'b0, d_off[8:4]} + 6'd1)
+                        : ({1'b0, last_source[9:5]} - {1'b0, d_off[9:5]} + 6'd1);
+        end
+        if (!d_empty) begin
+          zeros = (d_n <= {1'b0, d_last}) ? {1'b0, d_last} - d_n + 6'd1 : 6'd0;
+          d_rem = d_n + zeros + 6'((d_r != 5'd0) && (d_n != 6'd0) && (d_n <= {1'b0, d_last}));
+        end
+      end
+      K_GATH: begin
+        d_nix = beats;
+        d_rem = beats;
+      end
+      K_COMP: begin
+        d_n = beats;
+        d_nix = beats;
+        d_empty = d_vl == 11'd0;
+        d_rem = beats;
+      end
+      K_RED: begin
+        d_n = beats;
+        d_nix = d_masked ? beats : 6'd0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // NEXT MICRO-OP
+  logic        nx_valid;
+  logic        nx_admitted;
+  logic [2:0]  nx_kind;
+  logic        nx_sew64;
+  logic [1:0]  nx_lmul;
+  logic        nx_masked;
+  logic [1:0]  nx_group;
+  logic        nx_uns;
+  logic [2:0]  nx_red_op;
+  logic [10:0] nx_vl;
+  logic [4:0]  nx_last;
+  logic [5:0]  nx_last_count;
+  logic [4:0]  nx_r;
+  logic [4:0]  nx_j0;
+  logic [5:0]  nx_n;
+  logic [5:0]  nx_nix;
+  logic [5:0]  nx_rem;
+  logic        nx_empty;
+  logic        nx_flush;
+  logic        nx_take;                      // the sequencer starts the next micro-op
+  logic        admit_nx;
+  logic        admit_cur;
+
+  assign uq_pop = uq_present & (~nx_valid | nx_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nx_valid <= 1'b0;
+      nx_admitted <= 1'b0;
+    end else if (uq_pop) begin
+      nx_valid <= 1'b1;
+      nx_admitted <= 1'b0;
+    end else if (nx_take) begin
+      nx_valid <= 1'b0;
+      nx_admitted <= 1'b0;
+    end else if (admit_nx) begin
+      nx_admitted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (uq_pop) begin
+      nx_kind <= d_kind;
+      nx_sew64 <= d_sew64;
+      nx_lmul <= d_lmul;
+      nx_masked <= d_masked;
+      nx_group <= d_group;
+      nx_uns <= d_uns;
+      nx_red_op <= 3'(d_opc - OPC_REDSUM);
+      nx_vl <= d_vl;
+      nx_last <= d_last;
+      nx_last_count <= d_last_count;
+      nx_r <= d_r;
+      nx_j0 <= d_j0;
+      nx_n <= d_n;
+      nx_nix <= d_nix;
+      nx_rem <= d_rem;
+      nx_empty <= d_empty;
+      nx_flush <= d_flush;
+    end
+  end
+
+  // CURRENT MICRO-OP AND SEQUENCER STATE
+  logic        cur_active;
+  logic        cur_admitted;
+  logic [2:0]  cur_kind;
+  logic        cur_sew64;
+  logic [1:0]  cur_lmul;
+  logic        cur_masked;
+  logic [1:0]  cur_group;
+  logic        cur_uns;
+  logic [2:0]  cur_red_op;
+  logic [10:0] cur_vl;
+  logic [4:0]  cur_last;
+  logic [5:0]  cur_last_count;
+  logic [4:0]  cur_r;
+  logic [4:0]  cur_j0;
+  logic [5:0]  cur_n;
+  logic [5:0]  cur_nix;
+  logic        cur_empty;
+  logic        cur_flush;
+
+  logic [3:0]  phase_q;
+  logic [5:0]  count_q;                      // source beats issued, or zero beat index
+  logic [5:0]  left_q;                       // discard, wait or index beats left
+  logic [2:0]  fold_q;
+  logic [4:0]  fill_q;                       // compress elements held for the next beat
+  logic [4:0]  beat_q;                       // compress result beat
+  logic        ph1_fold_q;                   // second ALU pass belongs to a fold
+  logic [5:0]  rem_q;
+  logic [31:0] held_q;                       // last mask taken
+  logic [5:0]  sel_q;                        // selected elements of the offered compress beat
+
+  // Owed write: the last write of a finished micro-op, issued alone or with the next
+  // micro-op's first slot when that slot writes nothing itself.
+  logic        owed_q;
+  logic        owed_alone_q;
+  logic [4:0]  owed_beat;
+  logic [5:0]  owed_split;
+  logic [5:0]  owed_count;
+  logic        owed_use_mask;
+  logic [31:0] owed_mask;
+  logic        owed_sew64;
+
+  // Second ALU pass repeats the first pass's lane enables.
+  logic        ph1_first;
+  logic [5:0]  ph1_count;
+  logic        ph1_use_mask;
+  logic [31:0] ph1_mask;
+  logic        ph1_done;
+
+  logic        cmd_pend_q;
+  logic        two_pass;
+  logic [5:0]  epb;
+
+  assign two_pass = st_fold_half;
+  assign epb = cur_sew64 ? 6'd16 : 6'd32;
+
+  // SLOT OFFERED THIS CYCLE
+  // The state registers describe the slot on sq_in_*; o_owed_alone marks a slot that only
+  // carries an owed write.
+  logic        o_owed_alone;
+  logic        o_fused;
+
+  // NEXT-STATE AND NEXT-SLOT LOGIC
+  logic        n_active;
+  logic [3:0]  n_phase;
+  logic [5:0]  n_count;
+  logic [5:0]  n_left;
+  logic [2:0]  n_fold;
+  logic [4:0]  n_fill;
+  logic [4:0]  n_beat;
+  logic        n_ph1_fold;
+  logic [5:0]  n_rem;
+  logic        n_owed;
+  logic        n_owed_alone;
+  logic        n_cmd_pend;
+  logic        set_owed;
+  logic [4:0]  set_owed_beat;
+  logic [5:0]  set_owed_split;
+  logic [5:0]  set_owed_count;
+  logic        set_owed_use_mask;
+  logic [31:0] set_owed_mask;
+  logic        op_finish;
+  logic        gather_clear;
+  logic [5:0]  ixb_room;
+  logic        ixb_fwd_d1;
+  logic        ixb_take;
+  logic        ixb_pop;
+  logic [1:0]  ixb_count;
+
+  logic       adv;
+  logic [1:0] cmd_recent_q;
+
+  assign adv = go & ~o_owed_alone;
+
+  // The arbiter raises busy a cycle after it takes a command, so the command handshake
+  // itself holds the gather stream open for two more cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_recent_q <= '0;
+    end else begin
+      cmd_recent_q <= {cmd_recent_q[0], cmd_valid & cmd_ready};
+    end
+  end
+
+  assign gather_clear = ~arb_busy & ~cmd_pend_q & ~(|cmd_recent_q) & (ixb_count == 2'd0)
+                      & ~ixb_fwd_d1;
+
+  // Remaining-slot estimate for admitting the next micro-op's beats early. A compress beat
+  // waits one cycle longer for its mask, so its successor is admitted one slot earlier.
+  logic near_end;
+
+  always_comb begin
+    near_end = 1'b0;
+    if (!cur_active) begin
+      near_end = 1'b1;
+    end else begin
+      case (cur_kind)
+        K_RED: near_end = (phase_q == P_TAIL) | ((phase_q == P_FOLD) & (fold_q == (cur_sew64 ? 3'd3 : 3'd4)));
+        K_GATH: near_end = (phase_q == P_GATH) & (left_q <= 6'd2);
+        K_NOP: near_end = 1'b1;
+        K_COMP: near_end = rem_q <= 6'd3;
+        default: near_end = (phase_q != P_WAITG) & (rem_q <= 6'd2);
+      endcase
+    end
+  end
+
+  assign admit_nx = nx_valid & ~nx_admitted & near_end
+                  & ((nx_kind == K_GATH) | (nx_kind == K_NOP)
+                     | (gather_clear & ~(cur_active & (cur_kind == K_GATH))));
+
+  // Current micro-op's first phase, once earlier gathers are out of the way.
+  function automatic logic [3:0] first_phase(input logic [2:0] kind, input logic empty,
+                                             input logic masked, input logic [4:0] j0,
+                                             input logic [5:0] n, input logic [5:0] nix);
+    logic [3:0] p;
+    case (kind)
+      K_LOAD: p = P_SRC;
+      K_SUP: p = (masked && (empty ? (nix != 6'd0) : (j0 != 5'd0))) ? P_DISC : empty ? P_EMPTY : P_SRC;
+      K_SDN: p = empty ? P_EMPTY : (n == 6'd0) ? P_ZERO : P_SRC;
+      K_COMP: p = empty ? P_EMPTY : P_SRC;
+      K_RED: p = (n == 6'd0) ? P_IDENT : P_SRC;
+      K_GATH: p = P_GATH;
+      default: p = P_TAIL;
+    endcase
+    return p;
+  endfunction
+
+  always_comb begin
+    logic [5:0] total;
+    logic       completes;
+    logic       last_src;
+    logic [5:0] sdn_last;
+
+    n_active = cur_active;
+    n_phase = phase_q;
+    n_count = count_q;
+    n_left = left_q;
+    n_fold = fold_q;
+    n_fill = fill_q;
+    n_beat = beat_q;
+    n_ph1_fold = ph1_fold_q;
+    n_rem = rem_q;
+    n_owed = owed_q;
+    n_owed_alone = owed_alone_q;
+    n_cmd_pend = cmd_pend_q & ~cmd_ready;
+    set_owed = 1'b0;
+    set_owed_beat = '0;
+    set_owed_split = 6'd32;
+    set_owed_count = '0;
+    set_owed_use_mask = 1'b0;
+    set_owed_mask = held_q;
+    op_finish = 1'b0;
+    total = {1'b0, fill_q} + sel_q;
+    completes = total >= epb;
+    last_src = count_q + 6'd1 == cur_n;
+    sdn_last = cur_n - 6'd1;
+
+    // owed write leaves with this slot
+    if (go && (o_owed_alone || o_fused)) begin
+      n_owed = 1'b0;
+      n_owed_alone = 1'b0;
+    end
+    if (!go && o_fused) begin
+      n_owed_alone = 1'b1;
+    end
+
+    if (cur_active) begin
+      if (adv && rem_q != 6'd0) begin
+        n_rem = rem_q - 6'd1;
+      end
+
+      case (phase_q)
+        P_WAITG: begin
+          if (gather_clear) begin
+            n_phase = first_phase(cur_kind, cur_empty, cur_masked, cur_j0, cur_n, cur_nix);
+            n_left = (cur_kind == K_SUP) ? (cur_empty ? cur_nix : {1'b0, cur_j0}) : cur_nix;
+          end
+        end
+
+        P_DISC: begin
+          if (adv) begin
+            n_left = left_q - 6'd1;
+            if (left_q == 6'd1) begin
+              n_phase = cur_empty ? P_EMPTY : P_SRC;
+            end
+          end
+        end
+
+        P_EMPTY: begin
+          if (adv) begin
+            op_finish = 1'b1;
+          end
+        end
+
+        P_SRC: begin
+          if (adv) begin
+            n_count = count_q + 6'd1;
+            case (cur_kind)
+              K_LOAD: begin
+                if (last_src) begin
+                  op_finish = 1'b1;
+                end
+              end
+              K_SUP: begin
+                if (last_src) begin
+                  if (cur_flush && cur_masked) begin
+                    n_phase = P_FLUSH;
+                  end else begin
+                    op_finish = 1'b1;
+                    if (cur_flush) begin
+                      set_owed = 1'b1;
+                      set_owed_beat = cur_j0 + 5'(cur_n);
+                      set_owed_split = {1'b0, cur_r} << cur_sew64;
+                      set_owed_count = cur_last_count;
+                    end
+                  end
+                end
+              end
+              K_SDN: begin
+                if (last_src) begin
+                  if (cur_r != 5'd0 && sdn_last == {1'b0, cur_last}) begin
+                    op_finish = 1'b1;
+                    set_owed = 1'b1;
+                    set_owed_beat = cur_last;
+                    set_owed_split = 6'd32 - ({1'b0, cur_r} << cur_sew64);
+                    set_owed_count = cur_last_count;
+                    set_owed_use_mask = cur_masked;
+                    set_owed_mask = ix_head_mask;
+                  end else if (cur_r != 5'd0 && sdn_last < {1'b0, cur_last}) begin
+                    n_phase = P_FLUSH;
+                  end else if (cur_n <= {1'b0, cur_last}) begin
+                    n_phase = P_ZERO;
+                  end else begin
+                    op_finish = 1'b1;
+                  end
+                end
+              end
+              K_COMP: begin
+                n_fill = completes ? 5'(total - epb) : total[4:0];
+                n_beat = beat_q + 5'(completes);
+                if (last_src) begin
+                  op_finish = 1'b1;
+                  if (n_fill != 5'd0) begin
+                    set_owed = 1'b1;
+                    set_owed_beat = n_beat;
+                    set_owed_count = {1'b0, n_fill};
+                  end else if (beat_q == 5'd0 && !completes) begin
+                    set_owed = 1'b1;
+                  end
+                end
+              end
+              K_RED: begin
+                if (two_pass) begin
+                  n_phase = P_PH1;
+                  n_ph1_fold = 1'b0;
+                  n_count = count_q;
+                end else if (last_src) begin
+                  n_phase = P_RWAIT;
+                  n_left = {3'b0, FOLD_GAP};
+                  n_fold = '0;
+                end
+              end
+              default: begin
+              end
+            endcase
+          end
+        end
+
+        P_PH1: begin
+          if (adv) begin
+            if (ph1_fold_q) begin
+              if (fold_q == (cur_sew64 ? 3'd3 : 3'd4)) begin
+                n_phase = P_TAIL;
+              end else begin
+                n_phase = P_RWAIT;
+                n_left = {3'b0, FOLD_GAP};
+                n_fold = fold_q + 3'd1;
+              end
+            end else if (cur_n == 6'd0) begin
+              n_phase = P_TAIL;
+            end else begin
+              n_count = count_q + 6'd1;
+              if (last_src) begin
+                n_phase = P_RWAIT;
+                n_left = {3'b0, FOLD_GAP};
+                n_fold = '0;
+              end else begin
+                n_phase = P_SRC;
+              end
+            end
+          end
+        end
+
+        P_IDENT: begin
+          if (adv) begin
+            n_phase = two_pass ? P_PH1 : P_TAIL;
+            n_ph1_fold = 1'b0;
+          end
+        end
+
+        P_RWAIT: begin
+          n_left = left_q - 6'd1;
+          if (left_q == 6'd1) begin
+            n_phase = P_FOLD;
+          end
+        end
+
+        P_FOLD: begin
+          if (adv) begin
+            if (two_pass) begin
+              n_phase = P_PH1;
+              n_ph1_fold = 1'b1;
+            end else if (fold_q == (cur_sew64 ? 3'd3 : 3'd4)) begin
+              n_phase = P_TAIL;
+            end else begin
+              n_phase = P_RWAIT;
+              n_left = {3'b0, FOLD_GAP};
+              n_fold = fold_q + 3'd1;
+            end
+          end
+        end
+
+        P_TAIL: begin
+          op_finish = 1'b1;
+        end
+
+        P_FLUSH: begin
+          if (adv) begin
+            if (cur_kind == K_SDN && cur_n <= {1'b0, cur_last}) begin
+              n_phase = P_ZERO;
+            end else begin
+              op_finish = 1'b1;
+            end
+          end
+        end
+
+        P_ZERO: begin
+          if (adv) begin
+            n_count = count_q + 6'd1;
+            if (count_q == {1'b0, cur_last}) begin
+              op_finish = 1'b1;
+            end
+          end
+        end
+
+        P_GATH: begin
+          if (adv) begin
+            n_left = left_q - 6'd1;
+          end
+          if ((left_q == 6'd0 || (adv && left_q == 6'd1)) && !n_cmd_pend) begin
+            op_finish = 1'b1;
+          end
+        end
+
+        default: begin
+          op_finish = 1'b1;
+        end
+      endcase
+    end
+
+    if (set_owed) begin
+      n_owed = 1'b1;
+      n_owed_alone = 1'b0;
+    end
+
+    // start of the next micro-op
+    nx_take = 1'b0;
+    if (op_finish || !cur_active) begin
+      n_active = 1'b0;
+      if (nx_valid) begin
+        nx_take = 1'b1;
+        n_active = 1'b1;
+        n_count = '0;
+        n_fill = '0;
+        n_beat = '0;
+        n_fold = '0;
+        n_rem = nx_rem;
+        n_phase = P_WAITG;
+        n_left = '0;
+        if ((nx_kind == K_GATH) || (nx_kind == K_NOP)
+            || (gather_clear && !(cur_active && cur_kind == K_GATH))) begin
+          n_phase = first_phase(nx_kind, nx_empty, nx_masked, nx_j0, nx_n, nx_nix);
+          n_left = (nx_kind == K_SUP) ? (nx_empty ? nx_nix : {1'b0, nx_j0}) : nx_nix;
+        end
+        if (nx_kind == K_GATH) begin
+          n_cmd_pend = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_active <= 1'b0;
+      cur_admitted <= 1'b0;
+      phase_q <= P_TAIL;
+      owed_q <= 1'b0;
+      owed_alone_q <= 1'b0;
+      cmd_pend_q <= 1'b0;
+      count_q <= '0;
+      left_q <= '0;
+      fold_q <= '0;
+      fill_q <= '0;
+      beat_q <= '0;
+      rem_q <= '0;
+      ph1_fold_q <= 1'b0;
+    end else begin
+      cur_active <= n_active;
+      phase_q <= n_phase;
+      count_q <= n_count;
+      left_q <= n_left;
+      fold_q <= n_fold;
+      fill_q <= n_fill;
+      beat_q <= n_beat;
+      rem_q <= n_rem;
+      ph1_fold_q <= n_ph1_fold;
+      owed_q <= n_owed;
+      owed_alone_q <= n_owed_alone;
+      cmd_pend_q <= n_cmd_pend;
+      if (nx_take) begin
+        cur_admitted <= nx_admitted | admit_nx;
+      end else if (admit_cur) begin
+        cur_admitted <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_owed) begin
+      owed_beat <= set_owed_beat;
+      owed_split <= set_owed_split;
+      owed_count <= set_owed_count;
+      owed_use_mask <= set_owed_use_mask;
+      owed_mask <= set_owed_mask;
+      owed_sew64 <= cur_sew64;
+    end
+    if (ix_pop) begin
+      held_q <= ix_head_mask;
+    end
+    if (nx_take) begin
+      cur_kind <= nx_kind;
+      cur_sew64 <= nx_sew64;
+      cur_lmul <= nx_lmul;
+      cur_masked <= nx_masked;
+      cur_group <= nx_group;
+      cur_uns <= nx_uns;
+      cur_red_op <= nx_red_op;
+      cur_vl <= nx_vl;
+      cur_last <= nx_last;
+      cur_last_count <= nx_last_count;
+      cur_r <= nx_r;
+      cur_j0 <= nx_j0;
+      cur_n <= nx_n;
+      cur_nix <= nx_nix;
+      cur_empty <= nx_empty;
+      cur_flush <= nx_flush;
+    end
+  end
+
+  // ADMISSION OF OPERAND AND INDEX BEATS
+  // Beats of a micro-op are accepted only once it can start within two slots, so that no
+  // operand beat waits in the queue long enough to break the result latency bound.
+  logic [6:0]  add_op;
+  logic [6:0]  add_ix;
+  logic [7:0]  op_credit_q;
+  logic [7:0]  ix_credit_q;
+  logic        op_take_q;
+  logic        ix_take_q;
+
+  assign admit_cur = cur_active & ~cur_admitted & (phase_q != P_WAITG) & ~nx_take;
+  assign add_op = (admit_cur ? {1'b0, cur_n} : 7'd0) + (admit_nx ? {1'b0, nx_n} : 7'd0);
+  assign add_ix = (admit_cur ? {1'b0, cur_nix} : 7'd0) + (admit_nx ? {1'b0, nx_nix} : 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_credit_q <= '0;
+      ix_credit_q <= '0;
+      op_take_q <= 1'b0;
+      ix_take_q <= 1'b0;
+      op_ready <= 1'b0;
+      ix_ready <= 1'b0;
+    end else begin
+      op_take_q <= op_take;
+      ix_take_q <= ix_take;
+      op_credit_q <= op_credit_q + {1'b0, add_op} - 8'(op_take_q);
+      ix_credit_q <= ix_credit_q + {1'b0, add_ix} - 8'(ix_take_q);
+      op_ready <= awake
+                & ((3'(opq_count) + 3'(op_ready) - 3'(op_pop)) <= 3'd2)
+                & ((op_credit_q - 8'(op_take_q) + {1'b0, add_op} - 8'(op_ready)) != 8'd0)
+                & ~((op_credit_q - 8'(op_take_q) + {1'b0, add_op} - 8'(op_ready)) >= 8'd128);
+      ix_ready <= awake
+                & ((3'(ixq_count) + 3'(ix_ready) - 3'(ix_pop)) <= 3'd2)
+                & ((ix_credit_q - 8'(ix_take_q) + {1'b0, add_ix} - 8'(ix_ready)) != 8'd0)
+                & ~((ix_credit_q - 8'(ix_take_q) + {1'b0, add_ix} - 8'(ix_ready)) >= 8'd128);
+    end
+  end
+
+  // SLOT FIELDS FOR THE NEXT CYCLE
+  logic        s_valid;
+  logic        s_pop_op;
+  logic        s_pop_ix;
+  logic        s_net;
+  logic        s_fold;
+  logic        s_compress;
+  logic        s_first;
+  logic [4:0]  s_rot;
+  logic [5:0]  s_bound;
+  logic        s_load;
+  logic [6:0]  s_row;
+  logic        s_fwd;
+  logic        s_owed_alone;
+  logic        s_fused;
+  logic [5:0]  s_sel;
+  logic        s_full;
+  logic        n_sew64;
+  logic [2:0]  n_kind;
+  logic        n_masked;
+  logic [4:0]  n_r;
+  logic [5:0]  n_n;
+  logic [4:0]  n_last;
+  logic [5:0]  n_last_count;
+  logic [1:0]  n_group;
+  logic        n_admitted;
+
+  // Parameters of the micro-op that owns the next slot.
+  assign n_sew64 = nx_take ? nx_sew64 : cur_sew64;
+  assign n_kind = nx_take ? nx_kind : cur_kind;
+  assign n_masked = nx_take ? nx_masked : cur_masked;
+  assign n_r = nx_take ? nx_r : cur_r;
+  assign n_n = nx_take ? nx_n : cur_n;
+  assign n_last = nx_take ? nx_last : cur_last;
+  assign n_last_count = nx_take ? nx_last_count : cur_last_count;
+  assign n_group = nx_take ? nx_group : cur_group;
+  assign n_admitted = nx_take ? (nx_admitted | admit_nx) : (cur_admitted | admit_cur);
+
+  assign ixb_room = 6'(ixb_count) + 6'(ixb_fwd_d1) + 6'(go & sq_in_fwd) - 6'(ixb_pop);
+
+  always_comb begin
+    logic [31:0] bound_mask;
+    logic [31:0] chosen;
+    logic        writes_first;
+    logic [5:0]  bound_granules;
+    logic        visible;
+
+    s_valid = 1'b0;
+    s_pop_op = 1'b0;
+    s_pop_ix = 1'b0;
+    s_net = 1'b0;
+    s_fold = 1'b0;
+    s_compress = 1'b0;
+    s_first = 1'b0;
+    s_rot = '0;
+    s_bound = 6'd32;
+    s_load = 1'b0;
+    s_row = '0;
+    s_fwd = 1'b0;
+    s_owed_alone = 1'b0;
+    s_fused = 1'b0;
+    s_sel = '0;
+    s_full = 1'b0;
+    writes_first = 1'b1;
+    visible = ix_next_seen;
+
+    // compress beat: selected count and whether it fills a beat by itself
+    bound_granules = (n_count + 6'd1 == n_n) ? (n_last_count << n_sew64) : 6'd32;
+    bound_mask = '0;
+    for (int lane = 0; lane < 32; lane++) begin
+      bound_mask[lane] = (6'(lane) < bound_granules) & (~n_sew64 | (lane % 2 == 0));
+    end
+    chosen = ix_next_mask & bound_mask;
+    s_sel = count_ones32(chosen);
+    s_full = &(ix_next_mask | ~bound_mask);
+
+    if (n_active) begin
+      case (n_phase)
+        P_DISC: begin
+          s_valid = n_admitted;
+          s_pop_ix = 1'b1;
+        end
+        P_SRC: begin
+          s_valid = n_admitted;
+          s_pop_op = 1'b1;
+          case (n_kind)
+            K_LOAD: begin
+              s_load = 1'b1;
+              s_row = {n_group, n_count[4:0]};
+            end
+            K_SUP: begin
+              s_pop_ix = n_masked;
+              s_net = 1'b1;
+              s_rot = 5'({1'b0, n_r} << n_sew64);
+            end
+            K_SDN: begin
+              s_pop_ix = n_masked & (n_count <= {1'b0, n_last});
+              s_net = 1'b1;
+              s_rot = 5'(6'd32 - ({1'b0, n_r} << n_sew64));
+              writes_first = n_r == 5'd0;
+            end
+            K_COMP: begin
+              s_pop_ix = 1'b1;
+              s_net = 1'b1;
+              s_compress = 1'b1;
+              s_first = n_count == 6'd0;
+              s_bound = bound_granules;
+              s_valid = n_admitted & visible;
+              writes_first = s_full | ~visible;
+            end
+            K_RED: begin
+              s_pop_ix = n_masked;
+              s_net = 1'b1;
+              writes_first = 1'b0;
+            end
+            default: begin
+            end
+          endcase
+        end
+        P_PH1: begin
+          s_valid = 1'b1;
+        end
+        P_IDENT: begin
+          s_valid = 1'b1;
+          writes_first = 1'b0;
+        end
+        P_FOLD: begin
+          s_valid = 1'b1;
+          s_net = 1'b1;
+          s_fold = 1'b1;
+          s_rot = 5'(6'd32 - (6'd16 >> n_fold));
+        end
+        P_FLUSH: begin
+          s_valid = 1'b1;
+          s_pop_ix = (n_kind == K_SUP) & n_masked;
+        end
+        P_ZERO: begin
+          s_valid = 1'b1;
+          s_pop_ix = n_masked;
+        end
+        P_EMPTY: begin
+          s_valid = 1'b1;
+        end
+        P_GATH: begin
+          s_pop_ix = 1'b1;
+          s_fwd = 1'b1;
+          s_valid = (n_left != 6'd0) & (ixb_room <= 6'd2) & n_admitted;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // owed write: with the first slot when that slot writes nothing, else alone
+    if (n_owed) begin
+      if (!n_owed_alone && !writes_first && n_count == 6'd0 && s_valid
+          && (n_phase == P_SRC || n_phase == P_IDENT)) begin
+        s_fused = 1'b1;
+      end else begin
+        s_owed_alone = 1'b1;
+        s_valid = 1'b1;
+        s_pop_op = 1'b0;
+        s_pop_ix = 1'b0;
+        s_net = 1'b0;
+        s_fold = 1'b0;
+        s_compress = 1'b0;
+        s_load = 1'b0;
+        s_fwd = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sq_in_valid <= 1'b0;
+      o_owed_alone <= 1'b0;
+      o_fused <= 1'b0;
+    end else begin
+      sq_in_valid <= s_valid;
+      o_owed_alone <= s_owed_alone;
+      o_fused <= s_fused;
+    end
+    sq_in_pop_op <= s_pop_op;
+    sq_in_pop_ix <= s_pop_ix;
+    sq_in_net <= s_net;
+    sq_in_fold <= s_fold;
+    sq_in_compress <= s_compress;
+    sq_in_first <= s_first;
+    sq_in_sew64 <= n_sew64;
+    sq_in_rot <= s_rot;
+    sq_in_bound <= s_bound;
+    sq_in_load <= s_load;
+    sq_in_row <= s_row;
+    sq_in_fwd <= s_fwd;
+    sel_q <= s_sel;
+  end
+
+  // EAST RECORD OF A PERFORMED SLOT
+  logic        e_write;
+  logic [4:0]  e_beat;
+  logic [5:0]  e_split;
+  logic        e_hi_cur;
+  logic [1:0]  e_store;
+  logic [5:0]  e_low;                        // first element written
+  logic [5:0]  e_high;                       // end of the elements written
+  logic        e_use_mask;
+  logic [31:0] e_mask;
+  logic        e_last;
+  logic        e_red;
+  logic        e_red_first;
+  logic        e_red_phase;
+  logic        e_red_done;
+  logic        e_sew64;
+  logic        e_we_sew64;                   // element width of the write
+
+  always_comb begin
+    logic [5:0] total;
+    logic       last_fold;
+    logic [5:0] beat_count;
+
+    total = {1'b0, fill_q} + sel_q;
+    last_fold = fold_q == (cur_sew64 ? 3'd3 : 3'd4);
+    beat_count = (count_q == {1'b0, cur_last}) ? cur_last_count : epb;
+
+    e_write = 1'b0;
+    e_beat = '0;
+    e_split = '0;
+    e_hi_cur = 1'b0;
+    e_store = STORE_KEEP;
+    e_low = '0;
+    e_high = epb;
+    e_use_mask = 1'b0;
+    e_mask = ix_head_mask;
+    e_last = 1'b0;
+    e_red = 1'b0;
+    e_red_first = 1'b0;
+    e_red_phase = 1'b0;
+    e_red_done = 1'b0;
+    e_sew64 = cur_sew64;
+    e_we_sew64 = cur_sew64;
+
+    if (!o_owed_alone) begin
+      case (phase_q)
+        P_SRC: begin
+          case (cur_kind)
+            K_SUP: begin
+              e_write = 1'b1;
+              e_beat = cur_j0 + count_q[4:0];
+              e_split = {1'b0, cur_r} << cur_sew64;
+              e_hi_cur = 1'b1;
+              e_store = STORE_ALL;
+              e_low = (count_q == 6'd0) ? {1'b0, cur_r} : 6'd0;
+              e_high = (e_beat == cur_last) ? cur_last_count : epb;
+              e_use_mask = cur_masked;
+              e_last = e_beat == cur_last;
+            end
+            K_SDN: begin
+              e_hi_cur = 1'b1;
+              e_use_mask = cur_masked;
+              if (cur_r == 5'd0) begin
+                e_write = 1'b1;
+                e_beat = count_q[4:0];
+                e_high = beat_count;
+                e_last = count_q == {1'b0, cur_last};
+              end else begin
+                e_write = count_q != 6'd0;
+                e_beat = count_q[4:0] - 5'd1;
+                e_split = 6'd32 - ({1'b0, cur_r} << cur_sew64);
+                e_store = STORE_ALL;
+                e_high = (e_beat == cur_last) ? cur_last_count : epb;
+                e_mask = held_q;
+                e_last = e_beat == cur_last;
+              end
+            end
+            K_COMP: begin
+              e_write = total >= epb;
+              e_beat = beat_q;
+              e_split = {1'b0, fill_q} << cur_sew64;
+              e_hi_cur = 1'b1;
+              e_store = STORE_VALID;
+              e_last = (count_q + 6'd1 == cur_n) & (total == epb);
+            end
+            K_RED: begin
+              e_red = 1'b1;
+              e_red_first = count_q == 6'd0;
+              e_high = beat_count;
+              e_use_mask = cur_masked;
+            end
+            default: begin
+            end
+          endcase
+        end
+        P_PH1: begin
+          e_red = 1'b1;
+          e_red_phase = 1'b1;
+          e_red_first = ph1_first;
+          e_high = ph1_count;
+          e_use_mask = ph1_use_mask;
+          e_mask = ph1_mask;
+          e_red_done = ph1_done;
+        end
+        P_IDENT: begin
+          e_red = 1'b1;
+          e_red_first = 1'b1;
+          e_high = '0;
+          e_red_done = ~two_pass;
+        end
+        P_FOLD: begin
+          e_red = 1'b1;
+          e_red_done = last_fold & ~two_pass;
+        end
+        P_FLUSH: begin
+          e_write = 1'b1;
+          if (cur_kind == K_SUP) begin
+            e_beat = cur_j0 + 5'(cur_n);
+            e_split = {1'b0, cur_r} << cur_sew64;
+            e_high = cur_last_count;
+            e_use_mask = cur_masked;
+            e_last = 1'b1;
+          end else begin
+            e_beat = 5'(cur_n - 6'd1);
+            e_split = 6'd32 - ({1'b0, cur_r} << cur_sew64);
+            e_use_mask = cur_masked;
+            e_mask = held_q;
+          end
+        end
+        P_EMPTY: begin
+          e_write = 1'b1;
+          e_high = '0;
+          e_last = 1'b1;
+        end
+        P_ZERO: begin
+          e_write = 1'b1;
+          e_beat = count_q[4:0];
+          e_high = beat_count;
+          e_use_mask = cur_masked;
+          e_last = count_q == {1'b0, cur_last};
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // owed write takes the result fields
+    if (o_owed_alone || o_fused) begin
+      e_write = 1'b1;
+      e_beat = owed_beat;
+      e_split = owed_split;
+      e_hi_cur = 1'b0;
+      e_low = '0;
+      e_high = owed_count;
+      e_use_mask = owed_use_mask;
+      e_mask = owed_mask;
+      e_last = 1'b1;
+      e_we_sew64 = owed_sew64;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && (phase_q == P_SRC || phase_q == P_IDENT || phase_q == P_FOLD) && !o_owed_alone) begin
+      ph1_first <= e_red_first;
+      ph1_count <= e_high;
+      ph1_use_mask <= e_use_mask;
+      ph1_mask <= e_mask;
+      ph1_done <= (phase_q == P_IDENT) | ((phase_q == P_FOLD) & (fold_q == (cur_sew64 ? 3'd3 : 3'd4)));
+    end
+  end
+
+  // EAST PIPELINE: PERFORMED SLOT, THEN WRITE ENABLES
+  logic        p0_valid;
+  logic        p0_write;
+  logic [4:0]  p0_beat;
+  logic [5:0]  p0_split;
+  logic        p0_hi_cur;
+  logic [1:0]  p0_store;
+  logic [5:0]  p0_low;
+  logic [5:0]  p0_high;
+  logic        p0_use_mask;
+  logic [31:0] p0_mask;
+  logic        p0_last;
+  logic        p0_red;
+  logic        p0_red_first;
+  logic        p0_red_phase;
+  logic        p0_red_done;
+  logic        p0_sew64;
+  logic        p0_we_sew64;
+  logic        p0_red_unsigned;
+  logic [2:0]  p0_red_op;
+  logic        p1_valid;
+  logic        p1_write;
+  logic [4:0]  p1_beat;
+  logic [5:0]  p1_split;
+  logic        p1_hi_cur;
+  logic [1:0]  p1_store;
+  logic [5:0]  p1_low;
+  logic [5:0]  p1_high;
+  logic        p1_use_mask;
+  logic [31:0] p1_mask;
+  logic        p1_last;
+  logic        p1_red;
+  logic        p1_red_first;
+  logic        p1_red_phase;
+  logic        p1_red_done;
+  logic        p1_sew64;
+  logic        p1_we_sew64;
+  logic        p1_red_unsigned;
+  logic [2:0]  p1_red_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p0_valid <= 1'b0;
+      p1_valid <= 1'b0;
+      net_compress <= 1'b0;
+    end else begin
+      p0_valid <= go;
+      p1_valid <= p0_valid;
+      net_compress <= go & sq_in_net & sq_in_compress;
+    end
+    p0_write <= e_write;
+    p0_beat <= e_beat;
+    p0_split <= e_split;
+    p0_hi_cur <= e_hi_cur;
+    p0_store <= e_store;
+    p0_low <= e_low;
+    p0_high <= e_high;
+    p0_use_mask <= e_use_mask;
+    p0_mask <= e_mask;
+    p0_last <= e_last;
+    p0_red <= e_red;
+    p0_red_first <= e_red_first;
+    p0_red_phase <= e_red_phase;
+    p0_red_done <= e_red_done;
+    p0_sew64 <= e_sew64;
+    p0_we_sew64 <= e_we_sew64;
+    p0_red_unsigned <= cur_uns;
+    p0_red_op <= cur_red_op;
+    p1_write <= p0_write;
+    p1_beat <= p0_beat;
+    p1_split <= p0_split;
+    p1_hi_cur <= p0_hi_cur;
+    p1_store <= p0_store;
+    p1_low <= p0_low;
+    p1_high <= p0_high;
+    p1_use_mask <= p0_use_mask;
+    p1_mask <= p0_mask;
+    p1_last <= p0_last;
+    p1_red <= p0_red;
+    p1_red_first <= p0_red_first;
+    p1_red_phase <= p0_red_phase;
+    p1_red_done <= p0_red_done;
+    p1_sew64 <= p0_sew64;
+    p1_we_sew64 <= p0_we_sew64;
+    p1_red_unsigned <= p0_red_unsigned;
+    p1_red_op <= p0_red_op;
+  end
+
+  // GATHER DELIVERY TIMING
+  // Bank words reach the stage-8 registers four cycles after their grant; the delivered
+  // lanes are registered here once more before they reach the arbiter.
+  logic [4:0] grant_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_delay <= '0;
+      dlv_lane <= '0;
+    end else begin
+      grant_delay <= {grant_delay[3:0], |gnt_valid};
+      dlv_lane <= grant_delay[4] ? st_dlv : 32'd0;
+    end
+  end
+
+  // EAST SLOT REGISTERS
+  logic [31:0] p1_we;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      logic [4:0] element;
+      logic       lead;
+      element = p1_we_sew64 ? 5'(lane / 2) : 5'(lane);
+      lead = p1_mask[p1_we_sew64 ? (lane & ~1) : lane];
+      p1_we[lane] = ({1'b0, element} >= p1_low) & ({1'b0, element} < p1_high)
+                  & (~p1_use_mask | lead);
+    end
+  end
+
+  logic       x_write;
+  logic [4:0] x_beat;
+  logic       x_last;
+  logic       x_red_done;
+  logic       x_sew64;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sq_out_write <= 1'b0;
+      sq_out_store <= STORE_KEEP;
+      sq_out_ret <= 1'b0;
+      sq_out_stage <= 1'b0;
+      sq_out_red <= 1'b0;
+      x_write <= 1'b0;
+      x_red_done <= 1'b0;
+    end else begin
+      sq_out_write <= p1_valid & p1_write;
+      sq_out_store <= p1_valid ? p1_store : STORE_KEEP;
+      sq_out_ret <= ret_valid;
+      sq_out_stage <= grant_delay[2];
+      sq_out_red <= p1_valid & p1_red;
+      x_write <= (p1_valid & p1_write) | ret_valid;
+      x_red_done <= p1_valid & p1_red & p1_red_done;
+    end
+    sq_out_split <= p1_split;
+    sq_out_hi_cur <= p1_hi_cur;
+    sq_out_we <= ret_valid ? ret_we : p1_we;
+    sq_out_entry <= ret_tag;
+    sq_out_red_op <= p1_red_op;
+    sq_out_red_first <= p1_red_first;
+    sq_out_red_phase <= p1_red_phase;
+    sq_out_red_unsigned <= p1_red_unsigned;
+    sq_out_sew64 <= p1_sew64;
+    x_beat <= ret_valid ? ret_beat : p1_beat;
+    x_last <= ret_valid ? ret_last : p1_last;
+    x_sew64 <= p1_sew64;
+  end
+
+  // RESULT CONTROL REGISTERS
+  logic       y_write;
+  logic [4:0] y_beat;
+  logic       y_last;
+  logic       y_red_done;
+  logic       y_sew64;
+  logic       z_red_done;
+  logic       z_sew64;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      y_write <= 1'b0;
+      y_red_done <= 1'b0;
+      z_red_done <= 1'b0;
+      res_valid <= 1'b0;
+      res_last <= 1'b0;
+      red_valid <= 1'b0;
+    end else begin
+      y_write <= x_write;
+      y_red_done <= x_red_done;
+      z_red_done <= y_red_done;
+      res_valid <= y_write;
+      res_last <= y_write & y_last;
+      red_valid <= z_red_done;
+    end
+    y_beat <= x_beat;
+    y_last <= x_last;
+    y_sew64 <= x_sew64;
+    z_sew64 <= y_sew64;
+    res_beat <= y_write ? y_beat : 5'd0;
+  end
+
+  // Cleared at reset so the scalar result is never unknown at the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      red_data <= '0;
+    end else if (z_red_done) begin
+      red_data <= z_sew64 ? st_red : {32'd0, st_red[31:0]};
+    end
+  end
+
+  // GATHER COMMAND
+  assign cmd_valid = cmd_pend_q;
+  assign cmd_sew64 = cur_sew64;
+  assign cmd_group = cur_group;
+  assign cmd_lmul_log2 = cur_lmul;
+  assign cmd_vl = cur_vl;
+  assign cmd_masked = cur_masked;
+
+  // INDEX BEATS FOR THE ARBITER
+  logic [31:0]  ixb_fwd_mask;
+  logic [1:0]   ixb_wr;
+  logic [1:0]   ixb_rd;
+  logic [1:0]   ixb_next;
+  logic         ixb_present;
+  logic         ixb_aged;
+  logic         ixb_second;
+  logic [383:0] ixb_index_q [3];
+  logic [31:0]  ixb_mask_q [3];
+
+  assign ixb_take = ixb_fwd_d1;
+  assign ixb_pop = ixb_valid & ixb_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ixb_fwd_d1 <= 1'b0;
+    end else begin
+      ixb_fwd_d1 <= go & sq_in_fwd;
+    end
+    if (go && sq_in_fwd) begin
+      ixb_fwd_mask <= ix_head_mask;
+    end
+  end
+
+  vperm_queue_ctl u_ixb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .take    (ixb_take),
+    .pop     (ixb_pop),
+    .wr      (ixb_wr),
+    .rd      (ixb_rd),
+    .rd_next (ixb_next),
+    .present (ixb_present),
+    .aged    (ixb_aged),
+    .second  (ixb_second),
+    .count   (ixb_count)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (ixb_take && ixb_wr == 2'(e)) begin
+        ixb_index_q[e] <= xo_index;
+        ixb_mask_q[e] <= ixb_fwd_mask;
+      end
+    end
+  end
+
+  assign ixb_valid = ixb_present;
+  assign ixb_index = ixb_index_q[ixb_rd];
+  assign ixb_mask = ixb_mask_q[ixb_rd];
+
+  // REGISTER EVENTS
+  assign uop_done = op_finish & cur_active;
+  assign busy = (uq_count != 2'd0) | nx_valid | cur_active | owed_q | p0_valid | p1_valid
+              | x_write | y_write | x_red_done | y_red_done | z_red_done | arb_busy
+              | cmd_pend_q | ixb_present | ixb_fwd_d1;
+
+endmodule
