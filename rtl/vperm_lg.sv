@@ -2,7 +2,7 @@
 module vperm_lg
   import vperm_pkg::*;
 #(
-  parameter int FOLD_ALUS = 8
+  parameter int FOLD_ALUS = 4
 ) (
   // CLOCK AND RESET
   input  logic                clk,
@@ -215,8 +215,8 @@ module vperm_lg
     logic [3:0]      base64;
     logic [7:0]      local_mask;
     logic [7:0]      below;
-    logic [7:0][4:0] prefix32;
-    logic [7:0][3:0] prefix64;
+    logic [7:0][4:0] lane32;
+    logic [7:0][3:0] lane64;
     for (int q = 0; q < 4; q++) begin
       byte32[q] = count_ones8(mask[8*q +: 8]);
       byte64[q] = 3'(count_ones8(mask[8*q +: 8] & 8'h55));
@@ -236,11 +236,11 @@ module vperm_lg
     local_mask = mask[8*id +: 8];
     for (int k = 0; k < 8; k++) begin
       below = 8'((9'd1 << k) - 9'd1);
-      prefix32[k] = base32 + {1'b0, count_ones8(local_mask & below)};
+      lane32[k] = base32 + {1'b0, count_ones8(local_mask & below)};
       below = 8'((9'd1 << (k & 6)) - 9'd1);
-      prefix64[k] = base64 + count_ones8(local_mask & below & 8'h55);
+      lane64[k] = base64 + count_ones8(local_mask & below & 8'h55);
     end
-    return {4'(count_ones32(mask & 32'h5555_5555)), 5'(count_ones32(mask)), prefix64, prefix32};
+    return {4'(count_ones32(mask & 32'h5555_5555)), 5'(count_ones32(mask)), lane64, lane32};
   endfunction
 
   logic [1:0]  ixq_behind;
@@ -285,19 +285,20 @@ module vperm_lg
     end
   end
 
+  // Ranks are formed for both a first and a later beat from local registers, so the slot
+  // fields that cross from the spine only select among them.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       logic [4:0] granule;
+      logic [4:0] rank32;
+      logic [3:0] rank64;
       logic [4:0] rank;
       logic       selected;
       granule = {lg_id, 3'(k)};
-      if (sq_in_sew64) begin
-        rank = {run_base[3:0] + prefix64[k], granule[0]};
-        selected = ix_head_mask[{granule[4:1], 1'b0}];
-      end else begin
-        rank = run_base + prefix32[k];
-        selected = ix_head_mask[granule];
-      end
+      rank32 = sq_in_first ? prefix32[k] : run_q + prefix32[k];
+      rank64 = sq_in_first ? prefix64[k] : run_q[3:0] + prefix64[k];
+      rank = sq_in_sew64 ? {rank64, granule[0]} : rank32;
+      selected = ix_head_mask[sq_in_sew64 ? {granule[4:1], 1'b0} : granule];
       in_data[32*k +: 32] = sq_in_fold ? prev_q[32*k +: 32] : op_head[32*k +: 32];
       in_tag[5*k +: 5] = sq_in_compress ? rank : granule + sq_in_rot;
       in_valid[k] = go & sq_in_net & (~sq_in_compress | (selected & ({1'b0, granule} < sq_in_bound)));
@@ -650,13 +651,14 @@ module vperm_lg
   logic        alu_below [FOLD_ALUS];
   logic        alu_less [FOLD_ALUS];
 
+  // The low word of a signed 64-bit identity is unsigned (all ones or zero).
   function automatic logic [31:0] identity(input logic [2:0] op, input logic uns,
-                                           input logic high_word);
+                                           input logic low_word);
     logic [31:0] value;
     case (op)
       RED_AND: value = '1;
-      RED_MIN: value = (uns || !high_word) ? 32'hffff_ffff : 32'h7fff_ffff;
-      RED_MAX: value = (uns || !high_word) ? 32'h0000_0000 : 32'h8000_0000;
+      RED_MIN: value = (uns || low_word) ? 32'hffff_ffff : 32'h7fff_ffff;
+      RED_MAX: value = (uns || low_word) ? 32'h0000_0000 : 32'h8000_0000;
       default: value = '0;
     endcase
     return value;
@@ -664,7 +666,7 @@ module vperm_lg
 
   for (genvar i = 0; i < FOLD_ALUS; i++) begin : g_alu
     logic [2:0]  lane;
-    logic        high_word;
+    logic        low_word;
     logic        paired;
     logic [31:0] ident;
 
@@ -680,8 +682,8 @@ module vperm_lg
 
     assign alu_lane[i] = lane;
     assign paired = eq_sew64 & (i < LANES64);
-    assign high_word = eq_sew64 & lane[0];
-    assign ident = identity(eq_red_op, eq_red_unsigned, high_word);
+    assign low_word = eq_sew64 & ~lane[0];
+    assign ident = identity(eq_red_op, eq_red_unsigned, low_word);
     assign alu_a[i] = eq_red_first ? ident : prev_q[32*lane +: 32];
     assign alu_b[i] = eq_we[lane] ? cur_data[32*lane +: 32] : ident;
 

@@ -198,6 +198,11 @@ module vperm_seq
   logic [31:0] ix_head_mask;
   logic [31:0] ix_next_mask;
   logic        ix_next_seen;
+  logic [7:0]  op_credit_q;                  // operand beats admitted and not yet taken
+  logic [7:0]  ix_credit_q;
+  logic        op_take_q;
+  logic        ix_take_q;
+  logic        ix_settled;                   // every admitted index beat is taken or being taken
 
   assign op_take = op_valid & op_ready;
   assign ix_take = ix_valid & ix_ready;
@@ -247,18 +252,58 @@ module vperm_seq
             & (~sq_in_pop_op | opq_present)
             & (~sq_in_pop_ix | (sq_in_compress ? ixq_aged : ixq_present));
 
-  // DECODE OF THE QUEUE HEAD
-  logic [3:0]  d_opc;
-  logic        d_sew64;
-  logic [1:0]  d_lmul;
-  logic        d_masked;
-  logic [1:0]  d_group;
-  logic        d_uns;
-  logic [10:0] d_vl_raw;
-  logic [15:0] d_off;
-  logic [10:0] d_vlmax;
-  logic [10:0] d_vl;
-  logic [2:0]  d_kind;
+  // DECODE, FIRST STAGE: FIELDS AND CLAMPED VL
+  logic        a_valid;
+  logic        a_move;
+  logic [2:0]  a_kind;
+  logic        a_sew64;
+  logic [1:0]  a_lmul;
+  logic        a_masked;
+  logic [1:0]  a_group;
+  logic        a_uns;
+  logic [2:0]  a_red_op;
+  logic [10:0] a_vl;
+  logic [10:0] a_vlmax;
+  logic [15:0] a_off;
+
+  assign uq_pop = uq_present & (~a_valid | a_move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else if (uq_pop) begin
+      a_valid <= 1'b1;
+    end else if (a_move) begin
+      a_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (uq_pop) begin
+      logic [10:0] vlmax;
+      vlmax = (uq_head[4] ? 11'd64 : 11'd128) << uq_head[6:5];
+      case (uq_head[3:0])
+        OPC_LOAD: a_kind <= K_LOAD;
+        OPC_SLIDEUP: a_kind <= K_SUP;
+        OPC_SLIDEDOWN: a_kind <= K_SDN;
+        OPC_GATHER: a_kind <= K_GATH;
+        OPC_COMPRESS: a_kind <= K_COMP;
+        OPC_REDSUM, OPC_REDMIN, OPC_REDMAX, OPC_REDAND, OPC_REDOR, OPC_REDXOR: a_kind <= K_RED;
+        default: a_kind <= K_NOP;
+      endcase
+      a_sew64 <= uq_head[4];
+      a_lmul <= uq_head[6:5];
+      a_masked <= uq_head[7];
+      a_group <= uq_head[9:8];
+      a_uns <= uq_head[10];
+      a_red_op <= 3'(uq_head[3:0] - OPC_REDSUM);
+      a_vl <= (uq_head[26:16] > vlmax) ? vlmax : uq_head[26:16];
+      a_vlmax <= vlmax;
+      a_off <= uq_head[47:32];
+    end
+  end
+
+  // DECODE, SECOND STAGE: BEATS AND SLOTS
   logic [4:0]  d_last;                       // last result beat
   logic [5:0]  d_last_count;                 // elements in the last result beat
   logic [4:0]  d_r;                          // slide amount within a beat, elements
@@ -276,31 +321,11 @@ module vperm_seq
     logic [5:0]  zeros;
     logic [10:0] vl_minus;
 
-    d_opc = uq_head[3:0];
-    d_sew64 = uq_head[4];
-    d_lmul = uq_head[6:5];
-    d_masked = uq_head[7];
-    d_group = uq_head[9:8];
-    d_uns = uq_head[10];
-    d_vl_raw = uq_head[26:16];
-    d_off = uq_head[47:32];
-    d_vlmax = (d_sew64 ? 11'd64 : 11'd128) << d_lmul;
-    d_vl = (d_vl_raw > d_vlmax) ? d_vlmax : d_vl_raw;
-    vl_minus = d_vl - 11'd1;
-    d_last = d_sew64 ? vl_minus[8:4] : vl_minus[9:5];
-    d_last_count = 6'(d_vl - (d_sew64 ? {2'b0, d_last, 4'b0} : {1'b0, d_last, 5'b0}));
-    d_r = d_sew64 ? {1'b0, d_off[3:0]} : d_off[4:0];
-    beats = (d_vl == 11'd0) ? 6'd0 : {1'b0, d_last} + 6'd1;
-
-    case (d_opc)
-      OPC_LOAD: d_kind = K_LOAD;
-      OPC_SLIDEUP: d_kind = K_SUP;
-      OPC_SLIDEDOWN: d_kind = K_SDN;
-      OPC_GATHER: d_kind = K_GATH;
-      OPC_COMPRESS: d_kind = K_COMP;
-      OPC_REDSUM, OPC_REDMIN, OPC_REDMAX, OPC_REDAND, OPC_REDOR, OPC_REDXOR: d_kind = K_RED;
-      default: d_kind = K_NOP;
-    endcase
+    vl_minus = a_vl - 11'd1;
+    d_last = a_sew64 ? vl_minus[8:4] : vl_minus[9:5];
+    d_last_count = 6'(a_vl - (a_sew64 ? {2'b0, d_last, 4'b0} : {1'b0, d_last, 5'b0}));
+    d_r = a_sew64 ? {1'b0, a_off[3:0]} : a_off[4:0];
+    beats = (a_vl == 11'd0) ? 6'd0 : {1'b0, d_last} + 6'd1;
 
     d_empty = 1'b0;
     d_flush = 1'b0;
@@ -312,36 +337,37 @@ module vperm_seq
     last_source = '0;
     zeros = '0;
 
-    case (d_kind)
+    case (a_kind)
       K_LOAD: begin
-        d_n = 6'd4 << d_lmul;
+        d_n = 6'd4 << a_lmul;
         d_rem = d_n;
       end
       K_SUP: begin
-        d_empty = {5'b0, d_vl} <= d_off;
-        d_nix = d_masked ? beats : 6'd0;
+        d_empty = {5'b0, a_vl} <= a_off;
+        d_nix = a_masked ? beats : 6'd0;
         if (!d_empty) begin
-          reach = {6'b0, d_vl} - 17'd1 - {1'b0, d_off};
-          d_j0 = d_sew64 ? d_off[8:4] : d_off[9:5];
-          d_n = (d_sew64 ? reach[9:4] : {1'b0, reach[9:5]}) + 6'd1;
+          reach = {6'b0, a_vl} - 17'd1 - {1'b0, a_off};
+          d_j0 = a_sew64 ? a_off[8:4] : a_off[9:5];
+          d_n = (a_sew64 ? reach[9:4] : {1'b0, reach[9:5]}) + 6'd1;
           d_flush = ({1'b0, d_j0} + d_n) <= {1'b0, d_last};
-          d_rem = (d_masked ? {1'b0, d_j0} : 6'd0) + d_n + 6'(d_flush & d_masked);
+          d_rem = (a_masked ? {1'b0, d_j0} : 6'd0) + d_n + 6'(d_flush & a_masked);
         end else begin
           d_rem = d_nix;
         end
       end
       K_SDN: begin
-        d_nix = d_masked ? beats : 6'd0;
-        d_empty = d_vl == 11'd0;
-        if (!d_empty && {5'b0, d_vlmax} > d_off) begin
-          reach = {6'b0, d_vl} - 17'd1 + {1'b0, d_off};
-          last_source = (reach > {6'b0, d_vlmax} - 17'd1) ? {6'b0, d_vlmax} - 17'd1 : reach;
-          d_n = d_sew64 ? (last_source[9:4] - {1'b0, d_off[8:4]} + 6'd1)
-                        : ({1'b0, last_source[9:5]} - {1'b0, d_off[9:5]} + 6'd1);
+        d_nix = a_masked ? beats : 6'd0;
+        d_empty = a_vl == 11'd0;
+        if (!d_empty && {5'b0, a_vlmax} > a_off) begin
+          reach = {6'b0, a_vl} - 17'd1 + {1'b0, a_off};
+          last_source = (reach > {6'b0, a_vlmax} - 17'd1) ? {6'b0, a_vlmax} - 17'd1 : reach;
+          d_n = a_sew64 ? (last_source[9:4] - {1'b0, a_off[8:4]} + 6'd1)
+                        : ({1'b0, last_source[9:5]} - {1'b0, a_off[9:5]} + 6'd1);
         end
         if (!d_empty) begin
           zeros = (d_n <= {1'b0, d_last}) ? {1'b0, d_last} - d_n + 6'd1 : 6'd0;
-          d_rem = d_n + zeros + 6'((d_r != 5'd0) && (d_n != 6'd0) && (d_n <= {1'b0, d_last}));
+          d_rem = d_n + zeros
+                + 6'((d_r != 5'd0) && (d_n != 6'd0) && (d_n <= {1'b0, d_last} + 6'(a_masked)));
         end
       end
       K_GATH: begin
@@ -351,12 +377,12 @@ module vperm_seq
       K_COMP: begin
         d_n = beats;
         d_nix = beats;
-        d_empty = d_vl == 11'd0;
+        d_empty = a_vl == 11'd0;
         d_rem = beats;
       end
       K_RED: begin
         d_n = beats;
-        d_nix = d_masked ? beats : 6'd0;
+        d_nix = a_masked ? beats : 6'd0;
       end
       default: begin
       end
@@ -387,13 +413,13 @@ module vperm_seq
   logic        admit_nx;
   logic        admit_cur;
 
-  assign uq_pop = uq_present & (~nx_valid | nx_take);
+  assign a_move = a_valid & (~nx_valid | nx_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nx_valid <= 1'b0;
       nx_admitted <= 1'b0;
-    end else if (uq_pop) begin
+    end else if (a_move) begin
       nx_valid <= 1'b1;
       nx_admitted <= 1'b0;
     end else if (nx_take) begin
@@ -405,15 +431,15 @@ module vperm_seq
   end
 
   always_ff @(posedge clk) begin
-    if (uq_pop) begin
-      nx_kind <= d_kind;
-      nx_sew64 <= d_sew64;
-      nx_lmul <= d_lmul;
-      nx_masked <= d_masked;
-      nx_group <= d_group;
-      nx_uns <= d_uns;
-      nx_red_op <= 3'(d_opc - OPC_REDSUM);
-      nx_vl <= d_vl;
+    if (a_move) begin
+      nx_kind <= a_kind;
+      nx_sew64 <= a_sew64;
+      nx_lmul <= a_lmul;
+      nx_masked <= a_masked;
+      nx_group <= a_group;
+      nx_uns <= a_uns;
+      nx_red_op <= a_red_op;
+      nx_vl <= a_vl;
       nx_last <= d_last;
       nx_last_count <= d_last_count;
       nx_r <= d_r;
@@ -454,7 +480,6 @@ module vperm_seq
   logic [4:0]  beat_q;                       // compress result beat
   logic        ph1_fold_q;                   // second ALU pass belongs to a fold
   logic [5:0]  rem_q;
-  logic [31:0] held_q;                       // last mask taken
   logic [5:0]  sel_q;                        // selected elements of the offered compress beat
 
   // Owed write: the last write of a finished micro-op, issued alone or with the next
@@ -552,7 +577,10 @@ module vperm_seq
     end
   end
 
-  assign admit_nx = nx_valid & ~nx_admitted & near_end
+  // The current micro-op must also hold all its index beats, or it could stall on a late mask
+  // beat while the next micro-op's operand beats wait in the queue.
+  assign ix_settled = (ix_credit_q - 8'(ix_take_q) - 8'(ix_ready)) == 8'd0;
+  assign admit_nx = nx_valid & ~nx_admitted & near_end & ix_settled
                   & ((nx_kind == K_GATH) | (nx_kind == K_NOP)
                      | (gather_clear & ~(cur_active & (cur_kind == K_GATH))));
 
@@ -596,7 +624,7 @@ module vperm_seq
     set_owed_split = 6'd32;
     set_owed_count = '0;
     set_owed_use_mask = 1'b0;
-    set_owed_mask = held_q;
+    set_owed_mask = '0;
     op_finish = 1'b0;
     total = {1'b0, fill_q} + sel_q;
     completes = total >= epb;
@@ -666,15 +694,13 @@ module vperm_seq
               end
               K_SDN: begin
                 if (last_src) begin
-                  if (cur_r != 5'd0 && sdn_last == {1'b0, cur_last}) begin
+                  if (cur_r != 5'd0 && sdn_last == {1'b0, cur_last} && !cur_masked) begin
                     op_finish = 1'b1;
                     set_owed = 1'b1;
                     set_owed_beat = cur_last;
                     set_owed_split = 6'd32 - ({1'b0, cur_r} << cur_sew64);
                     set_owed_count = cur_last_count;
-                    set_owed_use_mask = cur_masked;
-                    set_owed_mask = ix_head_mask;
-                  end else if (cur_r != 5'd0 && sdn_last < {1'b0, cur_last}) begin
+                  end else if (cur_r != 5'd0 && sdn_last <= {1'b0, cur_last}) begin
                     n_phase = P_FLUSH;
                   end else if (cur_n <= {1'b0, cur_last}) begin
                     n_phase = P_ZERO;
@@ -882,9 +908,6 @@ module vperm_seq
       owed_mask <= set_owed_mask;
       owed_sew64 <= cur_sew64;
     end
-    if (ix_pop) begin
-      held_q <= ix_head_mask;
-    end
     if (nx_take) begin
       cur_kind <= nx_kind;
       cur_sew64 <= nx_sew64;
@@ -910,10 +933,6 @@ module vperm_seq
   // operand beat waits in the queue long enough to break the result latency bound.
   logic [6:0]  add_op;
   logic [6:0]  add_ix;
-  logic [7:0]  op_credit_q;
-  logic [7:0]  ix_credit_q;
-  logic        op_take_q;
-  logic        ix_take_q;
 
   assign admit_cur = cur_active & ~cur_admitted & (phase_q != P_WAITG) & ~nx_take;
   assign add_op = (admit_cur ? {1'b0, cur_n} : 7'd0) + (admit_nx ? {1'b0, nx_n} : 7'd0);
@@ -1039,7 +1058,7 @@ module vperm_seq
               s_rot = 5'({1'b0, n_r} << n_sew64);
             end
             K_SDN: begin
-              s_pop_ix = n_masked & (n_count <= {1'b0, n_last});
+              s_pop_ix = n_masked & ((n_r == 5'd0) | (n_count != 6'd0));
               s_net = 1'b1;
               s_rot = 5'(6'd32 - ({1'b0, n_r} << n_sew64));
               writes_first = n_r == 5'd0;
@@ -1056,7 +1075,6 @@ module vperm_seq
             K_RED: begin
               s_pop_ix = n_masked;
               s_net = 1'b1;
-              writes_first = 1'b0;
             end
             default: begin
             end
@@ -1067,7 +1085,6 @@ module vperm_seq
         end
         P_IDENT: begin
           s_valid = 1'b1;
-          writes_first = 1'b0;
         end
         P_FOLD: begin
           s_valid = 1'b1;
@@ -1077,7 +1094,7 @@ module vperm_seq
         end
         P_FLUSH: begin
           s_valid = 1'b1;
-          s_pop_ix = (n_kind == K_SUP) & n_masked;
+          s_pop_ix = n_masked;
         end
         P_ZERO: begin
           s_valid = 1'b1;
@@ -1096,7 +1113,8 @@ module vperm_seq
       endcase
     end
 
-    // owed write: with the first slot when that slot writes nothing, else alone
+    // owed write: with the first slot when that slot writes nothing, else alone. Reductions
+  // use the write enables as lane enables, so they never carry an owed write.
     if (n_owed) begin
       if (!n_owed_alone && !writes_first && n_count == 6'd0 && s_valid
           && (n_phase == P_SRC || n_phase == P_IDENT)) begin
@@ -1213,7 +1231,6 @@ module vperm_seq
                 e_split = 6'd32 - ({1'b0, cur_r} << cur_sew64);
                 e_store = STORE_ALL;
                 e_high = (e_beat == cur_last) ? cur_last_count : epb;
-                e_mask = held_q;
                 e_last = e_beat == cur_last;
               end
             end
@@ -1265,8 +1282,9 @@ module vperm_seq
           end else begin
             e_beat = 5'(cur_n - 6'd1);
             e_split = 6'd32 - ({1'b0, cur_r} << cur_sew64);
+            e_high = (e_beat == cur_last) ? cur_last_count : epb;
             e_use_mask = cur_masked;
-            e_mask = held_q;
+            e_last = e_beat == cur_last;
           end
         end
         P_EMPTY: begin
@@ -1569,7 +1587,7 @@ module vperm_seq
 
   // REGISTER EVENTS
   assign uop_done = op_finish & cur_active;
-  assign busy = (uq_count != 2'd0) | nx_valid | cur_active | owed_q | p0_valid | p1_valid
+  assign busy = (uq_count != 2'd0) | a_valid | nx_valid | cur_active | owed_q | p0_valid | p1_valid
               | x_write | y_write | x_red_done | y_red_done | z_red_done | arb_busy
               | cmd_pend_q | ixb_present | ixb_fwd_d1;
 

@@ -29,10 +29,7 @@ module vperm_switch #(
 
   logic a_side;
   logic b_side;
-  logic clash;
   logic a_wins;
-  logic a_go;
-  logic b_go;
   logic y0_from_b;
   logic y1_from_a;
 
@@ -40,23 +37,18 @@ module vperm_switch #(
   assign a_side = route & a_tag[TBIT];
   assign b_side = ~route | b_tag[TBIT];
 
-  // ARBITRATION, LOWER (AGE, TAG) WINS
-  assign clash = a_valid & b_valid & (a_side == b_side);
+  // An output is used when either input asks for it, and the age order only picks which one.
   assign a_wins = {a_age, a_tag} < {b_age, b_tag};
-  assign a_go = a_valid & (~clash | a_wins);
-  assign b_go = b_valid & (~clash | ~a_wins);
+  assign y0_from_b = b_valid & ~b_side & ~(a_valid & ~a_side & a_wins);
+  assign y1_from_a = a_valid & a_side & ~(b_valid & b_side & ~a_wins);
+  assign y0_valid = (a_valid & ~a_side) | (b_valid & ~b_side);
+  assign y1_valid = (a_valid & a_side) | (b_valid & b_side);
 
-  // OUTPUT SELECTION
-  assign y0_from_b = b_go & ~b_side;
-  assign y1_from_a = a_go & a_side;
-
-  assign y0_valid = (a_go & ~a_side) | y0_from_b;
   assign y0_data = y0_from_b ? b_data : a_data;
   assign y0_tag = y0_from_b ? b_tag : a_tag;
   assign y0_age = y0_from_b ? b_age : a_age;
   assign y0_entry = y0_from_b ? b_entry : a_entry;
 
-  assign y1_valid = y1_from_a | (b_go & b_side);
   assign y1_data = y1_from_a ? a_data : b_data;
   assign y1_tag = y1_from_a ? a_tag : b_tag;
   assign y1_age = y1_from_a ? a_age : b_age;
