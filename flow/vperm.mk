@@ -46,7 +46,7 @@ top-synth: $(TOP_VIEWS)
 top-floorplan: top-synth
 	@$(TOP_STAGE) $(TOP_STAMPS) floorplan netlist $(TOP_RESULTS)/2_1_floorplan.odb \
 	  "$(TOP_CONFIG)#FLOORPLAN $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl \
-	  $(TOP_COMMON)/query.tcl $(TOP_COMMON)/scan_swap.tcl $(TOP_FLOW)/floorplan_scan.tcl \
+	  $(TOP_COMMON)/query.tcl $(TOP_COMMON)/scan_swap.tcl $(TOP_FLOW)/floorplan_finish.tcl \
 	  $(TOP_FLOW)/scan_enable.tcl $(TOP_COMMON)/layers.tcl $(TOP_COMMON)/rc.tcl" \
 	  "$(TOP_SETTINGS)" $(TOP_ORFS) do-2_1_floorplan
 	@$(TOP_STAGE) $(TOP_STAMPS) macros floorplan $(TOP_RESULTS)/2_2_floorplan_macro.odb \
@@ -70,9 +70,12 @@ top-place: top-floorplan
 	  FLOW_CHECK_STAGE=global_place
 	@$(TOP_STAGE) $(TOP_STAMPS) resize global-place-checks $(TOP_RESULTS)/3_4_place_resized.odb \
 	  "" "" $(TOP_ORFS) do-3_4_place_resized
-	@$(TOP_STAGE) $(TOP_STAMPS) detail-place resize $(TOP_RESULTS)/3_place.odb \
-	  "" "" $(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
-	@$(TOP_STAGE) $(TOP_STAMPS) place-checks detail-place $(TOP_LOGS)/check_place.log \
+	@$(TOP_STAGE) $(TOP_STAMPS) detail-place resize $(TOP_RESULTS)/3_5_place_dp.odb \
+	  "" "" $(TOP_ORFS) do-3_5_place_dp
+	@$(TOP_STAGE) $(TOP_STAMPS) place-repair detail-place $(TOP_RESULTS)/3_place.odb \
+	  "$(TOP_FLOW)/place_repair.tcl" "" \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair do-3_place.sdc
+	@$(TOP_STAGE) $(TOP_STAMPS) place-checks place-repair $(TOP_LOGS)/check_place.log \
 	  "" "" $(TOP_CHECK) RUN_LOG_NAME_STEM=check_place FLOW_CHECK_ODB=3_place.odb FLOW_CHECK_STAGE=place
 
 top-report: top-place
@@ -90,7 +93,8 @@ top-check: top-floorplan
 	TOP_DB=$(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl
 
 top-early: top-floorplan
-	signoff run signoff/vperm.toml --early $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb --out $(TOP_WORK)/early
+	signoff run signoff/vperm.toml --early $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb --out $(TOP_WORK)/early \
+	  -D lg_views=$(patsubst $(CURDIR)/%,%,$(TOP_LG_VIEWS))
 
 # The bump plan's feed points for sign-off, committed as signoff/vperm.bumps.toml.
 top-bumps: top-floorplan

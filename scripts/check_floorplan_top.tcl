@@ -173,9 +173,11 @@ if {[llength $sensors] != 1} {
 set spine_y0 [[dict get $boxes u_lg2] yMax]
 set spine_y1 [[dict get $boxes u_lg1] yMin]
 set pin_misses [dict create]
+set signal_pins 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
     set pins [$bterm getBPins]
     if {[llength $pins] != 1 || [[lindex $pins 0] getPlacementStatus] in {NONE UNPLACED}} {
         dict lappend pin_misses "not placed" $name
@@ -206,7 +208,7 @@ dict for {what names} $pin_misses {
     miss "[llength $names] pins $what: $shown[expr {[llength $names] > 5 ? " ..." : ""}]"
 }
 if {![dict size $pin_misses]} {
-    hold "[llength [$block getBTerms]] pins on their edges and layers"
+    hold "$signal_pins signal pins on their edges and layers"
 }
 
 # CROSSING TRACKS

@@ -107,4 +107,4 @@ reason = "The sensor's droop alarm is asynchronous and is synchronized to rp_clk
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps the flops for scan flops and stitches the chains after the floorplan."
+reason = "The flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement."

@@ -29,7 +29,7 @@ proc bounded {name side} {
 # box's pin that starts a set_max_delay draws STA-1554 yet keeps its bound, which is checked.
 tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
 foreach line [split $sdc_log "\n"] {
-  if {[regexp {STA-1554\] '([^']+)' is not a valid start point} $line -> pin] && [bounded $pin from]} {
+  if {[regexp {STA-1554\].*'([^']+)' is not a valid start point} $line -> pin] && [bounded $pin from]} {
     continue
   }
   if {[regexp {(WARNING|ERROR) [A-Z]+-\d+} $line]} {

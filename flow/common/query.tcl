@@ -1,5 +1,6 @@
-# HELPERS TO FIND OBJECTS BY QUERY
-# Hooks run inside ORFS procedures, so every name shared here lives in the global namespace.
+# OBJECT QUERIES
+# Hooks run inside ORFS procedures, so every name that other scripts use lives in the global
+# namespace.
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

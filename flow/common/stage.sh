@@ -1,7 +1,9 @@
 #!/bin/sh
-# Runs one step of the flow again only when the content of its inputs or settings changed.
-# stage.sh STAMPS NAME PREVIOUS OUTPUT "INPUTS" "SETTINGS" COMMAND...
 set -eu
+
+# ARGUMENTS
+# The step runs again only when the content of its inputs or settings, or the key of the step
+# before it, changed since it last finished.
 stamps=$1
 name=$2
 previous=$3

@@ -30,7 +30,8 @@ foreach lib $::env(LIB_FILES) {
 read_rtlil $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+# State machines keep their RTL encoding, so that every state flop keeps its RTL name.
+set synth_args [concat $::env(SYNTH_ARGS) -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine:check {*}$synth_args
 
@@ -38,7 +39,7 @@ chformal -remove
 delete t:\$print
 
 # CLOCK GATES
-# Each enable shared by enough flops gets a gate. SE is tied low here and moved to scan_en by the
+# Each enable that drives enough flops gets a gate. SE is tied low here and moved to scan_en by the
 # scan swap after floorplan, together with the gates that the RTL instantiates.
 clockgate -pos ICGx1_ASAP7_75t_$vt ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 

@@ -53,7 +53,7 @@ export DIE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl $(TOP_LG_VIEWS)/vperm_l
 export CORE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl $(TOP_LG_VIEWS)/vperm_lg.lef core)
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 1
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_scan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_finish.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
@@ -65,15 +65,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# Every pin is fixed before placement, so the chains are stitched after the timing-driven global
-# placement, not after the placement without pins, which the flow skips. The scan enable's
-# buffer tree is built again there from the placed loads.
-# Timing-driven global placement is off: its first resizing pass on this netlist did not end
-# within 15 minutes, while the resizing after placement takes about 90 seconds.
+# Every pin is fixed before placement, so the flow skips the placement without pins, and the
+# chains are stitched after global placement. The scan enable's buffer tree is built again there
+# from the placed loads. Timing-driven global placement is off: its first resizing pass on this
+# netlist did not end within 15 minutes, while the resizing after placement takes about three
+# minutes. The setup repair after placement (place_repair.tcl) works on the worst 5% of the
+# failing endpoints.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
-export POST_RESIZE_TCL = $(FLOW_COMMON)/supplies.tcl
 export SCAN_CHAINS = 32:clk 33:clk 34:clk 35:clk 36:rp_clk
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
+export POST_RESIZE_TCL = $(FLOW_COMMON)/supplies.tcl
+export TNS_END_PERCENT = 5

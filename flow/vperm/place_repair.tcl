@@ -1,12 +1,21 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables place
+load_design 3_5_place_dp.odb 2_floorplan.sdc
+
 # SETUP REPAIR AT PLACEMENT
-# The flow repairs timing only after the clock tree. The top is judged at placement too, so setup
-# is repaired here with placement parasitics and ideal clocks, and the cells legalized again.
-# Hold waits for the tree.
+# The flow repairs timing only after the clock tree. The top is judged at placement, so setup is
+# repaired here with placement parasitics and ideal clocks, and the cells legalized again.
+# Hold waits for the tree. On the first real netlist the worst path stopped improving after
+# about 300 iterations and the repair ran on for 20 minutes, so it stops at 400.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper -setup -max_iterations 400
 detailed_placement
 optimize_mirroring
 utl::info FLW 921 "Placement violations after setup repair: [check_placement -verbose]."
+source $::env(FLOW_COMMON)/supplies.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/3_place.odb

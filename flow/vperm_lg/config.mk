@@ -34,7 +34,9 @@ export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
-export ABC_AREA = 0
+# ABC's "area" script maps against the clock target (map -B) and gave both the smaller and the
+# faster netlist here: 5,134 against 5,391 um2, and -377 against -434 ps unplaced, on one RTL.
+export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_MIN_FLOPS = 8
 
