@@ -154,15 +154,15 @@ What the covering runs have shown so far:
 - The routing proof passes all twelve claims, and it fails on both injected faults. The
   transpose and bit-reversal bound of 8 of 16 grants a cycle is reached, and the replay
   simulation runs the transpose at 4.07 elements a cycle (R1).
-- The arbiter's own test gives 16 grants in every steady cycle at 32 and 64 bits with a window
-  of 12 and ``DLV_LAT`` of 8 and 9. The window that the loop needs is counted at 9 for
-  ``DLV_LAT`` = 6 (R2). ``gather_epc`` on the whole design waits for the bench.
+- The arbiter's own test gives 16 grants in every steady cycle at 32 and 64 bits. With
+  ``DLV_LAT`` = 6 the loop reuses an entry every 10 cycles, and the window is 10 (R2). The bench
+  measures ``gather_epc`` at 16 on the whole design at commit 8c3e754.
 - Both Murphi models pass, and each of six injected faults fails, the missing ordering rule (R9)
   among them.
-- The first bench runs on the unfinished RTL pass runs ``gather`` (R9 cases included), ``regs``
-  and ``reset``. Runs ``ops32``, ``ops64``, ``corner``, ``gaps``, ``stall``, ``rpreset`` and
-  ``workload`` fail, most of them first on reduction results, so the R3, R4, R10 and R11 cases
-  after the first miss have not been judged. Run ``gaps`` shows a masked slide-down beat 11
-  cycles after its last source beat under 45% valid gaps, which breaks the bound of 9.
+- At commit 8c3e754 nine of the ten bench runs pass, among them ``gather`` (R9), ``corner``
+  (R4 and R10), ``gaps`` (R3 under valid gaps) and both 64-bit runs (R11). The worst slide and
+  compress latency is 8 cycles against 9. Run ``stall`` fails: a 64-bit compress under valid
+  gaps and late beats ends without ``res_last`` on its last write, so R4 is not yet shown under
+  every traffic pattern.
 - The flow runs for R6, R7 and R8 reach placement. Global route, the congestion map and the IR
   analysis have not been run.

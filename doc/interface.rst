@@ -342,8 +342,9 @@ When the range of beats is empty (``vl`` = 0, a slide-up with ``vl <= offset``, 
 no selected element), the micro-op writes once, with ``res_beat`` 0, all ``res_we`` low,
 ``res_data`` zero and ``res_last`` high.
 
-A slide or compress result beat leaves at most 9 cycles after the last source beat that it needs
-was taken on the operand bus. Beats that need no source beat, such as the zero beats of a
+A slide or compress result beat leaves at most 9 cycles after the last beat that it needs was
+taken, counting the operand beat and, where the micro-op uses the mask, the mask beat of the
+same data beat, whichever is later. Beats that need no source beat, such as the zero beats of a
 slide-down beyond VLMAX, have no such bound.
 
 Registers

@@ -26,17 +26,17 @@ south between them and the spine.
 
    * - Unit
      - Instances
-     - Planned cells
+     - Cells
      - Contents
    * - ``vperm_lg``
      - ``u_lg0`` to ``u_lg3``
-     - 22,000 each
+     - 29,600 each
      - Input registers for its 256-bit operand slice, its 8 indices and the full 32-bit mask.
        Four 128 x 64 banks. The index and mask queue. Network stages 0 to 2 and 6 to 8. Result
        staging, the slide merge and compress packing. ``FOLD_ALUS`` fold ALUs.
    * - ``vperm_spine``
      - ``u_spine``
-     - 17,000
+     - 64,000
      - Network stages 3 to 5 over all 32 granules. The gather arbiter, the micro-op sequencer,
        the register port and ``clk``-side registers, the sensor and its interface, and the reset
        synchronizers of both domains.
@@ -44,9 +44,14 @@ south between them and the spine.
 A partition learns its number from the tied input pins ``lg_id[1:0]``, because a hardened block
 is instantiated without parameter overrides.
 
-Both levels came out larger than planned at their first synthesis. The partition has 31,502
-cells with eight fold ALUs, and the gather arbiter alone has 48,472. We therefore set
-``FOLD_ALUS`` to 4, and the section Open points lists what else follows.
+The cell counts are those of synthesis at commit 8c3e754 with ``FOLD_ALUS`` = 4 (29,570 cells
+in the partition, 63,979 in the top's own logic), and they replace the plan's 22,000 and 17,000.
+Both levels came out larger than planned at their first synthesis. The partition had 31,502
+cells with eight fold ALUs, so we set ``FOLD_ALUS`` to 4, the value that comes nearest to the
+planned 22,000. The gather arbiter alone takes about 32,000 cells with clock gating, most of them
+its per-lane index store, so the spine is nearly four times the plan's estimate. The top's own
+cells exceed the sign-off limit of 34,000, which was set at twice the old estimate, and that
+miss stays on the pending list.
 
 Module names
 ------------
@@ -1364,50 +1369,34 @@ spine chains on ``clk`` 1,474 or 1,475 each, so the chains are balanced to one f
 Open points
 -----------
 
-The figures above that come from runs are first results on RTL that is still being written. We
-keep here what does not hold yet, and what has not been run.
+We keep here what does not hold yet at commit 8c3e754, and what has not been run. The runs are
+recorded under runs/.
 
-- The first synthesis of the partition gave 31,502 cells with eight fold ALUs, against 22,000
-  planned and a limit of 44,000. ``FOLD_ALUS`` is 4 from now on.
-- The first synthesis of the gather arbiter alone (``WINDOW`` = 12, ``DLV_LAT`` = 8, without
-  clock gating) gave 48,472 cells, 7,768 flops and 6,526 um2. The 32 lane modules take 34,300
-  cells, of which the index store is 3,840 flops, and the pairwise pick takes 8,246. Each entry
-  of the window costs about 4,000 cells there, and with ``DLV_LAT`` = 6 a window of 10 would
-  still leave one crossing register of margin.
-- The top synthesized with the real arbiter has 69,299 cells (9,233 um2), of which 62,926 are
-  logic without buffers and ties, and 12,805 flops. The arbiter takes about 29,000 cells and
-  6,800 flops, most of them its per-lane index store. The top's own cells are limited to 34,000,
-  twice the plan's spine, and the synthesized netlist may hold 51,000 without buffers and ties,
-  so the top misses its limit by about 12,000 cells. At 65% utilization with 15% for scan and
-  repair the spine would need about 96 um instead of 56. A smaller index store, with fewer beats
-  held per lane or the indices kept in the partitions' queues until needed, would bring both
-  back.
-- Placed timing of the partition at SS, after global placement and before repair, has a worst
-  slack of -452 ps. The long paths start at the partition's pins. A slot control is used in its
-  arrival cycle through the index queue into the prefix counts (-452 ps) and into the rank
-  routing of stages 0 to 2 (-381 ps), and stages 6 to 8 route on ``xi_tag`` right after the
-  crossing (-263 ps). Inside, the fold ALU and the merge take one cycle together (-101 ps). The
-  slot controls will be registered in the partition and issued a cycle earlier, and the prefix
-  counts computed from registers, which leaves the latency as it is. Stages 6 to 8 get either a
-  crossing register, which adds a cycle to every slide and compress (worst 8 and 9 cycles, the
-  second exactly at the bound), or their settings computed in the spine and sent registered,
-  which adds none.
-- Placed timing of the top at SS, with an earlier stand-in for the arbiter and before repair,
-  fails on the sequencer's decode of a queued micro-op into its remaining-beat count (31 levels,
-  -176 ps), on the index queue pointer into the slot select (-142 ps), and in stages 4 and 5,
-  where the (age, lane) comparison is a ripple chain of about 530 ps (-81 ps). A tree compare,
-  or an order bit computed at stage 3, takes the last one under the cycle.
-- The RTL has 1,039 crossing signals per outer partition against the 700 reviewed. The gaps of 4
-  to 5 um between granule columns are too narrow for an M7 strap pair, so the partitions' M6
-  grid meets M7 only in the strips, beside the sensor range and beside the control pins. The
-  partition and top IR analyses have to show that this is enough.
-- The transpose and bit-reversal gathers run near 4 elements a cycle, and their figure stays on
-  the list of misses.
-- The gather loop above was checked in the datapath with a stand-in arbiter, and the window in
-  the arbiter's own test. The two have not yet run together outside the bench.
-- The first bench runs on the unfinished RTL pass runs ``gather``, ``regs`` and ``reset``. The
-  others fail on reduction results, on the identity of an empty signed ``REDMIN``, and in run
-  ``gaps`` on a masked slide-down beat that leaves 11 cycles after its last source beat under
-  45% valid gaps. The four-state check fails, because Icarus cannot yet elaborate the RTL.
+- The top's own logic has 63,979 cells at synthesis against the sign-off limit of 34,000
+  (51,000 with the allowed margin). The gather arbiter is about 32,000 of them. Keeping the
+  indices of the beats in flight in the partitions' queues, and only the next beat's in the
+  spine, would bring the spine near its plan, but it moves the queues back into the replay loop
+  and needs its own review first.
+- The partition misses its placed timing goal of -50 ps. At commit 8c3e754 with four fold ALUs
+  it places at -368 ps before repair (run ci-01), and with eight fold ALUs it reached -223 ps
+  after setup repair (run lg-02). The slot controls (``sq_in_*``) and the crossing inputs
+  (``xi_*``) still feed stages 0 to 2 and 6 to 8 in their arrival cycle, and the fold ALU and
+  merge share one cycle. The next change registers the slot in the partition a cycle earlier
+  and puts a crossing register ahead of stage 6, which brings the worst compress to 9 cycles,
+  exactly the bound.
+- The top places at about -990 ps (run top-01, before commit 9c227b6). The arbiter's head
+  pointer and slot state fan out to all 32 lanes across up to 150 um, the sequencer decodes a
+  queued micro-op into its beat count in one cycle, and stages 4 and 5 compare (age, lane) with
+  a ripple chain. We plan a one-hot head registered beside each lane, thermometer ages, the
+  beat count decoded on entry to the micro-op queue, and a tree compare.
+- The spine needs about 96 um instead of the plan's 40 at 64,000 cells. The floorplan scripts
+  still use 56 um, so the spine's cells spill into the channels and strips.
+- The bench has one failing run (``stall``): a 64-bit compress under valid gaps and late beats
+  ends without ``res_last`` on its last write. Back-to-back slides reach 1,012.1 bits a cycle
+  against 1,024, and the transpose gather 4.15 elements a cycle against the stated 16.
+- The RTL has 1,039 crossing signals per outer partition against the 700 reviewed. The gaps of 6
+  to 7 um between granule columns take one M7 strap pair each, and IR analysis has to show that
+  this is enough.
+- Coverage and mutants have not been run, because they need every bench run to pass.
 - Clock tree, routing, extraction, IR drop, DRC, LVS and sign-off have not been run at either
   level.

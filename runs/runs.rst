@@ -1,0 +1,59 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Source
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - lg-01
+     - ``vperm_lg``
+     - RTL ahead of 8c3e754, ``FOLD_ALUS`` 8
+     - placement, setup repair
+     - -385 ps
+     - -194 ns
+     - not run
+     - not run
+     - not run
+     - 4,078 um2 cells
+   * - lg-02
+     - ``vperm_lg``
+     - 8c3e754 with ``FOLD_ALUS`` 8
+     - placement, setup repair
+     - -223 ps
+     - -120 ns
+     - not run
+     - not run
+     - not run
+     - 3,995 um2 cells
+   * - top-01
+     - ``vperm``
+     - RTL ahead of 9c227b6
+     - placement, bounded repair
+     - -990 ps
+     - -922 ns
+     - -6.5 ps, ideal clock
+     - not run
+     - not run
+     - 9,233 um2 own cells
+   * - ci-01
+     - both
+     - 6c4d3c1
+     - partition placement, top floorplan
+     - -368 ps (partition)
+     - -155.9 ns
+     - not run
+     - not run
+     - not run
+     - 4,968 um2 partition with banks
+
+Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02) and
+``vperm_placed.png`` (run top-01).
