@@ -984,7 +984,6 @@ module vperm_seq
   logic        n_masked;
   logic [4:0]  n_r;
   logic [5:0]  n_n;
-  logic [4:0]  n_last;
   logic [5:0]  n_last_count;
   logic [1:0]  n_group;
   logic        n_admitted;
@@ -995,7 +994,6 @@ module vperm_seq
   assign n_masked = nx_take ? nx_masked : cur_masked;
   assign n_r = nx_take ? nx_r : cur_r;
   assign n_n = nx_take ? nx_n : cur_n;
-  assign n_last = nx_take ? nx_last : cur_last;
   assign n_last_count = nx_take ? nx_last_count : cur_last_count;
   assign n_group = nx_take ? nx_group : cur_group;
   assign n_admitted = nx_take ? (nx_admitted | admit_nx) : (cur_admitted | admit_cur);
