@@ -30,7 +30,7 @@ south between them and the spine.
      - Contents
    * - ``vperm_lg``
      - ``u_lg0`` to ``u_lg3``
-     - 29,600 each
+     - 31,300 each
      - Input registers for its 256-bit operand slice, its 8 indices and the full 32-bit mask.
        Four 128 x 64 banks. The index and mask queue. Network stages 0 to 2 and 6 to 8. Result
        staging, the slide merge and compress packing. ``FOLD_ALUS`` fold ALUs.
@@ -44,11 +44,12 @@ south between them and the spine.
 A partition learns its number from the tied input pins ``lg_id[1:0]``, because a hardened block
 is instantiated without parameter overrides.
 
-The cell counts are those of synthesis at commit 8c3e754 with ``FOLD_ALUS`` = 4 (29,570 cells
-in the partition, 63,979 in the top's own logic), and they replace the plan's 22,000 and 17,000.
-Both levels came out larger than planned at their first synthesis. The partition had 31,502
-cells with eight fold ALUs, so we set ``FOLD_ALUS`` to 4, the value that comes nearest to the
-planned 22,000. The gather arbiter alone takes about 32,000 cells with clock gating, most of them
+The cell counts are those of synthesis at commit 8c3e754 (31,341 cells in the partition with
+``FOLD_ALUS`` = 8, 63,979 in the top's own logic), and they replace the plan's 22,000 and
+17,000. Both levels came out larger than planned at their first synthesis. With four fold ALUs
+the partition has 29,570 cells, the nearest to the planned 22,000, but that setting shows a
+mismatch between RTL simulation and synthesis in its reductions (section Open points), so
+``FOLD_ALUS`` is 8 for now. The gather arbiter alone takes about 32,000 cells with clock gating, most of them
 its per-lane index store, so the spine is nearly four times the plan's estimate. The top's own
 cells exceed the sign-off limit of 34,000, which was set at twice the old estimate, and that
 miss stays on the pending list.
@@ -707,8 +708,9 @@ A reduction first combines its source beats lane by lane in the fold ALUs of eac
 Masked-off and tail elements are replaced by the operation's identity before they are combined.
 Each fold ALU is 32 bits wide, and two of them pair for a 64-bit element. With ``FOLD_ALUS`` = 8
 a partition combines its 256-bit slice of a beat every cycle. With fewer it takes two passes per
-beat, and the sequencer takes a source beat only every other cycle. We use 4, which the first
-cell count of the partition asked for, so a reduction takes its source beats at half rate.
+beat, and the sequencer takes a source beat only every other cycle. Four would come nearest to
+the planned partition size, but with four the RTL as Yosys reads it gives wrong reductions where
+RTL simulation gives right ones, so the partition keeps eight until the two-pass path is fixed.
 
 Source beats pass the network with a rotation of 0 and are combined at the stage-8 register,
 where ``sq_out_we`` marks the active lanes. The accumulated beat is then folded through the
@@ -1006,8 +1008,8 @@ about 132 x 66 um. The first synthesis of the partition (Yosys, LVT cells only, 
 
 At 46% the standard cells and the banks ask for 11,300 um2, which is about 150 x 75 um at 2:1.
 The cell count is 43% above the plan and within the locked limit of 44,000. The partition flow
-uses 150.066 x 75.33 um (2,779 sites by 279 rows) until the RTL settles, with ``FOLD_ALUS`` now
-4. The sizes below are given for the plan's outline and for this one.
+uses 150.066 x 75.33 um (2,779 sites by 279 rows) until the RTL settles, with ``FOLD_ALUS`` =
+8. The sizes below are given for the plan's outline and for this one.
 
 The banks stand in one row flush with the outer edge, as two mirrored pairs. In each pair one
 bank is placed ``MY`` with its pins east and the other ``R0`` with its pins west, so the two face
@@ -1377,9 +1379,19 @@ recorded under runs/.
   indices of the beats in flight in the partitions' queues, and only the next beat's in the
   spine, would bring the spine near its plan, but it moves the queues back into the replay loop
   and needs its own review first.
-- The partition misses its placed timing goal of -50 ps. At commit 8c3e754 with four fold ALUs
-  it places at -368 ps before repair (run ci-01), and with eight fold ALUs it reached -223 ps
-  after setup repair (run lg-02). The slot controls (``sq_in_*``) and the crossing inputs
+- With ``FOLD_ALUS`` = 4 every reduction in the bench differs between RTL simulation and the
+  RTL as Yosys reads it (run ``ops32``, micro-op 6, ``REDMAX``), while every other operation
+  agrees. With 8 the two agree. The partition stays at 8 until the two-pass fold path is
+  fixed.
+- A compress in which a source beat that is not the last fills a result beat exactly, and no
+  later beat selects anything, ends without ``res_last`` (bench run ``stall``). Holding that
+  beat until the next mask beat is known fixes it, but when that mask beat arrives late the
+  held beat breaks the 9-cycle bound. Exactly one ``res_last``, no empty write after a
+  non-empty compress, and the bound cannot all hold with late mask beats, so the interface
+  needs a decision here first.
+- The partition misses its placed timing goal of -50 ps. With eight fold ALUs it reached
+  -223 ps after setup repair (run lg-02), and with four it placed at -368 ps before repair (run
+  ci-01). The slot controls (``sq_in_*``) and the crossing inputs
   (``xi_*``) still feed stages 0 to 2 and 6 to 8 in their arrival cycle, and the fold ALU and
   merge share one cycle. The next change registers the slot in the partition a cycle earlier
   and puts a crossing register ahead of stage 6, which brings the worst compress to 9 cycles,
@@ -1397,6 +1409,8 @@ recorded under runs/.
 - The RTL has 1,039 crossing signals per outer partition against the 700 reviewed. The gaps of 6
   to 7 um between granule columns take one M7 strap pair each, and IR analysis has to show that
   this is enough.
-- Coverage and mutants have not been run, because they need every bench run to pass.
+- A mutant trial with ``FOLD_ALUS`` = 8 and run ``stall`` left out caught 23 of 30 mutants over
+  all modules (76.7% against 85%) and 20 of 20 in control logic. Seven survivors need better
+  tests. Coverage has not been run, and neither joins CI before every bench run passes.
 - Clock tree, routing, extraction, IR drop, DRC, LVS and sign-off have not been run at either
   level.

@@ -2,7 +2,7 @@
 module vperm_lg
   import vperm_pkg::*;
 #(
-  parameter int FOLD_ALUS = 4
+  parameter int FOLD_ALUS = 8
 ) (
   // CLOCK AND RESET
   input  logic                clk,

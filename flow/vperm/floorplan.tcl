@@ -59,7 +59,7 @@ foreach {name direction} {u_lg0 -1 u_lg1 1 u_lg2 -1 u_lg3 1} {
 
 # SENSOR
 # The sensor goes in the widest gap between the spine-facing pin columns, east of the centre,
-# and midway up the spine. Its alarm pin must face east.
+# and midway up the spine with its M4 pins on track. Its alarm pin must face east.
 set sensor {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "vperm_ts"} {
@@ -106,7 +106,8 @@ lassign [dict get $plan spine] spine_x0 spine_y0 spine_x1 spine_y1
 set sensor_x [expr {$lg_x + $gap_start + ($best_gap - $sensor_width) / 2}]
 set sensor_x [expr {($sensor_x / $site_width) * $site_width}]
 set sensor_y [expr {($spine_y0 + $spine_y1 - $sensor_height) / 2}]
-set sensor_y [expr {($sensor_y / $row_height) * $row_height}]
+lassign [pin_on_layer $sensor_master M4] sensor_pin_x sensor_pin_y
+set sensor_y [on_track $sensor_y $sensor_pin_y $m4_offset $m4_pitch -1]
 
 set alarm_box [[$sensor_master findMTerm alarm] getBBox]
 set sensor_orient R0
