@@ -44,8 +44,8 @@ south between them and the spine.
 A partition learns its number from the tied input pins ``lg_id[1:0]``, because a hardened block
 is instantiated without parameter overrides.
 
-The cell counts are those of synthesis at commit 8c3e754 (31,341 cells in the partition with
-``FOLD_ALUS`` = 8, 63,979 in the top's own logic), and they replace the plan's 22,000 and
+The cell counts are those of synthesis at commit c778f16 (31,341 cells in the partition with
+``FOLD_ALUS`` = 8, 64,328 in the top's own logic), and they replace the plan's 22,000 and
 17,000. Both levels came out larger than planned at their first synthesis. With four fold ALUs
 the partition has 29,570 cells, the nearest to the planned 22,000, but that setting shows a
 mismatch between RTL simulation and synthesis in its reductions (section Open points), so
@@ -1371,10 +1371,10 @@ spine chains on ``clk`` 1,474 or 1,475 each, so the chains are balanced to one f
 Open points
 -----------
 
-We keep here what does not hold yet at commit 8c3e754, and what has not been run. The runs are
+We keep here what does not hold yet at commit c778f16, and what has not been run. The runs are
 recorded under runs/.
 
-- The top's own logic has 63,979 cells at synthesis against the sign-off limit of 34,000
+- The top's own logic has 64,328 cells at synthesis against the sign-off limit of 34,000
   (51,000 with the allowed margin). The gather arbiter is about 32,000 of them. Keeping the
   indices of the beats in flight in the partitions' queues, and only the next beat's in the
   spine, would bring the spine near its plan, but it moves the queues back into the replay loop
@@ -1396,10 +1396,10 @@ recorded under runs/.
   merge share one cycle. The next change registers the slot in the partition a cycle earlier
   and puts a crossing register ahead of stage 6, which brings the worst compress to 9 cycles,
   exactly the bound.
-- The top places at about -990 ps (run top-01, before commit 9c227b6). The arbiter's head
-  pointer and slot state fan out to all 32 lanes across up to 150 um, the sequencer decodes a
-  queued micro-op into its beat count in one cycle, and stages 4 and 5 compare (age, lane) with
-  a ripple chain. We plan a one-hot head registered beside each lane, thermometer ages, the
+- The top places at -443 ps after a bounded setup repair (run top-02), down from about
+  -990 ps in run top-01. The arbiter's lane state, bank picks and head pointer fan out across up
+  to 150 um, the sequencer's slot select is deep, and stages 4 and 5 compare (age, lane) with a
+  ripple chain. The alarm path measures 36 ps against 200 ps. We plan a one-hot head registered beside each lane, thermometer ages, the
   beat count decoded on entry to the micro-op queue, and a tree compare.
 - The spine needs about 96 um instead of the plan's 40 at 64,000 cells. The floorplan scripts
   still use 56 um, so the spine's cells spill into the channels and strips.

@@ -44,6 +44,16 @@ Runs
      - not run
      - not run
      - 9,233 um2 own cells
+   * - top-02
+     - ``vperm``
+     - spine of c778f16, earlier partition abstract
+     - placement, bounded repair
+     - -443 ps
+     - -468 ns
+     - -0.7 ps, ideal clock
+     - not run
+     - not run
+     - 64,328 own cells
    * - ci-01
      - both
      - 6c4d3c1
@@ -54,6 +64,16 @@ Runs
      - not run
      - not run
      - 4,968 um2 partition with banks
+   * - ci-02
+     - both
+     - c778f16
+     - partition placement, top floorplan
+     - -316 ps (partition)
+     - -168.3 ns
+     - not run
+     - not run
+     - not run
+     - 5,119 um2 partition with banks
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02) and
-``vperm_placed.png`` (run top-01).
+``vperm_placed.png`` (run top-02).
