@@ -30,7 +30,8 @@ Done:
 
 Open (each with its figure in `signoff/pending`):
 - Placed timing misses -50 ps at both levels (partition -316 ps before repair and -223 ps
-  after, top -443 ps after a bounded repair). The causes are RTL structure, listed in the specification's section Open points.
+  after, top -443 ps after a bounded repair). The causes are RTL structure, listed in the
+  specification's section Open points.
 - The spine is about 64,000 cells against the plan's 17,000 and the limit of 34,000, mostly the
   gather arbiter's index store.
 - Bench run `stall` fails (a 64-bit compress under gaps loses `res_last`); the fix conflicts
