@@ -26,7 +26,9 @@ TOP_RTL ?= $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.joi
 # Flops map to DFFHQNx*, whose scan twins are SDFHx*; DFFHQx4 has none. The platform sets
 # DONT_USE_CELLS itself, so the list goes on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
-TOP_THREADS := 3
+TOP_THREADS := 4
+# Detailed routing takes more threads; the steps before it keep 4.
+TOP_ROUTE_THREADS := 8
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_RTL="$(TOP_RTL)" \
   TOP_LG_VIEWS=$(TOP_LG_VIEWS) TOP_TS_VIEWS=$(TOP_TS_VIEWS)
@@ -93,14 +95,21 @@ top-place: top-floorplan
 	@$(TOP_STAGE) $(TOP_STAMPS) place-checks place-repair $(TOP_LOGS)/check_place.log \
 	  "" "" $(TOP_CHECK) RUN_LOG_NAME_STEM=check_place FLOW_CHECK_ODB=3_place.odb FLOW_CHECK_STAGE=place
 
+# The two LEFs may differ only in the obstructions on the SLVT implant layers, which appear once
+# repair has used SLVT cells inside the partition and which no router reads.
+TOP_LEF_SHAPES = awk '/^ *LAYER SLVT[NP] ;/ { skip = 1; next } skip && /^ *RECT/ { next } { skip = 0; print }'
+
 top-cts: top-place
-	@cmp $(TOP_LG_VIEWS)/vperm_lg.lef $(TOP_LG_TREE_VIEWS)/vperm_lg.lef || \
+	@test -f $(TOP_LG_VIEWS)/vperm_lg.lef && test -f $(TOP_LG_TREE_VIEWS)/vperm_lg.lef && \
+	  cmp <($(TOP_LEF_SHAPES) $(TOP_LG_VIEWS)/vperm_lg.lef) <($(TOP_LEF_SHAPES) $(TOP_LG_TREE_VIEWS)/vperm_lg.lef) || \
 	  { echo "top-cts: the partition's tree views do not share the placed views' LEF" >&2; exit 1; }
 	@$(TOP_STAGE) $(TOP_STAMPS) cts place-checks $(TOP_RESULTS)/4_1_cts.odb \
-	  "$(TOP_CONFIG)#CTS $(TOP_LG_TREE_VIEWS)/vperm_lg_slow.lib $(TOP_LG_TREE_VIEWS)/vperm_lg_fast.lib" "" \
+	  "$(TOP_CONFIG)#CTS $(TOP_FLOW)/partition_clock_detach.tcl $(TOP_FLOW)/partition_clock_attach.tcl \
+	  $(TOP_LG_TREE_VIEWS)/vperm_lg_slow.lib $(TOP_LG_TREE_VIEWS)/vperm_lg_fast.lib" "" \
 	  $(TOP_ORFS_TREE) do-4_1_cts
 	@$(TOP_STAGE) $(TOP_STAMPS) cts-repair cts $(TOP_RESULTS)/4_cts.odb \
-	  "$(TOP_CONFIG)#REPAIR $(TOP_FLOW)/clock_tree_repair.tcl $(TOP_COMMON)/supplies.tcl" "" \
+	  "$(TOP_CONFIG)#REPAIR $(TOP_FLOW)/clock_tree_repair.tcl $(TOP_FLOW)/scan_regroup.tcl \
+	  $(TOP_COMMON)/supplies.tcl" "" \
 	  $(TOP_ORFS_TREE) run RUN_SCRIPT=$(TOP_FLOW)/clock_tree_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
 	@$(TOP_STAGE) $(TOP_STAMPS) cts-checks cts-repair $(TOP_LOGS)/check_cts.log \
 	  "" "" $(TOP_CHECK_TREE) RUN_LOG_NAME_STEM=check_cts FLOW_CHECK_ODB=4_cts.odb FLOW_CHECK_STAGE=cts
@@ -112,12 +121,21 @@ top-grt: top-cts
 	  $(TOP_ORFS_TREE) do-5_1_grt
 	@grep -E "^(worst slack|tns|Design area)" $(TOP_REPORTS)/5_global_route.rpt
 
-# Detailed routing follows only a global route without overflow, which the flow's global route
-# step ensures by stopping on congestion.
+# Detailed routing follows only a global route whose last congestion report counts at most
+# TOP_GRT_MAX_OVERFLOW overflows, a few gcells that the detailed router can still resolve. The
+# global route itself goes on past congestion (config.mk, GRT).
+TOP_GRT_MAX_OVERFLOW ?= 50
+TOP_GRT_OVERFLOW = awk '/^Total +[0-9]+ +[0-9]+ +[0-9.]+% / { total = $$NF } END { if (total == "") exit 1; print total }'
+
 top-route: top-grt
+	@overflow=$$($(TOP_GRT_OVERFLOW) $(TOP_LOGS)/5_1_grt.log) || \
+	  { echo "top-route: no congestion report in $(TOP_LOGS)/5_1_grt.log" >&2; exit 1; }; \
+	  if [ "$$overflow" -gt $(TOP_GRT_MAX_OVERFLOW) ]; then \
+	    echo "top-route: $$overflow overflows after global route, more than $(TOP_GRT_MAX_OVERFLOW)" >&2; exit 1; fi; \
+	  echo "top-route: $$overflow overflows after global route"
 	@$(TOP_STAGE) $(TOP_STAMPS) route grt $(TOP_RESULTS)/5_route.odb \
-	  "$(TOP_CONFIG)#DRT" "" \
-	  $(TOP_ORFS_TREE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  "$(TOP_CONFIG)#DRT" "$(TOP_ROUTE_THREADS)" \
+	  $(TOP_ORFS_TREE) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -E "violations|Total wire length" $(TOP_LOGS)/5_2_route.log | tail -3
 
 # Metal fill where the kit defines it, the final database with extracted parasitics, and the GDS.

@@ -32,6 +32,9 @@ foreach gate $gates {
     utl::warn FLW 932 "Clock gate [$gate getName] had an open clock pin, now on [$nearest getName]."
 }
 
+# SCAN CHAINS
+source $::env(TOP_FLOW)/scan_regroup.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # The port delays count from the registers' mean clock arrival, which at_mean_arrival finds only
 # once the tree is built, so the SDC is read again. The flow has unset SDC_FILE by now. The SDC
@@ -44,11 +47,17 @@ estimate_parasitics -placement
 
 # BALANCE
 # With the partitions' internal latency from their views, the skew between a partition's
-# registers and the spine's shows whether the tree hung the partitions where it should.
+# registers and the spine's shows whether the tree hung the partitions where it should. Each
+# corner is reported alone, because with both loaded the latency report gives the fast corner's
+# earliest register against the slow corner's latest.
 set report [file join $::env(REPORTS_DIR) 4_clock_balance.rpt]
-tee -file $report {report_clock_latency -clocks clk -include_internal_latency -digits 1}
-tee -append -file $report {report_clock_skew -setup -include_internal_latency -digits 1}
-tee -append -file $report {report_clock_skew -hold -include_internal_latency -digits 1}
+set file [open $report w]
+close $file
+foreach scene {slow fast} {
+  tee -append -file $report "report_clock_latency -clocks clk -scenes $scene -include_internal_latency -digits 1"
+  tee -append -file $report "report_clock_skew -setup -scenes $scene -include_internal_latency -digits 1"
+  tee -append -file $report "report_clock_skew -hold -scenes $scene -include_internal_latency -digits 1"
+}
 set file [open $report a]
 foreach inst [block_insts] {
     set pin [get_pins [$inst getName]/clk]

@@ -98,27 +98,33 @@ export POST_RESIZE_TCL = $(FLOW_COMMON)/supplies.tcl
 export TNS_END_PERCENT = 5
 
 # CTS
-# clk enters at the west end of the spine, and the tree is built from that port over the spine's
-# registers and the four partitions' clk pins. From the tree on, the partitions are timed with
-# their tree views (vperm.mk), whose clock tree path gives the tree builder each partition's
-# insertion delay, so that it balances the partitions' registers against the spine's. Timing is
-# repaired after the tree in a step of its own (clock_tree_repair.tcl), where the SDC is read
-# again, because the port budgets count from the registers' mean clock arrival.
+# clk enters at the west end of the spine. The partitions' clk pins are held off the net while the
+# tree is built (partition_clock_detach.tcl). With them on it, the tree builder delayed each branch
+# of the spine to the partitions' insertion delay by delay buffers on that branch alone, which put
+# the clock gates 16 to 21 cells from the port, so that registers under different clock gates shared
+# little of their clock path. After the tree (partition_clock_attach.tcl) the partitions get a
+# branch of their own from the port, and the spine's tree gets a common delay at its root that
+# brings its registers to the middle of the partitions' clock tree paths. From the tree on, the
+# partitions are timed with their tree views (vperm.mk). Timing is repaired after the tree in a step
+# of its own (clock_tree_repair.tcl), which first regroups the chains by leaf net and then reads the
+# SDC again, because the port budgets count from the registers' mean clock arrival.
+export PRE_CTS_TCL = $(TOP_FLOW)/partition_clock_detach.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/partition_clock_attach.tcl
 export TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # REPAIR
 # Repair after the tree and after global routing works in sign-off's functional mode, with scan_en
 # held low, so that setup repair leaves the scan enable's paths alone. Setup repair is bounded,
-# because the worst paths are the RTL's. Hold repair is left out: after the tree 8,593 endpoints
-# missed hold, most of them scan inputs between registers whose clocks arrive up to 400 ps apart,
-# and the repair stopped with an error at its limit of 16,732 buffers (RSZ-0060) after 30
-# minutes, with hold TNS down from -125.8 to -15.6 ns.
+# because the worst paths are the RTL's. Hold is repaired at both corners. With the tree builder's
+# own balancing and the chains in placement order, the repair needed about 13,000 buffers, and on
+# an earlier netlist it stopped at its limit of 16,732 (RSZ-0060). With the spine's own tree and
+# the chains regrouped it needs about 3,400.
 export TOP_REPAIR_MODE = func
 export TOP_SETUP_MOVES = 100
-export TOP_HOLD_REPAIR = 0
+export TOP_HOLD_REPAIR = 1
 export TOP_GRT_SETUP_MOVES = 0
 
 # GRT
@@ -134,7 +140,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 export TOP_GRT_VIAS = VIA12 VIA23 VIA34 VIA45 VIA56 VIA67
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# A few gcells of overflow may remain after the last round (2 in run top-06); the route then goes
+# on to detailed routing, which vperm.mk starts only below TOP_GRT_MAX_OVERFLOW.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # DRT
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
