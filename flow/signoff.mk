@@ -12,11 +12,11 @@ SIGNOFF_OPENROAD = openroad -no_init -no_splash -threads $(SIGNOFF_THREADS) -exi
 # PARTITION
 # The top is built and signed off against a copy of the partition's routed views.
 SIGNOFF_LG_VIEWS := $(SIGNOFF_OUT)/lg_views
-SIGNOFF_LG_NETLIST ?= $(LG_RESULTS)/6_final.v
-SIGNOFF_LG_SPEF ?= $(LG_RESULTS)/6_final.spef
-SIGNOFF_LG_ODB ?= $(LG_RESULTS)/6_final.odb
+SIGNOFF_LG_NETLIST ?= $(LG_FINAL_RESULTS)/6_final.v
+SIGNOFF_LG_SPEF ?= $(LG_FINAL_RESULTS)/6_final.spef
+SIGNOFF_LG_ODB ?= $(LG_FINAL_RESULTS)/6_final.odb
 
-SIGNOFF_RUN_lg-build = $(MAKE) lg-final lg-views && rm -rf $(SIGNOFF_LG_VIEWS) && cp -r $(LG_ROUTED_VIEWS_DIR) $(SIGNOFF_LG_VIEWS)
+SIGNOFF_RUN_lg-build = $(MAKE) $(LG_FINAL_STAGE) lg-views && rm -rf $(SIGNOFF_LG_VIEWS) && cp -r $(LG_ROUTED_VIEWS_DIR) $(SIGNOFF_LG_VIEWS)
 SIGNOFF_RUN_lg-signoff = $(MAKE) lg-signoff
 
 # TOP

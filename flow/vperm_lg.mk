@@ -13,6 +13,9 @@ LG_STAGE := $(CURDIR)/flow/common/stage.sh
 # command line.
 LG_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 LG_THREADS := 4
+# Detailed routing and the ECO, which reroutes, take more threads; the steps before them keep 4,
+# the count that CI places with.
+LG_ROUTE_THREADS := 8
 LG_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LG_CONFIG) WORK_HOME=$(LG_WORK) \
   NUM_CORES=$(LG_THREADS) DONT_USE_CELLS="$(LG_DONT_USE)" $(if $(LG_RTL),VERILOG_FILES="$(LG_RTL)")
 LG_SETTINGS = $(LG_DONT_USE) $(LG_THREADS) $(LG_RTL)
@@ -141,7 +144,8 @@ lg-grt: lg-cts
 
 lg-route: lg-grt
 	@$(LG_STAGE) $(LG_STAMPS) detail-route global-route $(LG_RESULTS)/5_route.odb \
-	  "$(LG_CONFIG)#ROUTE $(CURDIR)/flow/vperm_lg/fill.tcl" "" $(LG_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  "$(LG_CONFIG)#ROUTE $(CURDIR)/flow/vperm_lg/fill.tcl" "$(LG_ROUTE_THREADS)" \
+	  $(LG_ORFS) NUM_CORES=$(LG_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@$(LG_STAGE) $(LG_STAMPS) route-checks detail-route $(LG_LOGS)/check_route.log \
 	  "" "" $(LG_CHECK) RUN_LOG_NAME_STEM=check_route FLOW_CHECK_ODB=5_route.odb FLOW_CHECK_STAGE=route
 
@@ -171,8 +175,8 @@ LG_ECO_LOGS = $(LG_WORK)/logs/asap7/vperm_lg/eco
 lg-eco: lg-final
 	@$(LG_STAGE) $(LG_STAMPS) eco final $(LG_ECO_RESULTS)/6_1_fill.odb \
 	  "$(CURDIR)/flow/vperm_lg/eco.tcl $(LG_CONFIG)#CLOCK $(LG_CONFIG)#ROUTE $(CURDIR)/flow/vperm_lg/global_route.tcl \
-	  $(CURDIR)/flow/common/layers.tcl $(CURDIR)/flow/common/rc.tcl $(CURDIR)/flow/common/supplies.tcl" "" \
-	  $(LG_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/vperm_lg/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  $(CURDIR)/flow/common/layers.tcl $(CURDIR)/flow/common/rc.tcl $(CURDIR)/flow/common/supplies.tcl" \
+	  "$(LG_ROUTE_THREADS)" $(LG_ORFS) NUM_CORES=$(LG_ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/vperm_lg/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(LG_RESULTS)
 	@$(LG_STAGE) $(LG_STAMPS) eco-checks eco $(LG_ECO_LOGS)/check_eco.log \
 	  "" "" $(LG_CHECK) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=check_eco FLOW_CHECK_ODB=6_1_fill.odb FLOW_CHECK_STAGE=route
@@ -185,23 +189,30 @@ lg-eco: lg-final
 	@grep "^eco " $(LG_ECO_LOGS)/eco.log
 	@head -3 $(LG_ECO_REPORTS)/stage_eco.txt
 
+# The partition that the top and sign-off take: eco, the ECO stage's result, or base, the flow's
+# own routed database.
+LG_FINAL_VARIANT ?= eco
+LG_FINAL_RESULTS = $(LG_WORK)/results/asap7/vperm_lg/$(LG_FINAL_VARIANT)
+LG_FINAL_STAGE = $(if $(filter eco,$(LG_FINAL_VARIANT)),lg-eco,lg-final)
+LG_FINAL_STAMP = $(if $(filter eco,$(LG_FINAL_VARIANT)),eco-report,final)
+
 # Views for the top from the routed database and its extracted wires, one corner a session, with
 # the netlist, SPEF and GDS beside them
-lg-views: lg-final
+lg-views: $(LG_FINAL_STAGE)
 	@for corner in slow typical fast; do \
-	  $(LG_STAGE) $(LG_STAMPS) routed-views-$$corner final $(LG_ROUTED_VIEWS_DIR)/vperm_lg_$$corner.lib \
-	    "$(CURDIR)/flow/common/abstract.tcl $(LG_SDC)" "routed" \
-	    $(LG_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner ABSTRACT_ODB=6_final.odb ABSTRACT_CLOCK=propagated ABSTRACT_PARASITICS=6_final.spef \
-	    ABSTRACT_DIR=$(LG_ROUTED_VIEWS_DIR) || exit 1; \
+	  $(LG_STAGE) $(LG_STAMPS) routed-views-$$corner $(LG_FINAL_STAMP) $(LG_ROUTED_VIEWS_DIR)/vperm_lg_$$corner.lib \
+	    "$(CURDIR)/flow/common/abstract.tcl $(LG_SDC)" "routed $(LG_FINAL_VARIANT)" \
+	    $(LG_ORFS) FLOW_VARIANT=$(LG_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner ABSTRACT_ODB=6_final.odb ABSTRACT_CLOCK=propagated \
+	    ABSTRACT_PARASITICS=6_final.spef ABSTRACT_DIR=$(LG_ROUTED_VIEWS_DIR) || exit 1; \
 	done
-	cp $(LG_RESULTS)/6_final.v $(LG_ROUTED_VIEWS_DIR)/vperm_lg.v
-	cp $(LG_RESULTS)/6_final.spef $(LG_ROUTED_VIEWS_DIR)/vperm_lg.spef
-	cp $(LG_RESULTS)/6_final.gds $(LG_ROUTED_VIEWS_DIR)/vperm_lg.gds
+	cp $(LG_FINAL_RESULTS)/6_final.v $(LG_ROUTED_VIEWS_DIR)/vperm_lg.v
+	cp $(LG_FINAL_RESULTS)/6_final.spef $(LG_ROUTED_VIEWS_DIR)/vperm_lg.spef
+	cp $(LG_FINAL_RESULTS)/6_final.gds $(LG_ROUTED_VIEWS_DIR)/vperm_lg.gds
 
 # Every check of sign-off on the routed partition
-lg-signoff: lg-final
-	signoff run signoff/vperm_lg.toml -j $(LG_THREADS) --out $(LG_WORK)/signoff-full
+lg-signoff: $(LG_FINAL_STAGE)
+	signoff run signoff/vperm_lg.toml -j $(LG_THREADS) -D variant=$(LG_FINAL_VARIANT) --out $(LG_WORK)/signoff-full
 
 lg-check: lg-place
 	$(LG_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_lg.tcl RUN_LOG_NAME_STEM=check_floorplan_lg \

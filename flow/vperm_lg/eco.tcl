@@ -89,22 +89,45 @@ set after [instance_state]
 
 # WIRES OF TOUCHED NETS
 # The router keeps every wire that a net still has, so each net with a new, resized, moved or
-# removed cell on it, or a pin that changed net, loses its wires and is routed again.
+# removed cell on it, or a pin that changed net, loses its wires and is routed again. A cell
+# that only changed its threshold voltage keeps its wires: the kit draws the LVT, RVT and SLVT
+# flavours of a cell with the same outline and pins, and only the implant differs.
+proc same_footprint {entry other} {
+  set pattern {_ASAP7_75t_(L|R|SL)$}
+  return [expr {[regsub $pattern [lindex $entry 0] {}] eq [regsub $pattern [lindex $other 0] {}]
+    && [lrange $entry 1 end] eq [lrange $other 1 end]}]
+}
 set touched [dict create]
+set vt_swaps 0
 dict for {name entry} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+  if {![dict exists $before $name]} {
+    set changed 1
+  } elseif {[dict get $before $name] eq $entry} {
+    set changed 0
+  } elseif {[same_footprint [dict get $before $name] $entry]} {
+    set changed 0
+    incr vt_swaps
+  } else {
+    set changed 1
+  }
+  if {$changed} {
     foreach {pin net} [lindex $entry 3] {
       dict set touched $net 1
     }
   }
 }
 dict for {name entry} $before {
-  if {![dict exists $after $name] || [dict get $after $name] ne [dict get $before $name]} {
+  if {![dict exists $after $name]} {
+    foreach {pin net} [lindex $entry 3] {
+      dict set touched $net 1
+    }
+  } elseif {[dict get $after $name] ne $entry && ![same_footprint $entry [dict get $after $name]]} {
     foreach {pin net} [lindex $entry 3] {
       dict set touched $net 1
     }
   }
 }
+puts "eco: $vt_swaps cells changed only their threshold voltage and keep their wires"
 
 # A few clock leaf nets reach some of their registers through a long detour, which broke the
 # clock-pin slew limit (60 ps at the typical corner) while the other pins of the net saw 20 ps.
@@ -115,15 +138,27 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# A touched net that the tree builder gave its double-spacing rule is routed again without it.
+# On run lg-06's database about 340 M1 spacing markers between clock-gate nets and the rails
+# stayed through every iteration of the ECO's detailed route, while the base route, which had
+# the whole die to spread into, ended clean.
 set rerouted 0
+set ndr_cleared 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_cleared
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+puts "eco: [dict size $touched] nets touched, $rerouted wires removed, $ndr_cleared spacing rules cleared"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # FILL
