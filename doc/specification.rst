@@ -1435,6 +1435,22 @@ every chain out. Shift runs at 100 MHz on both clocks in mode ``shift``, with ``
 In the first stitched top, before the arbiter was added, chain 36 held 134 flops and the four
 spine chains on ``clk`` 1,474 or 1,475 each, so the chains are balanced to one flop.
 
+RTL freeze
+----------
+
+The RTL is frozen at the content of ``rtl/`` in commit cd8c4ea, the last commit that changed it.
+From here on an RTL change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason. Coverage is in CI since the freeze: 99.6% of lines and
+98.8% of branches on this RTL (run ci-06), against the 90% asked for.
+
+Two figures of the frozen RTL miss their targets and stay on the pending list with them: the
+top's own logic (71,385 cells against the sign-off limit of 34,000, most of it the gather
+arbiter) and the transpose gather (4.15 elements a cycle against the stated 16). Each needs an
+architectural change to the arbiter that has not been reviewed, so neither is a reason to change
+the frozen RTL yet. The partition's outline was to be derived again at the freeze from the
+synthesized area and the growth through placement; the first full pass keeps the outline of
+run lg-06 (150.066 x 75.33 um), and deriving it again is open.
+
 Open points
 -----------
 
@@ -1466,8 +1482,6 @@ runs/.
 - Some mutant survivors cannot be reached from the ports: the tie-break of stage 3, which no
   legal input exercises, and reset values whose only effect is on outputs while ``res_valid``
   is low, for which the interface gives no value.
-- Coverage is 99.6% of lines and 98.8% of branches (run ci-06), above the 90% that RTL freeze
-  asks for. RTL freeze is not declared.
 - Static IR drop of the top, estimated on the placed database with the partitions' power at
   one point each, is about 10% on VDD and VSS against the top's 2% share. The top's M7 straps
   (17 a rail) are too few to feed the partitions.
