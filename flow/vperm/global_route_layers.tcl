@@ -28,3 +28,10 @@ foreach name $::env(TOP_GRT_VIAS) {
 set_global_routing_layer_adjustment M7 0
 set_global_routing_layer_adjustment M5 0
 set_global_routing_layer_adjustment M3 0
+
+# The spine's horizontal tracks: with the hold buffers of the repair after the tree, the top's
+# cells fill 78% of the rows, and the first global route with the common reserve of 25% on M4
+# and M6 still counted about 40,000 horizontal overflows after 10 rounds, nearly all of them in
+# the spine's middle, where the arbiter and network stages 3 to 5 lie. M4 and M6 keep 10%.
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M6 0.1
