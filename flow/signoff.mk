@@ -31,7 +31,7 @@ SIGNOFF_RUN_top-build = for stage in $(SIGNOFF_TOP_STAGES); do \
     $(MAKE) TOP_LG_VIEWS=$(SIGNOFF_LG_VIEWS) TOP_LG_TREE_VIEWS=$(SIGNOFF_LG_VIEWS) \
       TOP_LG_GDS=$(SIGNOFF_LG_VIEWS)/vperm_lg.gds $$stage || exit 1; \
   done
-SIGNOFF_RUN_top-signoff = signoff run signoff/vperm.toml -j $(SIGNOFF_THREADS) --out $(TOP_WORK)/signoff-full \
+SIGNOFF_RUN_top-signoff = signoff run signoff/vperm.toml -j $(SIGNOFF_THREADS) --out build/signoff/vperm \
   -D lg_views=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_LG_VIEWS))
 
 # FLAT TIMING AND BUDGETS

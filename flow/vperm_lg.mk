@@ -210,9 +210,10 @@ lg-views: $(LG_FINAL_STAGE)
 	cp $(LG_FINAL_RESULTS)/6_final.spef $(LG_ROUTED_VIEWS_DIR)/vperm_lg.spef
 	cp $(LG_FINAL_RESULTS)/6_final.gds $(LG_ROUTED_VIEWS_DIR)/vperm_lg.gds
 
-# Every check of sign-off on the routed partition
+# Every check of sign-off on the routed partition, in sign-off's own folder, where the top's
+# levels check reads the partition's verdict
 lg-signoff: $(LG_FINAL_STAGE)
-	signoff run signoff/vperm_lg.toml -j $(LG_THREADS) -D variant=$(LG_FINAL_VARIANT) --out $(LG_WORK)/signoff-full
+	signoff run signoff/vperm_lg.toml -j $(LG_THREADS) -D variant=$(LG_FINAL_VARIANT) --out build/signoff/vperm_lg
 
 lg-check: lg-place
 	$(LG_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_lg.tcl RUN_LOG_NAME_STEM=check_floorplan_lg \
