@@ -1155,18 +1155,19 @@ and the spine is now derived from that area by the floorplan script, as the tabl
        buffers take about 80 um2), under the 12 um limit.
    * - Spine
      - 40 um
-     - 121.77 um at commit 40564bf
-     - The top's own cells, their synthesized area times 1.213 for placement growth, at 60% of
-       the spine's rows (the placer's density), plus the sensor's 28 x 24 um keep-out and a
-       0.54 um row halo on each side, rounded up to whole rows. The floorplan script derives it
-       from each synthesis.
+     - 144.18 um on the frozen RTL
+     - The top's own cells, their synthesized area times 1.213 for placement growth, at 50% of
+       the spine's rows, plus the sensor's 28 x 24 um keep-out and a 0.54 um row halo on each
+       side, rounded up to whole rows. The floorplan script derives it from each synthesis. At
+       60% (121.77 um) the global route after the tree and hold repair did not converge
+       (run top-07).
    * - Core margin
      - 3 um
      - 0.27 um (one row)
      - Keeps the vias of the outer rails inside the die.
    * - Die
      - 152 x 330 um
-     - 169.506 x 439.83 um at commit 40564bf
+     - 169.506 x 462.24 um on the frozen RTL
      - The slot and two strips wide, four slots, two channels, the spine and the margins
        tall.
 
@@ -1466,15 +1467,18 @@ runs/.
   but nearly doubled the arbiter, so it was not taken.
 - The top places at -31 ps in func mode after the setup repair (run top-05), with the grant loop
   and the rest of the arbiter in two regions, bands for the network registers and trees for
-  nets of many loads. Detailed placement alone reads -332 ps, so the figure rests on the repair.
-  In the flow's own mode, with ``scan_en`` free, the ``scan_en`` paths to the partitions read
-  -259 ps at 1 GHz, which no mode of sign-off times. The top's clock tree and global route have
-  run on the placement of run top-04 (run top-06), without a routed result yet.
-- The partition is routed, with a GDS and a full sign-off run (run lg-06, RTL of d6e70c8):
-  setup -171 ps at slow, hold -9.4 ps at fast on scan paths, 90 pins over the slew limit, two
-  clock pins over the clock slew limit at typical, all caught only after routing. An ECO stage
-  on the routed database is still to be written. The bench fails the gate-level runs, which start
-  from all ones and random values, because it judges outputs before the reset has acted.
+  nets of many loads. In the flow's own mode, with ``scan_en`` free, the ``scan_en`` paths to
+  the partitions read about -260 ps at 1 GHz, which no mode of sign-off times. After the clock
+  tree, with the spine's own tree and hold repair, hold is met at placement (run top-07). With
+  the spine at 60% of its rows (121.77 um) the global route did not converge; the spine now
+  takes its cells at 50% of its rows (144.18 um), and its global route, detailed route, GDS and
+  sign-off run are still to come.
+- The partition is routed on the frozen RTL, with a GDS and a full sign-off run (run lg-08):
+  setup -172.6 ps at slow on the input ``sq_in_first`` to ``xo_data[]``, output setup -7.0 ps,
+  70 pins over the slew limit and two clock pins over the clock slew limit at typical, all
+  caught only after routing. Hold is met at every corner, and the gate-level runs pass. The ECO
+  stage on the routed database repairs setup to -19.7 ps before rerouting; its routed result is
+  not in yet.
 - The transpose and bit-reversal gathers reach 4.15 elements a cycle against the stated 16
   (bound 8, section Bound on colliding routes).
 - The worst slide and compress latency in the bench is 9 cycles, exactly the bound, so no

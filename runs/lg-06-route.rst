@@ -57,7 +57,7 @@ repair after the tree took 217 s instead of 761 s. Setup falls from -19.5 ps at 
 ``xo_data``, and the flow repairs no setup after the tree. Routed, the ``u_icg_xo`` branch is
 clocked 49 ps early.
 
-.. image:: vperm_lg_routed.png
+.. image:: vperm_lg_routed_lg06.png
    :alt: The routed partition, banks along the north edge
 
 Sign-off (19 minutes)::

@@ -226,9 +226,30 @@ Runs
      - not run
      - not run
      - 5,335 um2 partition with banks
+   * - lg-08
+     - ``vperm_lg``
+     - frozen RTL (cd8c4ea), flow of 754067d
+     - GDS, routed views, sign-off (base); ECO stage
+     - -170.8 ps extracted (-19.7 ps after the ECO's repair, before rerouting)
+     - -2.36 ns
+     - +6.7 ps fast
+     - 0
+     - 0 routing violations; sign-off drc and lvs pass
+     - 40,278 cells, 4.0% SLVT, 57.2% of the rows
+   * - top-07
+     - ``vperm``
+     - frozen RTL, flow of e7edaef and 3a7388d, views of lg-08
+     - clock tree with hold repair; global route (spine 144.18 um running)
+     - -63.3 ps after the tree (spine 121.77 um), -172.2 ps (144.18 um)
+     - -1.13 ns, -1.28 ns
+     - +6.5 ps, 3,395 and 4,091 hold buffers
+     - 34,060 after 20 rounds (121.77 um); 1,937 after 15 (144.18 um)
+     - not run
+     - 71,385 own cells at synthesis
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
-``vperm_placed.png`` (run top-03), ``vperm_lg_routed.png`` (run lg-06),
+``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
+``vperm_lg_congestion.png`` (run lg-08),
 ``vperm_spine_placed.png`` (run top-05) and ``vperm_congestion_M7.png`` (run top-06).
 
 runs/signoff.csv is written by ``signoff run --record``; its row for ``vperm_lg`` comes from the

@@ -12,40 +12,49 @@ port and the droop sensor.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and placed at 1.0 GHz
-within the placed timing goal, and the partition has been taken through detailed route to a GDS
-and a full run of the sign-off command, which fails on timing and electrical checks after
-routing. The top has its clock tree and a global route with two overflows left. Figures come
-from run ci-06, a CI run from a clean checkout of commit 2d55d8b, unless a row names another run.
+The design is not signed off. The RTL is frozen at the content of `rtl/` in commit cd8c4ea
+(specification, section RTL freeze). The partition of the frozen RTL is routed with no DRC
+violation, has a GDS and routed views, and has a full run of the sign-off command (run lg-08),
+which leaves its setup, slew and clock-slew misses open. The top has its clock tree with hold met
+at placement, and its global route is still being brought to no overflow (run top-07): detailed
+route, GDS and the top's sign-off run have not run. Figures come from run ci-06, a CI run from a
+clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a row names another run.
 
-Closed (trial netlist):
+Closed:
 - The specification, the interface document, the design review table and the integration
   notes, in `doc/`, the reference model with the routing proofs, and two Murphi models of the
   gather replay rules.
 - The RTL of every unit at full size (16 banks, 32 granules, 1,024-bit beats) with `FOLD_ALUS`
-  4. Back-to-back slides now reach 1,024 bits a cycle through an older-beat register in the
-  partition and late writes in the sequencer.
+  4, frozen. Back-to-back slides reach 1,024 bits a cycle.
 - A self-checking testbench of twelve runs written from the specification. All pass at both
-  levels from zeros, all ones and random starts, the mutants meet both bars, and coverage is
-  in CI. The four-state Icarus run passes.
+  levels from zeros, all ones and random starts, on the RTL and on the partition's synthesized
+  and routed netlists (sign-off's gate-level runs, run lg-08). The mutants meet both bars, and
+  coverage is in CI. The four-state Icarus run passes.
 - Both levels placed at 1.0 GHz within 5% of the period: the partition at -9 ps after setup
-  repair (run lg-07), the top at -31 ps in func mode after the bounded repair (run top-05).
+  repair (run lg-07), the top at -31 ps in func mode after the bounded repair (run top-05;
+  -14.9 ps with the taller spine of run top-07).
+- The partition from synthesis to GDS on the frozen RTL, and a full sign-off run on it
+  (run lg-08): equiv, lvs, drc, ir (0.69%), gatesim, crossings, power and the rest pass.
 
-Open (each with its figure in `signoff/pending`):
-- First full pass (under way): the partition is routed with no DRC violation and has a GDS and
-  routed views (run lg-06, RTL of d6e70c8). Its sign-off run fails on setup (-171 ps), hold
-  (-9.4 ps on scan paths), slew, two clock pins and the gate-level runs, whose cause was in the
-  bench and is fixed but not yet rerun. The ECO stage on the routed database (`make lg-eco`) took
-  setup to -7.7 ps and hold to +10.0 ps before rerouting; its routed result is not in yet.
-- The top's global route ends with 2 overflows beside the inner partitions' west edge (run
-  top-06). Detailed route, GDS and the top's sign-off run have not run. The top's IR drop,
-  estimated on the placed top, is about 10% against its 2% share: the M7 straps over the
-  partitions are too few.
+Open (each with its figure in `signoff/pending` where a sign-off check or our own script
+measures it):
+- First full pass (under way). Partition: setup -172.6 ps at slow on the input `sq_in_first`
+  to `xo_data[]`, output setup -7.0 ps, 70 slew pins and two clock pins over their limits after
+  routing (run lg-08). The ECO stage on the routed partition (`make lg-eco`) repaired setup to
+  -19.7 ps and slew to 8 pins before rerouting; its reroute now keeps the fillers and decaps in
+  place, and its routed result is not in yet.
+- Top: the spine's own clock tree and regrouped scan chains made hold repair after the tree
+  finish with 3,395 buffers and hold met (run top-07). With the spine at 60% of its rows the
+  global route did not converge (about 34,000 overflows after 20 rounds); at 50% (144.18 um
+  tall) it fell to 1,937 after 15 rounds, and that route is still running. Detailed route, GDS,
+  the top's sign-off run, flat timing on extracted parasitics and our own scripts on a routed
+  top have not run. The top's IR drop, estimated on the placed top, is about 10% against its 2%
+  share.
 - The top's own logic is about 71,400 cells against the limit of 34,000, mostly the gather
-  arbiter, and the spine is 121.77 um tall against the plan's 40 um.
+  arbiter, and the spine is now 144.18 um tall against the plan's 40 um.
 - The transpose gather reaches 4.15 elements a cycle against the stated 16 (bound 8).
-- Partition utilization is 49.8% of the rows at placement against 46%. RTL freeze is not
-  declared.
+- Partition utilization is 57.2% of the rows after routing and 49.8% at placement against 46%;
+  the outline was to be derived again at RTL freeze.
 
 ## Targets
 
@@ -54,9 +63,10 @@ Open (each with its figure in `signoff/pending`):
 | Clock at SS, placed partition | WNS no worse than -50 ps | -76.8 ps, TNS -1.13 ns at detailed placement, no repair | ci-06 |
 | Clock at SS, placed partition after setup repair | WNS no worse than -50 ps | -9 ps, TNS -0.01 ns | lg-07 |
 | Clock at SS, placed top, func mode | WNS no worse than -50 ps | -31 ps, TNS -0.86 ns after the bounded repair (-332 ps before) | top-05 |
-| Setup and hold at SS and FF, routed partition | met | setup -171.0 ps at SS, hold -9.4 ps at FF (RTL of d6e70c8) | lg-06 |
-| DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-06 |
-| Static IR drop | 1% in the partition, 2% at the top | 0.48% (partition, sign-off); about 10% (top, placed, own estimate) | lg-06, own-01 |
+| Top after its clock tree, func mode | met | setup -172.2 ps, hold +6.5 ps with 4,091 hold buffers (spine 144.18 um; -63.3 ps with the 121.77 um spine), placement parasitics | top-07 |
+| Setup and hold at SS and FF, routed partition | met | setup -172.6 ps at SS, hold +7.4 ps at FF (sign-off, flow's route without the ECO) | lg-08 |
+| DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-08 |
+| Static IR drop | 1% in the partition, 2% at the top | 0.69% (partition, sign-off); about 10% (top, placed, own estimate) | lg-08, own-01 |
 | Alarm path | under 200 ps | 75.5 ps after the top's tree, estimated wires | own-01 |
 | `gather_epc` | at least 16 | 16 | ci-06 |
 | `slide_bpc` | at least 1,024 | 1,024 | ci-06 |
@@ -67,8 +77,8 @@ Open (each with its figure in `signoff/pending`):
 | Coverage | 90% of lines and branches, from RTL freeze | 99.6% of lines, 98.8% of branches | ci-06 |
 | Partition cells | planned 22,000, limit 44,000 | 30,587 at synthesis (`FOLD_ALUS` 4) | ci-06 |
 | Top's own cells | limit 34,000 | 71,385 at synthesis | ci-06 |
-| Partition utilization | 46% | 49.8% of the rows placed, 55.8% routed | ci-06, lg-06 |
-| SLVT share | at most 32% | 0.27% placed, 1.5% routed (partition); 3.7% (top, placed) | lg-07, lg-06, own-01 |
+| Partition utilization | 46% | 49.8% of the rows placed, 57.2% routed | ci-06, lg-08 |
+| SLVT share | at most 32% | 0.27% placed, 4.0% routed (partition); 3.7% (top, placed) | lg-07, lg-08, own-01 |
 | Channels and strips | at most 12 um | 8.046 and 7.806 um channels, 9.744 and 9.696 um strips | own-01 |
 | Sensor keep-out | 4 um, no cells, no routing below M4 | no cells or supply wires inside; routing not yet judged | own-01 |
 | Scan shift through every chain | passes | passes on the partition at global route and the placed top | own-01 |
