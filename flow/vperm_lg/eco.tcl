@@ -13,7 +13,14 @@ set_propagated_clock [all_clocks]
 
 # FILLERS OUT
 # Fillers go before the parasitics are set up: removing them afterwards leaves the estimator with
-# changed nets, and repair then stops (EST-0104).
+# changed nets, and repair then stops (EST-0104). Each filler and decap is noted first, so that
+# the ones that repair does not need can go back where they were.
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -138,10 +145,8 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# A touched net that the tree builder gave its double-spacing rule is routed again without it.
-# On run lg-06's database about 340 M1 spacing markers between clock-gate nets and the rails
-# stayed through every iteration of the ECO's detailed route, while the base route, which had
-# the whole die to spread into, ended clean.
+# A touched net that the tree builder gave its double-spacing rule is routed again without it, so
+# that the ECO's route need not find double spacing among finished wires.
 set rerouted 0
 set ndr_cleared 0
 foreach name [dict keys $touched] {
@@ -162,9 +167,77 @@ puts "eco: [dict size $touched] nets touched, $rerouted wires removed, $ndr_clea
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # FILL
-# Fill and decap cells go in before detailed routing, as in the main flow, because decaps placed
-# beside finished wires can break M1 spacing.
-filler_placement $::env(FILL_CELLS)
+# Every filler and decap whose sites no cell took goes back where it was, and the sites left
+# free get fillers without decaps. The decaps' M1 shapes stay where the routed wires beside them
+# expect them: on run lg-06's database and on this session's, a fresh filler_placement with decaps
+# left several hundred M1 and M2 spacing markers against VDD and VSS at the clock gates' output
+# nets that no iteration of the ECO's detailed route removed. A filler has M1 only on its rails.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set taken "[$box yMin],$x" 1
+    }
+  }
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name location orient
+  set master [[ord::get_db] findMaster $master_name]
+  lassign $location x y
+  set free 1
+  for {set site $x} {$site < $x + [$master getWidth]} {incr site $site_width} {
+    if {[dict exists $taken "$y,$site"]} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+# The placer's own filler_placement does not see instances made here since its last run and
+# overlaps them, so each site that a filler or decap held before and that is still free gets a
+# one-site filler of the first threshold voltage. Rows also run under the banks, so only those
+# sites are filled.
+set filler_master [[ord::get_db] findMaster [lindex [lsearch -all -inline -glob $::env(FILL_CELLS) FILLERxp5*] 0]]
+if {$filler_master eq "NULL" || [$filler_master getWidth] != $site_width} {
+  error "eco: no one-site filler among FILL_CELLS"
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      for {set y [$box yMin]} {$y < [$box yMax]} {incr y [$filler_master getHeight]} {
+        dict set taken "$y,$x" 1
+      }
+    }
+  }
+}
+set added 0
+foreach filler $fillers {
+  lassign $filler name master_name location orient
+  lassign $location x y
+  set width [[[ord::get_db] findMaster $master_name] getWidth]
+  for {set site $x} {$site < $x + $width} {incr site $site_width} {
+    if {![dict exists $taken "$y,$site"]} {
+      set inst [odb::dbInst_create $block $filler_master eco_fill_$added]
+      $inst setOrient $orient
+      $inst setLocation $site $y
+      $inst setPlacementStatus PLACED
+      dict set taken "$y,$site" 1
+      incr added
+    }
+  }
+}
+puts "eco: [llength $fillers] fillers and decaps noted, $restored restored, $added one-site fillers added"
 check_placement -verbose
 global_connect
 
