@@ -78,8 +78,13 @@ Sign-off (variant base, 21 minutes at 4 threads)::
   and from all ones. The item that fails is the pending row, which no longer has a miss under it;
   the row is removed.
 - record: the cell area (5,684 against 5,547 um2) and the timed endpoints (29,780 against
-  28,654) moved more than 2% from run lg-06's row; the row is written again with ``--record``
-  on the final partition.
+  28,654) moved more than 2% from run lg-06's row.
+
+With the pending row removed, a second full run with ``--record`` on the same database (20
+minutes) wrote runs/signoff.csv again::
+
+   SIGNOFF OPEN vperm_lg (not signed off): 24 passed; open: slack, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 - Passed, among others: equiv, lvs, drc (0 judged errors on 36 of 128 windows; 16,122 markers in
   13 rule classes that stock blocks break too), ir (0.69% on VDD, 0.59% on VSS), routing,
   crossings, power (44.7 mW, 34.1 mW of it the banks), coverage and mutants.

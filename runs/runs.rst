@@ -239,11 +239,11 @@ Runs
    * - top-07
      - ``vperm``
      - frozen RTL, flow of e7edaef and 3a7388d, views of lg-08
-     - clock tree with hold repair; global route (spine 144.18 um running)
+     - clock tree with hold repair; global route, not converged
      - -63.3 ps after the tree (spine 121.77 um), -172.2 ps (144.18 um)
      - -1.13 ns, -1.28 ns
      - +6.5 ps, 3,395 and 4,091 hold buffers
-     - 34,060 after 20 rounds (121.77 um); 1,937 after 15 (144.18 um)
+     - 34,060 after 20 rounds (121.77 um); 2,145 after 20 (144.18 um)
      - not run
      - 71,385 own cells at synthesis
 
@@ -253,4 +253,4 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_spine_placed.png`` (run top-05) and ``vperm_congestion_M7.png`` (run top-06).
 
 runs/signoff.csv is written by ``signoff run --record``; its row for ``vperm_lg`` comes from the
-database of run lg-06.
+flow's routed database of run lg-08 (variant base), without the ECO.

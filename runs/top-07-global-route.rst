@@ -33,7 +33,7 @@ parasitics, unless named otherwise.
    * - Spine 144.18 um (50% of its rows), same tree and repair, 10%
      - -172.2 ps, -1.28 ns, 34 (placement -14.9 ps)
      - +6.5 ps, 4,091 hold buffers
-     - 4,108, 3,249, 1,937 after 5, 10, 15 rounds; running
+     - 4,108, 3,249, 1,937, 2,145 after 5, 10, 15, 20 rounds; not finished
 
 Clock tree. With the partitions' clk pins on the clock net, the tree builder put the four pins
 and the 35 clock gates on one branch and brought every branch of the spine up to the partitions'
@@ -55,7 +55,10 @@ sequencer's index buffer and the arbiter lanes, with both pins in the spine's so
 (y 160 to 185 um), detoured south over ``u_lg2`` on M6 and M7 and back, because the spine's own
 horizontal tracks there were full. Lower reserves on M4 and M6 moved the count by less than a
 fifth; a spine taller by 22.4 um, at 50% of its rows, cut it by a factor of ten at the same
-round. Placement setup after repair was -14.9 ps there; after the tree it read -172.2 ps on 34
+round. What is left after 20 rounds (2,145, all horizontal) lies in one column, x 72 to 84 um
+over the spine's whole height: the pin column of the inner partitions and of the outer
+partitions' crossings at x 76.8 to 81.6 um meets the spine there, right beside the sensor's
+keep-out, which closes M2 and M3 east of it. Placement setup after repair was -14.9 ps there; after the tree it read -172.2 ps on 34
 endpoints, which has not been looked into.
 
 Not run: detailed route, GDS and sign-off of the top, flat timing on extracted parasitics, and

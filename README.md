@@ -14,11 +14,12 @@ port and the droop sensor.
 
 The design is not signed off. The RTL is frozen at the content of `rtl/` in commit cd8c4ea
 (specification, section RTL freeze). The partition of the frozen RTL is routed with no DRC
-violation, has a GDS and routed views, and has a full run of the sign-off command (run lg-08),
-which leaves its setup, slew and clock-slew misses open. The top has its clock tree with hold met
-at placement, and its global route is still being brought to no overflow (run top-07): detailed
-route, GDS and the top's sign-off run have not run. Figures come from run ci-06, a CI run from a
-clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a row names another run.
+violation, has a GDS and routed views, and its full run of the sign-off command ends SIGNOFF
+OPEN (run lg-08): 24 checks pass, and setup, slew and clock slew are open on the pending list.
+The top has its clock tree with hold met at placement, and its global route is still being
+brought to no overflow (run top-07): detailed route, GDS and the top's sign-off run have not
+run. Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b whose RTL is
+the frozen one, unless a row names another run.
 
 Closed:
 - The specification, the interface document, the design review table and the integration
@@ -46,7 +47,8 @@ measures it):
 - Top: the spine's own clock tree and regrouped scan chains made hold repair after the tree
   finish with 3,395 buffers and hold met (run top-07). With the spine at 60% of its rows the
   global route did not converge (about 34,000 overflows after 20 rounds); at 50% (144.18 um
-  tall) it fell to 1,937 after 15 rounds, and that route is still running. Detailed route, GDS,
+  tall) it fell to 2,145 after 20 rounds, all in one column beside the sensor's keep-out where
+  a pin column of the partitions meets the spine, and the route has not finished. Detailed route, GDS,
   the top's sign-off run, flat timing on extracted parasitics and our own scripts on a routed
   top have not run. The top's IR drop, estimated on the placed top, is about 10% against its 2%
   share.
