@@ -99,4 +99,10 @@ iterations, 304 of them M1 and 495 M2 spacing markers between VDD or VSS and the
 output nets (``clknet_0_*``), as in run lg-06's ECO. The stage now puts every filler and decap
 back where it was unless a cell took its sites, and fills the rest with one-site fillers, whose
 only M1 is their rails; the placer's own ``filler_placement`` overlapped the restored cells and
-stopped the second attempt (DPL-0033). The third attempt's figures are below where it finished.
+stopped the second attempt (DPL-0033). The third attempt, with this fill, gave the same counts
+(7,271 and 1,111 after iterations 0 and 1, the same 304 M1 and 495 M2 spacing markers), so the
+re-placed decaps were not their cause. The clock gates' output nets carry the tree builder's
+double-spacing rule, which the ECO clears only on the nets it touched; that these nets are
+ripped up around the ECO's changes and cannot be routed again with double spacing beside the
+rails is the next thing to test. The ECO's detailed route had not finished when this record was
+written.

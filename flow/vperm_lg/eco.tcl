@@ -168,10 +168,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # FILL
 # Every filler and decap whose sites no cell took goes back where it was, and the sites left
-# free get fillers without decaps. The decaps' M1 shapes stay where the routed wires beside them
-# expect them: on run lg-06's database and on this session's, a fresh filler_placement with decaps
-# left several hundred M1 and M2 spacing markers against VDD and VSS at the clock gates' output
-# nets that no iteration of the ECO's detailed route removed. A filler has M1 only on its rails.
+# free get fillers without decaps, whose only M1 is their rails, so that the cells beside the
+# routed wires stay as they were routed. This did not remove the M1 and M2 spacing markers
+# between VDD or VSS and the clock gates' output nets (clknet_0_*) that the ECO's detailed route
+# keeps: on run lg-08's database iteration 1 left 1,111 violations, 304 of them on M1 and 495 on
+# M2, both with a fresh filler_placement and with this fill.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set taken [dict create]
 foreach inst [$block getInsts] {

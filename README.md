@@ -42,8 +42,9 @@ measures it):
 - First full pass (under way). Partition: setup -172.6 ps at slow on the input `sq_in_first`
   to `xo_data[]`, output setup -7.0 ps, 70 slew pins and two clock pins over their limits after
   routing (run lg-08). The ECO stage on the routed partition (`make lg-eco`) repaired setup to
-  -19.7 ps and slew to 8 pins before rerouting; its reroute now keeps the fillers and decaps in
-  place, and its routed result is not in yet.
+  -19.7 ps and slew to 8 pins before rerouting; its reroute keeps about 800 M1 and M2 spacing
+  markers at the clock gates' output nets (1,111 violations after iteration 1), and no routed
+  ECO result exists yet.
 - Top: the spine's own clock tree and regrouped scan chains made hold repair after the tree
   finish with 3,395 buffers and hold met (run top-07). With the spine at 60% of its rows the
   global route did not converge (about 34,000 overflows after 20 rounds); at 50% (144.18 um
