@@ -189,9 +189,10 @@ lg-eco: lg-final
 	@grep "^eco " $(LG_ECO_LOGS)/eco.log
 	@head -3 $(LG_ECO_REPORTS)/stage_eco.txt
 
-# The partition that the top and sign-off take: eco, the ECO stage's result, or base, the flow's
-# own routed database.
-LG_FINAL_VARIANT ?= eco
+# The partition that the top and sign-off take: base, the flow's own routed database, or eco,
+# the ECO stage's result. It stays base until the ECO's detailed route ends clean (run lg-08:
+# about 800 spacing markers at the clock gates' output nets after its first iterations).
+LG_FINAL_VARIANT ?= base
 LG_FINAL_RESULTS = $(LG_WORK)/results/asap7/vperm_lg/$(LG_FINAL_VARIANT)
 LG_FINAL_STAGE = $(if $(filter eco,$(LG_FINAL_VARIANT)),lg-eco,lg-final)
 LG_FINAL_STAMP = $(if $(filter eco,$(LG_FINAL_VARIANT)),eco-report,final)
