@@ -33,7 +33,7 @@ LG_REPORT = $(LG_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_report.tcl
 LG_PICTURE = openroad -no_init -no_splash -exit $(CURDIR)/flow/vperm_lg/picture.tcl
 
 .PHONY: lg-synth lg-floorplan lg-place lg-timing lg-abstract lg-check lg-early lg-clean
-.PHONY: lg-cts lg-abstract-cts lg-grt lg-route lg-final lg-eco lg-views lg-signoff
+.PHONY: lg-cts lg-abstract-cts lg-grt lg-route lg-final lg-eco lg-eco2 lg-views lg-signoff
 
 lg-synth:
 	@$(LG_STAGE) $(LG_STAMPS) synth - $(LG_RESULTS)/1_2_yosys.v \
@@ -166,36 +166,40 @@ lg-final: lg-route
 
 # ECO
 # Slew, capacitance, setup and hold repair on the routed and extracted database, with the nets
-# that repair touched routed again. It is written as the variant eco, so the base run's results
-# stay, and finished there like the base run.
-LG_ECO_RESULTS = $(LG_WORK)/results/asap7/vperm_lg/eco
-LG_ECO_REPORTS = $(LG_WORK)/reports/asap7/vperm_lg/eco
-LG_ECO_LOGS = $(LG_WORK)/logs/asap7/vperm_lg/eco
-
-lg-eco: lg-final
-	@$(LG_STAGE) $(LG_STAMPS) eco final $(LG_ECO_RESULTS)/6_1_fill.odb \
+# that repair touched routed again. Each round is a variant of its own (eco from the base run,
+# eco2 from eco), so the results it starts from stay, and it is finished there like the base run.
+# Arguments: variant, the variant it starts from, and the stamp of that variant's last step.
+define lg_eco_round
+	@$(LG_STAGE) $(LG_STAMPS) $(1) $(3) $(LG_WORK)/results/asap7/vperm_lg/$(1)/6_1_fill.odb \
 	  "$(CURDIR)/flow/vperm_lg/eco.tcl $(LG_CONFIG)#CLOCK $(LG_CONFIG)#ROUTE $(CURDIR)/flow/vperm_lg/global_route.tcl \
 	  $(CURDIR)/flow/common/layers.tcl $(CURDIR)/flow/common/rc.tcl $(CURDIR)/flow/common/supplies.tcl" \
-	  "$(LG_ROUTE_THREADS)" $(LG_ORFS) NUM_CORES=$(LG_ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/vperm_lg/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(LG_RESULTS)
-	@$(LG_STAGE) $(LG_STAMPS) eco-checks eco $(LG_ECO_LOGS)/check_eco.log \
-	  "" "" $(LG_CHECK) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=check_eco FLOW_CHECK_ODB=6_1_fill.odb FLOW_CHECK_STAGE=route
-	@$(LG_STAGE) $(LG_STAMPS) eco-final eco-checks $(LG_ECO_RESULTS)/6_final.spef \
-	  "$(LG_CONFIG)#FINISHING" "" $(LG_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-	@$(LG_STAGE) $(LG_STAMPS) eco-gds eco-final $(LG_ECO_RESULTS)/6_final.gds "" "" $(LG_ORFS) FLOW_VARIANT=eco do-gds
-	@$(LG_STAGE) $(LG_STAMPS) eco-report eco-final $(LG_ECO_REPORTS)/stage_eco.txt \
-	  "$(CURDIR)/flow/common/stage_report.tcl" "" $(LG_REPORT) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=report_eco \
-	  STAGE_NAME=eco STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_PARASITICS=6_final.spef STAGE_CLOCK=propagated
-	@grep "^eco " $(LG_ECO_LOGS)/eco.log
-	@head -3 $(LG_ECO_REPORTS)/stage_eco.txt
+	  "$(LG_ROUTE_THREADS)" $(LG_ORFS) NUM_CORES=$(LG_ROUTE_THREADS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/vperm_lg/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(LG_WORK)/results/asap7/vperm_lg/$(2)
+	@$(LG_STAGE) $(LG_STAMPS) $(1)-checks $(1) $(LG_WORK)/logs/asap7/vperm_lg/$(1)/check_eco.log \
+	  "" "" $(LG_CHECK) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=check_eco FLOW_CHECK_ODB=6_1_fill.odb FLOW_CHECK_STAGE=route
+	@$(LG_STAGE) $(LG_STAMPS) $(1)-final $(1)-checks $(LG_WORK)/results/asap7/vperm_lg/$(1)/6_final.spef \
+	  "$(LG_CONFIG)#FINISHING" "" $(LG_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
+	@$(LG_STAGE) $(LG_STAMPS) $(1)-gds $(1)-final $(LG_WORK)/results/asap7/vperm_lg/$(1)/6_final.gds "" "" \
+	  $(LG_ORFS) FLOW_VARIANT=$(1) do-gds
+	@$(LG_STAGE) $(LG_STAMPS) $(1)-report $(1)-final $(LG_WORK)/reports/asap7/vperm_lg/$(1)/stage_eco.txt \
+	  "$(CURDIR)/flow/common/stage_report.tcl" "" $(LG_REPORT) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=report_eco \
+	  STAGE_NAME=$(1) STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_PARASITICS=6_final.spef STAGE_CLOCK=propagated
+	@grep "^eco " $(LG_WORK)/logs/asap7/vperm_lg/$(1)/eco.log
+	@head -3 $(LG_WORK)/reports/asap7/vperm_lg/$(1)/stage_eco.txt
+endef
 
-# The partition that the top and sign-off take: base, the flow's own routed database, or eco,
-# the ECO stage's result. It stays base until the ECO's detailed route ends clean (run lg-08:
-# about 800 spacing markers at the clock gates' output nets after its first iterations).
-LG_FINAL_VARIANT ?= base
+lg-eco: lg-final
+	$(call lg_eco_round,eco,base,final)
+
+lg-eco2: lg-eco
+	$(call lg_eco_round,eco2,eco,eco-report)
+
+# The partition that the top and sign-off take: eco, the ECO stage's result, or base, the flow's
+# own routed database.
+LG_FINAL_VARIANT ?= eco
 LG_FINAL_RESULTS = $(LG_WORK)/results/asap7/vperm_lg/$(LG_FINAL_VARIANT)
-LG_FINAL_STAGE = $(if $(filter eco,$(LG_FINAL_VARIANT)),lg-eco,lg-final)
-LG_FINAL_STAMP = $(if $(filter eco,$(LG_FINAL_VARIANT)),eco-report,final)
+LG_FINAL_STAGE = $(if $(filter base,$(LG_FINAL_VARIANT)),lg-final,lg-$(LG_FINAL_VARIANT))
+LG_FINAL_STAMP = $(if $(filter base,$(LG_FINAL_VARIANT)),final,$(LG_FINAL_VARIANT)-report)
 
 # Views for the top from the routed database and its extracted wires, one corner a session, with
 # the netlist, SPEF and GDS beside them

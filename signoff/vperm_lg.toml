@@ -1,10 +1,10 @@
 include = "signoff/vperm_lg.limits.toml"
 design = "designs/vperm_lg.json"
 
-# The flow's variant whose layout is judged: base, or eco for the ECO stage on the routed
-# database (signoff run signoff/vperm_lg.toml -D variant=eco). Synthesis is the base run's.
+# The flow's variant whose layout is judged: eco, the ECO stage on the routed database, or base
+# (signoff run signoff/vperm_lg.toml -D variant=base). Synthesis is the base run's.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/vperm_lg/results/asap7/vperm_lg/base/1_2_yosys.v"

@@ -145,20 +145,22 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# A touched net that the tree builder gave its double-spacing rule is routed again without it, so
-# that the ECO's route need not find double spacing among finished wires.
-set rerouted 0
+# NON-DEFAULT RULES
+# Every net loses the tree builder's double-spacing rule before the route. With the rule kept on
+# untouched nets, the ECO's detailed route left about 800 M1 and M2 spacing markers between the
+# rails and the clock gates' output nets (clknet_0_*) on run lg-08's database, which the base
+# run's route had finished clean with the same wires.
 set ndr_cleared 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
+foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr ndr_cleared
   }
-  if {[$net getWire] ne "NULL"} {
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
@@ -169,10 +171,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # FILL
 # Every filler and decap whose sites no cell took goes back where it was, and the sites left
 # free get fillers without decaps, whose only M1 is their rails, so that the cells beside the
-# routed wires stay as they were routed. This did not remove the M1 and M2 spacing markers
-# between VDD or VSS and the clock gates' output nets (clknet_0_*) that the ECO's detailed route
-# keeps: on run lg-08's database iteration 1 left 1,111 violations, 304 of them on M1 and 495 on
-# M2, both with a fresh filler_placement and with this fill.
+# routed wires stay as they were routed.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set taken [dict create]
 foreach inst [$block getInsts] {
