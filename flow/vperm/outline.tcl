@@ -13,15 +13,17 @@ set rows_halo 540               ;# MACRO_ROWS_HALO_Y, no rows this close to a pa
 set core_margin 270              ;# one row, so the outer rails keep their vias inside the die
 
 # SPINE
-# The spine takes all of the top's own cells at 50% of its rows, beside the sensor and its
-# keep-out. At 60% (a spine of 121.77 um) the global route of the top after its tree and hold
-# repair still counted about 34,000 horizontal overflows after 10 rounds, in the spine's south
-# half between x 55 and 110 um, and spine nets detoured over the inner partitions' M6; at 50%
-# (144.18 um) the same stages counted 3,249 after 10 rounds. The global placer works to the same density, so the strips and channels are not
-# needed for logic and stay free for the clock tree, port buffers, crossing repeaters and hold
-# buffers. Placement adds scan flops, port buffers and setup repair to the synthesized cells:
-# 8,674 um2 from synthesis were 10,520 um2 after the placement repair at commit c778f16.
-set spine_utilization 0.50
+# The spine takes all of the top's own cells at 42% of its rows, beside the sensor and its
+# keep-out. The grant loop's region meets the rest of the arbiter in the spine's middle, and about
+# 5,700 nets cross that line from west to east, against 2,200 to 3,200 at x 30 to 60 and 100 um. The
+# global route after the tree and hold repair counted about 34,000 horizontal overflows after 10
+# rounds at 60% of the rows (spine 121.77 um), 2,145 after 20 rounds at 50% (144.18 um), all of
+# them within 8 um of that line, and none after 11 rounds at 42% (170.64 um). The global placer
+# works to the same density, so the strips and channels are not needed for logic and stay free
+# for the clock tree, port buffers, crossing repeaters and hold buffers. Placement adds scan
+# flops, port buffers and setup repair to the synthesized cells: 8,674 um2 from synthesis were
+# 10,520 um2 after the placement repair at commit c778f16.
+set spine_utilization 0.42
 set placed_growth 1.213
 
 # Area in um2 of the kit's cells in a Yosys statistics report; macros are left out. Every cell

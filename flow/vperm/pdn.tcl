@@ -70,6 +70,13 @@ set m8_pitch 10800
 set m8_width 1600
 set m8_offset 2000
 set sensor_box [$sensor getBBox]
+
+# The sensor's own M8 straps continue this pattern (SENSOR below), so all three must fit in its
+# height. Where they would not, the pattern starts 2 um above the sensor's south edge instead.
+set m8_sensor_span [expr {5 * $m8_width}]
+if {($m8_offset - [$sensor_box yMin]) % $m8_pitch + $m8_sensor_span > [$sensor_box getDY]} {
+    set m8_offset [expr {([$sensor_box yMin] + 2000) % $m8_pitch}]
+}
 lassign [sensor_bump [$die dx] [$die dy] [$sensor_box xMin] [$sensor_box yMin] \
     [$sensor_box xMax] [$sensor_box yMax]] sensor_x sensor_y
 lassign [bump_plan [$die dx] [$die dy] $sensor_x $sensor_y] bumps straps

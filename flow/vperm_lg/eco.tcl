@@ -222,13 +222,14 @@ foreach inst [$block getInsts] {
   }
 }
 set added 0
+set fill_prefix "$::env(FLOW_VARIANT)_fill"
 foreach filler $fillers {
   lassign $filler name master_name location orient
   lassign $location x y
   set width [[[ord::get_db] findMaster $master_name] getWidth]
   for {set site $x} {$site < $x + $width} {incr site $site_width} {
     if {![dict exists $taken "$y,$site"]} {
-      set inst [odb::dbInst_create $block $filler_master eco_fill_$added]
+      set inst [odb::dbInst_create $block $filler_master ${fill_prefix}_$added]
       $inst setOrient $orient
       $inst setLocation $site $y
       $inst setPlacementStatus PLACED
