@@ -181,11 +181,11 @@ define lg_eco_round
 	  "$(LG_CONFIG)#FINISHING" "" $(LG_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
 	@$(LG_STAGE) $(LG_STAMPS) $(1)-gds $(1)-final $(LG_WORK)/results/asap7/vperm_lg/$(1)/6_final.gds "" "" \
 	  $(LG_ORFS) FLOW_VARIANT=$(1) do-gds
-	@$(LG_STAGE) $(LG_STAMPS) $(1)-report $(1)-final $(LG_WORK)/reports/asap7/vperm_lg/$(1)/stage_eco.txt \
+	@$(LG_STAGE) $(LG_STAMPS) $(1)-report $(1)-final $(LG_WORK)/reports/asap7/vperm_lg/$(1)/stage_$(1).txt \
 	  "$(CURDIR)/flow/common/stage_report.tcl" "" $(LG_REPORT) FLOW_VARIANT=$(1) RUN_LOG_NAME_STEM=report_eco \
 	  STAGE_NAME=$(1) STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_PARASITICS=6_final.spef STAGE_CLOCK=propagated
 	@grep "^eco " $(LG_WORK)/logs/asap7/vperm_lg/$(1)/eco.log
-	@head -3 $(LG_WORK)/reports/asap7/vperm_lg/$(1)/stage_eco.txt
+	@head -3 $(LG_WORK)/reports/asap7/vperm_lg/$(1)/stage_$(1).txt
 endef
 
 lg-eco: lg-final

@@ -140,6 +140,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 export TOP_GRT_VIAS = VIA12 VIA23 VIA34 VIA45 VIA56 VIA67
+# Repair at global route stays off. With the spine at 42%, the slew repair's incremental reroute
+# took 13 minutes, after which hold repair counted 1,846 failing endpoints down to -222 ps and
+# added buffers at about one an endpoint without moving the worst; a global route of the same
+# database without repair read hold at -2.5 ps at fast in func mode (run top-08).
+export TOP_GRT_REPAIR = 0
 # A few gcells of overflow may remain after the last round (2 in run top-06); the route then goes
 # on to detailed routing, which vperm.mk starts only below TOP_GRT_MAX_OVERFLOW.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose

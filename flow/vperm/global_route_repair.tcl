@@ -1,22 +1,25 @@
 # REPAIR WITH GLOBAL ROUTE PARASITICS
-# As in the flow's own step, with setup repair bounded as after the tree.
+# As in the flow's own step, with setup repair bounded as after the tree, when TOP_GRT_REPAIR is
+# set (config.mk, GRT).
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+if {$::env(TOP_GRT_REPAIR)} {
+    estimate_parasitics -global_routing
+    repair_design_helper
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-estimate_parasitics -global_routing
-if {$::env(TOP_GRT_SETUP_MOVES) > 0} {
-    repair_timing_helper -setup -max_iterations $::env(TOP_GRT_SETUP_MOVES)
+    estimate_parasitics -global_routing
+    if {$::env(TOP_GRT_SETUP_MOVES) > 0} {
+        repair_timing_helper -setup -max_iterations $::env(TOP_GRT_SETUP_MOVES)
+    }
+    if {$::env(TOP_HOLD_REPAIR)} {
+        repair_timing_helper -hold
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 }
-if {$::env(TOP_HOLD_REPAIR)} {
-    repair_timing_helper -hold
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # ANTENNAS
 repair_antennas -iterations 5
