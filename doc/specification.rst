@@ -1155,19 +1155,19 @@ and the spine is now derived from that area by the floorplan script, as the tabl
        buffers take about 80 um2), under the 12 um limit.
    * - Spine
      - 40 um
-     - 144.18 um on the frozen RTL
-     - The top's own cells, their synthesized area times 1.213 for placement growth, at 50% of
+     - 170.64 um on the frozen RTL
+     - The top's own cells, their synthesized area times 1.213 for placement growth, at 42% of
        the spine's rows, plus the sensor's 28 x 24 um keep-out and a 0.54 um row halo on each
        side, rounded up to whole rows. The floorplan script derives it from each synthesis. At
-       60% (121.77 um) the global route after the tree and hold repair did not converge
-       (run top-07).
+       60% (121.77 um) and 50% (144.18 um) the global route after the tree and hold repair did
+       not converge, at 42% it ends without overflow (runs top-07 and top-08).
    * - Core margin
      - 3 um
      - 0.27 um (one row)
      - Keeps the vias of the outer rails inside the die.
    * - Die
      - 152 x 330 um
-     - 169.506 x 462.24 um on the frozen RTL
+     - 169.506 x 488.70 um on the frozen RTL
      - The slot and two strips wide, four slots, two channels, the spine and the margins
        tall.
 
@@ -1469,16 +1469,16 @@ runs/.
   and the rest of the arbiter in two regions, bands for the network registers and trees for
   nets of many loads. In the flow's own mode, with ``scan_en`` free, the ``scan_en`` paths to
   the partitions read about -260 ps at 1 GHz, which no mode of sign-off times. After the clock
-  tree, with the spine's own tree and hold repair, hold is met at placement (run top-07). With
-  the spine at 60% of its rows (121.77 um) the global route did not converge; the spine now
-  takes its cells at 50% of its rows (144.18 um), and its global route, detailed route, GDS and
-  sign-off run are still to come.
+  tree, with the spine's own tree and hold repair, hold is met at placement (run top-07). The
+  global route converged only with the spine at 42% of its rows (170.64 um, run top-08), since
+  about 5,700 spine nets cross the line where the grant loop's region meets the rest of the
+  arbiter. The top's sign-off run is still to come.
 - The partition is routed on the frozen RTL, with a GDS and a full sign-off run (run lg-08):
   setup -172.6 ps at slow on the input ``sq_in_first`` to ``xo_data[]``, output setup -7.0 ps,
   70 pins over the slew limit and two clock pins over the clock slew limit at typical, all
   caught only after routing. Hold is met at every corner, and the gate-level runs pass. The ECO
-  stage on the routed database repairs setup to -19.7 ps before rerouting; its routed result is
-  not in yet.
+  stage on the routed database takes setup to -116.5 ps and the slew misses to 12 pins, and
+  one clock pin stays over its slew limit (run lg-09).
 - The transpose and bit-reversal gathers reach 4.15 elements a cycle against the stated 16
   (bound 8, section Bound on colliding routes).
 - The worst slide and compress latency in the bench is 9 cycles, exactly the bound, so no

@@ -246,11 +246,32 @@ Runs
      - 34,060 after 20 rounds (121.77 um); 2,145 after 20 (144.18 um)
      - not run
      - 71,385 own cells at synthesis
+   * - lg-09
+     - ``vperm_lg``
+     - lg-08's routed database, ECO stage of 76038d8
+     - ECO routed, GDS, routed views, sign-off (eco, recorded); second round (eco2)
+     - -116.5 ps (sign-off); eco2 -129.8 ps
+     - -0.84 ns
+     - +8.5 ps fast
+     - 0
+     - 0 routing violations; sign-off drc and lvs pass
+     - 40,380 cells, 4.1% SLVT, 57.3% of the rows
+   * - top-08
+     - ``vperm``
+     - frozen RTL, spine at 45% and 42% of its rows, views of lg-08
+     - clock tree, global route without overflow (42%), detailed route
+     - -92.0 ps after the tree, -112.1 ps at global route (42%)
+     - -1.84 ns, -14.87 ns
+     - +4.9 ps after the tree, -48.6 ps at global route
+     - 0 after 11 rounds (42%); 1,080 to 1,564 with M2's reserve at 35% (50%)
+     - TOP_DRT
+     - 488.70 um tall die, 3,390 hold buffers
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
 ``vperm_lg_congestion.png`` (run lg-08),
-``vperm_spine_placed.png`` (run top-05) and ``vperm_congestion_M7.png`` (run top-06).
+``vperm_spine_placed.png`` (run top-05), ``vperm_congestion_M7.png`` (run top-06) and
+``vperm_congestion_M4.png`` (run top-08, global route with the spine at 42%).
 
 runs/signoff.csv is written by ``signoff run --record``; its row for ``vperm_lg`` comes from the
-flow's routed database of run lg-08 (variant base), without the ECO.
+ECO's routed database of run lg-09 (variant eco).

@@ -14,12 +14,12 @@ port and the droop sensor.
 
 The design is not signed off. The RTL is frozen at the content of `rtl/` in commit cd8c4ea
 (specification, section RTL freeze). The partition of the frozen RTL is routed with no DRC
-violation, has a GDS and routed views, and its full run of the sign-off command ends SIGNOFF
-OPEN (run lg-08): 24 checks pass, and setup, slew and clock slew are open on the pending list.
-The top has its clock tree with hold met at placement, and its global route is still being
-brought to no overflow (run top-07): detailed route, GDS and the top's sign-off run have not
-run. Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b whose RTL is
-the frozen one, unless a row names another run.
+violation, has a GDS and routed views, and the sign-off command's full run on its ECO ends
+SIGNOFF OPEN (run lg-09): 24 checks pass, and setup, slew and clock slew are open on the pending
+list. The top's global route ends without overflow once the spine takes its cells at 42% of its
+rows (run top-08); its detailed route was started and had not finished when this commit was
+made, so the top has no GDS and no sign-off run yet. Figures come from run ci-06, a CI run from
+a clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a row names another run.
 
 Closed:
 - The specification, the interface document, the design review table and the integration
@@ -29,34 +29,31 @@ Closed:
   4, frozen. Back-to-back slides reach 1,024 bits a cycle.
 - A self-checking testbench of twelve runs written from the specification. All pass at both
   levels from zeros, all ones and random starts, on the RTL and on the partition's synthesized
-  and routed netlists (sign-off's gate-level runs, run lg-08). The mutants meet both bars, and
+  and routed netlists (sign-off's gate-level runs, run lg-09). The mutants meet both bars, and
   coverage is in CI. The four-state Icarus run passes.
 - Both levels placed at 1.0 GHz within 5% of the period: the partition at -9 ps after setup
-  repair (run lg-07), the top at -31 ps in func mode after the bounded repair (run top-05;
-  -14.9 ps with the taller spine of run top-07).
-- The partition from synthesis to GDS on the frozen RTL, and a full sign-off run on it
-  (run lg-08): equiv, lvs, drc, ir (0.69%), gatesim, crossings, power and the rest pass.
+  repair (run lg-07), the top at -31 ps in func mode after the bounded repair (run top-05).
+- The partition from synthesis to GDS on the frozen RTL, with an ECO on the routed database
+  that routes clean, and a full sign-off run on it (run lg-09): equiv, lvs, drc, ir (0.68%),
+  gatesim, crossings, power and the rest pass. Our own scan shift simulation passes on it.
+- The top's global route without overflow, with the spine at 42% of its rows (170.64 um) and
+  hold met after the tree (run top-08).
 
 Open (each with its figure in `signoff/pending` where a sign-off check or our own script
 measures it):
-- First full pass (under way). Partition: setup -172.6 ps at slow on the input `sq_in_first`
-  to `xo_data[]`, output setup -7.0 ps, 70 slew pins and two clock pins over their limits after
-  routing (run lg-08). The ECO stage on the routed partition (`make lg-eco`) repaired setup to
-  -19.7 ps and slew to 8 pins before rerouting; its reroute keeps about 800 M1 and M2 spacing
-  markers at the clock gates' output nets (1,111 violations after iteration 1), and no routed
-  ECO result exists yet.
-- Top: the spine's own clock tree and regrouped scan chains made hold repair after the tree
-  finish with 3,395 buffers and hold met (run top-07). With the spine at 60% of its rows the
-  global route did not converge (about 34,000 overflows after 20 rounds); at 50% (144.18 um
-  tall) it fell to 2,145 after 20 rounds, all in one column beside the sensor's keep-out where
-  a pin column of the partitions meets the spine, and the route has not finished. Detailed route, GDS,
-  the top's sign-off run, flat timing on extracted parasitics and our own scripts on a routed
-  top have not run. The top's IR drop, estimated on the placed top, is about 10% against its 2%
-  share.
+- First full pass (under way). Partition, after the ECO (run lg-09): setup -116.5 ps at slow on
+  the input `sq_in_first` to `xo_data[]`, output setup -5.8 ps, 12 slew pins and one clock pin
+  over their limits. A second ECO round made setup worse (-129.8 ps), since the repair's
+  estimate of that path's wires is 100 ps short.
+- Top: detailed route under way (run top-08); GDS, the top's sign-off run, flat timing on
+  extracted parasitics and our own scripts on a routed top have not run. At global route setup
+  reads -112.1 ps and hold -48.6 ps in func mode, with repair at global route off, because the
+  slew repair and its reroute there were followed by 1,846 hold misses that a plain route does
+  not show. The top's IR drop, estimated on the placed top, is about 10% against its 2% share.
 - The top's own logic is about 71,400 cells against the limit of 34,000, mostly the gather
-  arbiter, and the spine is now 144.18 um tall against the plan's 40 um.
+  arbiter, and the spine is now 170.64 um tall against the plan's 40 um.
 - The transpose gather reaches 4.15 elements a cycle against the stated 16 (bound 8).
-- Partition utilization is 57.2% of the rows after routing and 49.8% at placement against 46%;
+- Partition utilization is 57.3% of the rows after routing and 49.8% at placement against 46%;
   the outline was to be derived again at RTL freeze.
 
 ## Targets
@@ -66,10 +63,11 @@ measures it):
 | Clock at SS, placed partition | WNS no worse than -50 ps | -76.8 ps, TNS -1.13 ns at detailed placement, no repair | ci-06 |
 | Clock at SS, placed partition after setup repair | WNS no worse than -50 ps | -9 ps, TNS -0.01 ns | lg-07 |
 | Clock at SS, placed top, func mode | WNS no worse than -50 ps | -31 ps, TNS -0.86 ns after the bounded repair (-332 ps before) | top-05 |
-| Top after its clock tree, func mode | met | setup -172.2 ps, hold +6.5 ps with 4,091 hold buffers (spine 144.18 um; -63.3 ps with the 121.77 um spine), placement parasitics | top-07 |
-| Setup and hold at SS and FF, routed partition | met | setup -172.6 ps at SS, hold +7.4 ps at FF (sign-off, flow's route without the ECO) | lg-08 |
-| DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-08 |
-| Static IR drop | 1% in the partition, 2% at the top | 0.69% (partition, sign-off); about 10% (top, placed, own estimate) | lg-08, own-01 |
+| Top after its clock tree, func mode | met | setup -92.0 ps, hold +4.9 ps with 3,390 hold buffers (spine 170.64 um), placement parasitics | top-08 |
+| Top global route | no overflow | 0 after 11 rounds; setup -112.1 ps, hold -48.6 ps at global-route parasitics | top-08 |
+| Setup and hold at SS and FF, routed partition | met | setup -116.5 ps at SS, hold +8.5 ps at FF (sign-off on the ECO) | lg-09 |
+| DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-09 |
+| Static IR drop | 1% in the partition, 2% at the top | 0.68% (partition, sign-off); about 10% (top, placed, own estimate) | lg-09, own-01 |
 | Alarm path | under 200 ps | 75.5 ps after the top's tree, estimated wires | own-01 |
 | `gather_epc` | at least 16 | 16 | ci-06 |
 | `slide_bpc` | at least 1,024 | 1,024 | ci-06 |
@@ -80,11 +78,11 @@ measures it):
 | Coverage | 90% of lines and branches, from RTL freeze | 99.6% of lines, 98.8% of branches | ci-06 |
 | Partition cells | planned 22,000, limit 44,000 | 30,587 at synthesis (`FOLD_ALUS` 4) | ci-06 |
 | Top's own cells | limit 34,000 | 71,385 at synthesis | ci-06 |
-| Partition utilization | 46% | 49.8% of the rows placed, 57.2% routed | ci-06, lg-08 |
-| SLVT share | at most 32% | 0.27% placed, 4.0% routed (partition); 3.7% (top, placed) | lg-07, lg-08, own-01 |
-| Channels and strips | at most 12 um | 8.046 and 7.806 um channels, 9.744 and 9.696 um strips | own-01 |
+| Partition utilization | 46% | 49.8% of the rows placed, 57.3% routed | ci-06, lg-09 |
+| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 3.7% (top, placed) | lg-07, lg-09, own-01 |
+| Channels and strips | at most 12 um | 8.046 and 7.806 um channels, 9.744 and 9.696 um strips | top-08 |
 | Sensor keep-out | 4 um, no cells, no routing below M4 | no cells or supply wires inside; routing not yet judged | own-01 |
-| Scan shift through every chain | passes | passes on the partition at global route and the placed top | own-01 |
+| Scan shift through every chain | passes | passes on the routed partition (ECO) and the placed top | lg-09, own-01 |
 | Flat timing and partition budgets | met | not yet on extracted parasitics; -166.8 ps flat at placement | own-01 |
 
 ## Test command
@@ -104,7 +102,7 @@ needs Debian's `rumur`). `make lg-timing` repairs setup on the placed partition 
 failing paths. `make signoff` rebuilds both levels to GDS in a clean checkout, runs the sign-off
 command on each and then our own scripts (flat timing, partition budgets, alarm path, scan shift
 simulation, SLVT share, utilization, channels, keep-out and IR drop), and fails when any part
-fails. It takes hours; the top's stages after global route have not run yet.
+fails. It takes hours; the top's stages after global route have not finished yet.
 
 ## Required tools
 
