@@ -264,7 +264,7 @@ Runs
      - -1.84 ns, -14.87 ns
      - +4.9 ps after the tree, -48.6 ps at global route
      - 0 after 11 rounds (42%); 1,080 to 1,564 with M2's reserve at 35% (50%)
-     - TOP_DRT
+     - 102,005 after the first pass of detailed route; not finished
      - 488.70 um tall die, 3,390 hold buffers
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
