@@ -71,5 +71,26 @@ After 400 iterations and 333 buffers it still read -211.6 ps (TNS -78.1 ns), and
 stopped. A global route of the same tree database with two rounds and no repair, timed the same
 way, read hold at -2.5 ps at fast and +9.2 ps at slow, and +32.4 ps on that scan input at both
 parasitics. The misses therefore did not come from the route itself, and whether the slew
-repair or its incremental reroute caused them was not found. Repair at global route is now off (``TOP_GRT_REPAIR``), and the stage was
-run again without it.
+repair or its incremental reroute caused them was not found. Repair at global route is now off
+(``TOP_GRT_REPAIR``), and the stage was run again without it.
+
+Global route without repair (spine at 42%): no overflow after 11 rounds, then antenna repair
+with no violation left. At global-route parasitics it reads, in func mode::
+
+   worst slack max -112.1, tns max -14869.6, worst slack min -48.6, tns min -1760.8
+   setup violations 530, hold violations 126
+   Design area 57823 um^2 70% utilization.
+
+.. image:: vperm_congestion_M4.png
+   :alt: M4 usage at global route with the spine at 42%, highest in two columns of the spine
+
+The M4 map (``make top-congestion TOP_CONGESTION_LAYER=M4``, 64 colours) shows the spine's two
+dense columns, the grant loop's region and the arbiter's, near their M4 capacity after the
+reserve, and the rest of the spine at half of it or less.
+
+Detailed route (``make top-route``, 8 threads) started from this database. Track assignment
+and the first pass (32 minutes of it) took 38 minutes and left 102,005 violations, against
+13,377 for the partition (run lg-08), with about 31 GB of memory at its peak. It had not
+finished when this record was written, so there is no top GDS, no sign-off run of the top, no
+flat timing on extracted parasitics and no run of our own scripts on a routed top from this
+run.
