@@ -81,6 +81,9 @@ with no violation left. At global-route parasitics it reads, in func mode::
    setup violations 530, hold violations 126
    Design area 57823 um^2 70% utilization.
 
+Hold after the full route (-48.6 ps on 126 endpoints) is worse than after two rounds (-2.5 ps),
+but far from the -222 ps that followed the repair.
+
 .. image:: vperm_congestion_M4.png
    :alt: M4 usage at global route with the spine at 42%, highest in two columns of the spine
 
