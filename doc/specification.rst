@@ -1472,7 +1472,8 @@ runs/.
   tree, with the spine's own tree and hold repair, hold is met at placement (run top-07). The
   global route converged only with the spine at 42% of its rows (170.64 um, run top-08), since
   about 5,700 spine nets cross the line where the grant loop's region meets the rest of the
-  arbiter. The top's sign-off run is still to come.
+  arbiter. Its detailed route left about 73,000 violations after three passes and was stopped,
+  so the top's GDS and sign-off run are still to come.
 - The partition is routed on the frozen RTL, with a GDS and a full sign-off run (run lg-08):
   setup -172.6 ps at slow on the input ``sq_in_first`` to ``xo_data[]``, output setup -7.0 ps,
   70 pins over the slew limit and two clock pins over the clock slew limit at typical, all

@@ -259,12 +259,12 @@ Runs
    * - top-08
      - ``vperm``
      - frozen RTL, spine at 45% and 42% of its rows, views of lg-08
-     - clock tree, global route without overflow (42%), detailed route
+     - clock tree, global route without overflow (42%), detailed route stopped
      - -92.0 ps after the tree, -112.1 ps at global route (42%)
      - -1.84 ns, -14.87 ns
      - +4.9 ps after the tree, -48.6 ps at global route
      - 0 after 11 rounds (42%); 1,080 to 1,564 with M2's reserve at 35% (50%)
-     - 102,005 after the first pass of detailed route; not finished
+     - 102,005, 72,686 and 73,460 after the first three passes of detailed route; stopped
      - 488.70 um tall die, 3,390 hold buffers
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),

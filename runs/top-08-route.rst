@@ -93,7 +93,18 @@ reserve, and the rest of the spine at half of it or less.
 
 Detailed route (``make top-route``, 8 threads) started from this database. Track assignment
 and the first pass (32 minutes of it) took 38 minutes and left 102,005 violations, against
-13,377 for the partition (run lg-08), with about 31 GB of memory at its peak. It had not
-finished when this record was written, so there is no top GDS, no sign-off run of the top, no
-flat timing on extracted parasitics and no run of our own scripts on a routed top from this
-run.
+13,377 for the partition (run lg-08), with about 31 GB of memory at its peak. The next two
+passes took about 45 minutes each and left 72,686 and 73,460, so the route was not converging
+and was stopped during the fourth pass. There is therefore no top GDS, no sign-off run of the
+top, no flat timing on extracted parasitics and no run of our own scripts on a routed top from
+this run. The router's violation reports by type come only from its fifth pass on, so which
+rules and places dominate was not read.
+
+The two dense columns of the M4 map were the first suspect. With the grant loop's and the
+arbiter's regions at 42% density instead of 52% and 55% (same spine), placement spread them
+over x 21.74 to 131.63 um instead of 21.74 to 108.36 um, but the tree's hold repair then needed
+7,151 buffers instead of 3,390, and after the tree setup read -140.2 ps (581 endpoints, TNS
+-16.8 ns) against -92.0 ps. Its global route ended without overflow too (249 after 5 rounds, 8
+after 10), with more demand on M2 (40.1% against 36.5%) and setup -132.3 ps and hold -57.5 ps
+on 410 endpoints at global-route parasitics. It is no better start for detailed routing, and
+it was not routed further.

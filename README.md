@@ -17,9 +17,10 @@ The design is not signed off. The RTL is frozen at the content of `rtl/` in comm
 violation, has a GDS and routed views, and the sign-off command's full run on its ECO ends
 SIGNOFF OPEN (run lg-09): 24 checks pass, and setup, slew and clock slew are open on the pending
 list. The top's global route ends without overflow once the spine takes its cells at 42% of its
-rows (run top-08); its detailed route was started and had not finished when this commit was
-made, so the top has no GDS and no sign-off run yet. Figures come from run ci-06, a CI run from
-a clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a row names another run.
+rows (run top-08), but its detailed route did not converge (about 73,000 violations after three
+passes) and was stopped, so the top has no GDS and no sign-off run yet. Figures come from run
+ci-06, a CI run from a clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a
+row names another run.
 
 Closed:
 - The specification, the interface document, the design review table and the integration
@@ -45,11 +46,14 @@ measures it):
   the input `sq_in_first` to `xo_data[]`, output setup -5.8 ps, 12 slew pins and one clock pin
   over their limits. A second ECO round made setup worse (-129.8 ps), since the repair's
   estimate of that path's wires is 100 ps short.
-- Top: detailed route under way (run top-08); GDS, the top's sign-off run, flat timing on
-  extracted parasitics and our own scripts on a routed top have not run. At global route setup
-  reads -112.1 ps and hold -48.6 ps in func mode, with repair at global route off, because the
-  slew repair and its reroute there were followed by 1,846 hold misses that a plain route does
-  not show. The top's IR drop, estimated on the placed top, is about 10% against its 2% share.
+- Top: detailed route from the converged global route left 102,005, 72,686 and 73,460
+  violations after its first three passes and was stopped (run top-08). Spreading the grant
+  loop and the arbiter over more of the spine doubled the hold buffers and did not help. GDS,
+  the top's sign-off run, flat timing on extracted parasitics and our own scripts on a routed
+  top have not run. At global route setup reads -112.1 ps and hold -48.6 ps in func mode, with
+  repair at global route off, because the slew repair and its reroute there were followed by
+  1,846 hold misses that a plain route does not show. The top's IR drop, estimated on the
+  placed top, is about 10% against its 2% share.
 - The top's own logic is about 71,400 cells against the limit of 34,000, mostly the gather
   arbiter, and the spine is now 170.64 um tall against the plan's 40 um.
 - The transpose gather reaches 4.15 elements a cycle against the stated 16 (bound 8).
@@ -102,7 +106,8 @@ needs Debian's `rumur`). `make lg-timing` repairs setup on the placed partition 
 failing paths. `make signoff` rebuilds both levels to GDS in a clean checkout, runs the sign-off
 command on each and then our own scripts (flat timing, partition budgets, alarm path, scan shift
 simulation, SLVT share, utilization, channels, keep-out and IR drop), and fails when any part
-fails. It takes hours; the top's stages after global route have not finished yet.
+fails. It takes hours; the top's detailed route has not converged yet, so its later stages have
+not run.
 
 ## Required tools
 
