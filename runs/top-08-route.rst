@@ -1,5 +1,5 @@
-Top: a spine that routes, detailed route and GDS
-=================================================
+Top: a spine that routes globally, and a detailed route that did not converge
+=============================================================================
 
 The top of the frozen RTL with the placed and tree views of run lg-08, built in second clones of
 commit b30b309 with only the spine's share of its rows changed, and from the global route on with
