@@ -31,7 +31,8 @@ SIGNOFF_RUN_top-build = for stage in $(SIGNOFF_TOP_STAGES); do \
     $(MAKE) TOP_LG_VIEWS=$(SIGNOFF_LG_VIEWS) TOP_LG_TREE_VIEWS=$(SIGNOFF_LG_VIEWS) \
       TOP_LG_GDS=$(SIGNOFF_LG_VIEWS)/vperm_lg.gds $$stage || exit 1; \
   done
-SIGNOFF_RUN_top-signoff = signoff run signoff/vperm.toml -j $(SIGNOFF_THREADS) --out build/signoff/vperm \
+SIGNOFF_TOP_THREADS ?= 8
+SIGNOFF_RUN_top-signoff = signoff run signoff/vperm.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/vperm \
   -D lg_views=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_LG_VIEWS))
 
 # FLAT TIMING AND BUDGETS
@@ -64,16 +65,39 @@ SIGNOFF_RUN_targets-top = CHECK_DB=$(SIGNOFF_TOP_ODB) CHECK_BLOCK_POWER_MW=$(SIG
 SIGNOFF_BUILDS ?= lg-build lg-signoff top-build top-signoff
 SIGNOFF_SCRIPTS ?= flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast budgets alarm \
   scan-lg scan-top targets-lg targets-top
+SIGNOFF_PARTS = $(SIGNOFF_BUILDS) $(SIGNOFF_SCRIPTS)
 
-# A part passes when its command succeeds and its last verdict line is not a failure.
+# Parts run side by side, at most SIGNOFF_JOBS at a time, each after the parts it reads. The top's
+# sign-off reads the partition's verdict, and the top's IR estimate its power. The flat timing runs
+# follow one another to bound memory.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_NEEDS_lg-signoff = lg-build
+SIGNOFF_NEEDS_top-build = lg-build
+SIGNOFF_NEEDS_top-signoff = top-build lg-signoff
+SIGNOFF_NEEDS_flat-func-slow = lg-build top-build
+SIGNOFF_NEEDS_flat-func-fast = lg-build top-build flat-func-slow
+SIGNOFF_NEEDS_flat-shift-slow = lg-build top-build flat-func-fast
+SIGNOFF_NEEDS_flat-shift-fast = lg-build top-build flat-shift-slow
+SIGNOFF_NEEDS_budgets = flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast
+SIGNOFF_NEEDS_alarm = lg-build top-build
+SIGNOFF_NEEDS_scan-lg = lg-build
+SIGNOFF_NEEDS_scan-top = lg-build top-build scan-lg
+SIGNOFF_NEEDS_targets-lg = lg-build
+SIGNOFF_NEEDS_targets-top = lg-build top-build lg-signoff
+
+# A part passes when its command succeeds and its last verdict line is not a failure. Its target
+# succeeds either way, so that the parts after it still run.
 define signoff_part
-@start=$$(date +%s); \
-  if ( $(SIGNOFF_RUN_$(1)) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-  last=$$(grep -E 'PASS|FAIL' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
-  case "$$last" in *FAIL*) verdict=FAIL ;; esac; \
-  printf '%-16s %-4s %6d s  %s\n' $(1) $$verdict $$(( $$(date +%s) - start )) "$$last" | tee -a $(SIGNOFF_SUMMARY)
+.PHONY: signoff-part-$(1)
+signoff-part-$(1): $(addprefix signoff-part-,$(filter $(SIGNOFF_NEEDS_$(1)),$(SIGNOFF_PARTS)))
+	@start=$$$$(date +%s); \
+	  if ( $$(SIGNOFF_RUN_$(1)) ) > $$(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  last=$$$$(grep -E 'PASS|FAIL' $$(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+	  case "$$$$last" in *FAIL*) verdict=FAIL ;; esac; \
+	  printf '%-16s %-4s %6d s  %s\n' $(1) $$$$verdict $$$$(( $$$$(date +%s) - start )) "$$$$last" | tee -a $$(SIGNOFF_SUMMARY)
 
 endef
+$(foreach part,$(SIGNOFF_PARTS),$(eval $(call signoff_part,$(part))))
 
 .PHONY: signoff
 signoff:
@@ -81,7 +105,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "Sign-off run of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(SIGNOFF_SUMMARY)
 	@git diff-index --quiet HEAD -- || echo "The checkout has changes that are not committed." | tee -a $(SIGNOFF_SUMMARY)
-	$(foreach part,$(SIGNOFF_BUILDS) $(SIGNOFF_SCRIPTS),$(call signoff_part,$(part)))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 	@if grep -q '^[a-z0-9-]* *FAIL ' $(SIGNOFF_SUMMARY); then \
 	  echo "make signoff: one or more parts failed, ended $$(date -u '+%H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY); exit 1; \
 	fi
