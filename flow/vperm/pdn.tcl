@@ -16,10 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA_TS
 # TOP ROWS
 # Spine, channels and strips get rails and M5 and M6 straps. The partitions' abstracts block M1
 # to M6, so these stop at the partition edges. The M9 straps are the block's supply pins.
+# The first M5 strap stands half a pitch in from the west edge. At 0.3 um its via stacks to the
+# rails blocked the M4 port pins level with them, and the detailed router left about 650
+# violations along that edge (run top-09).
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
     -nets {VDD VSS}
 
