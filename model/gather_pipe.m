@@ -1,7 +1,8 @@
 -- SIZE
 -- One rule firing is one clock cycle of vperm_gather_arb, and its parameters are what the
--- sequencer and the index queue offer in that cycle. The window entries, slots, grant
--- registers and delay lines below are the RTL's own registers at the size of the message model.
+-- sequencer and the index queue offer in that cycle. The window entries, slots, pick registers,
+-- grant registers and delay lines below are the RTL's own registers at the size of the message
+-- model.
 const
   LANES: 4;
   WIN: 3;
@@ -9,7 +10,7 @@ const
   GROUPS: 1;
   NOPS: 3;
   MAXB: 2;
-  BOUND: 12;      -- cycles without a retire while the window holds a beat
+  BOUND: 14;      -- cycles without a retire while the window holds a beat
   MIXED: NOPS + 1;
   OPS: 1 + GROUPS + GROUPS * 2 * (MAXB + 1);
   PATTERNS: 6;
@@ -86,6 +87,7 @@ var
   count: count_t;
   wide: boolean;
   slot: array [lane_t] of slot_t;
+  won: array [lane_t] of slot_t;     -- the pick, with the age as it was then
   grant: array [lane_t] of slot_t;
   delay: array [lane_t] of array [1..DLV] of stage_t;
   done: array [lane_t] of boolean;   -- the lane's element of the head beat is done
@@ -250,7 +252,7 @@ ruleset op: choice_t; p: pattern_t do
   var drop: 0..1;
   var fresh: command_t;
   var next_slot: array [lane_t] of slot_t;
-  var next_grant: array [lane_t] of slot_t;
+  var next_won: array [lane_t] of slot_t;
   var s: -1..LANES - 1;
   var t: tag_t;
   var g: group_t;
@@ -327,19 +329,19 @@ ruleset op: choice_t; p: pattern_t do
       endif;
     endfor;
 
-    -- grants
+    -- picks
     for l: lane_t do
       if win[l] then
         t := slot[l].tag;
         assert window[t].lane[l].waiting & !window[t].lane[l].flight "grant of an element that is not waiting";
         window[t].lane[l].waiting := false;
         window[t].lane[l].flight := true;
-        next_grant[l] := slot[l];
+        next_won[l] := slot[l];
       else
-        next_grant[l].valid := false;
-        undefine next_grant[l].tag;
-        undefine next_grant[l].age;
-        undefine next_grant[l].pos;
+        next_won[l].valid := false;
+        undefine next_won[l].tag;
+        undefine next_won[l].age;
+        undefine next_won[l].pos;
       endif;
     endfor;
     for l: lane_t do
@@ -481,7 +483,8 @@ ruleset op: choice_t; p: pattern_t do
       delivered[0][l] := arrive[l] & grant[l].valid;
     endfor;
     slot := next_slot;
-    grant := next_grant;
+    grant := won;
+    won := next_won;
 
     -- commands
     if ixb_fire then
@@ -572,6 +575,7 @@ begin
       delivered[j][l] := false;
     endfor;
   endfor;
+  won := slot;
   grant := slot;
   retired_any := false;
   undefine retired_gid;
@@ -595,11 +599,21 @@ invariant "waiting and in-flight bits only in the window"
   endforall endforall;
 
 -- The RTL keeps an open bit per element (waiting or in flight) and finds the entry of an
--- element in flight in its delay line.
+-- element in flight in its pick registers or its delay line.
 invariant "in flight exactly when the delay line carries the element"
   forall t: tag_t do forall l: lane_t do
     in_window(t) ->
       (window[t].lane[l].flight =
-       ((grant[l].valid & grant[l].tag = t) |
+       ((won[l].valid & won[l].tag = t) |
+        (grant[l].valid & grant[l].tag = t) |
         exists j: 1..DLV do delay[l][j].valid & delay[l][j].tag = t endexists))
+  endforall endforall;
+
+-- Ages on the grant outputs were taken at the pick, up to two retires ago. Among the grants of
+-- one cycle they still order the elements as their beats are ordered in the window.
+invariant "grant ages order the beats in flight"
+  forall l: lane_t do forall m: lane_t do
+    (grant[l].valid & grant[m].valid) ->
+      ((grant[l].age < grant[m].age) = (entry_age(grant[l].tag) < entry_age(grant[m].tag)) &
+       (grant[l].age = grant[m].age) = (grant[l].tag = grant[m].tag))
   endforall endforall;

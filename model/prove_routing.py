@@ -337,11 +337,13 @@ def prove_beat_check(network, ledger):
 # REPLAY
 
 def simulate(network, beats, sew64, window, latency):
-    # A grant picked in cycle t leaves the arbiter's register in t + 1, and its delivery
-    # report arrives DLV_LAT cycles later. A lost element can be picked again in the
-    # cycle after its report, a beat retires in the cycle after its last report, and its
-    # window entry takes a new beat in the cycle after that.
-    report = latency + 1
+    # A grant picked in cycle t is on the arbiter's outputs in t + 2, after the pick
+    # registers and the grant registers, and its delivery report arrives DLV_LAT cycles
+    # later. A lost element goes back to its slot in the cycle after its report and can be
+    # picked in the cycle after that. A beat retires in the cycle after its last report, its
+    # window entry takes a new beat in the cycle after that, and that beat's elements reach
+    # their slots to be picked one cycle later.
+    report = latency + 2
     lanes = list(range(0, GRANULES, 2 if sew64 else 1))
     per_beat = len(lanes)
     waiting = {lane: [] for lane in lanes}
@@ -370,14 +372,14 @@ def simulate(network, beats, sew64, window, latency):
                 if left[beat] == 0:
                     finished[beat] = cycle
             else:
-                waiting[lane].append((beat, cycle + 1))
+                waiting[lane].append((beat, cycle + 2))
                 waiting[lane].sort()
 
         # Admit
         if admitted < len(beats) and admitted - len(retired) < window:
             for item in gather_elements(beats[admitted], sew64, 1 << 12):
                 elements[(admitted, item.lane)] = item
-                waiting[item.lane].append((admitted, cycle))
+                waiting[item.lane].append((admitted, cycle + 1))
             left.append(per_beat)
             finished.append(None)
             admitted += 1
@@ -465,7 +467,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=20000, help="random compress cases per width")
     parser.add_argument("--window", type=int, default=12, help="beats in flight (WINDOW)")
-    parser.add_argument("--dlv-lat", type=int, default=6, help="cycles from grant output to delivery report (DLV_LAT)")
+    parser.add_argument("--dlv-lat", type=int, default=7, help="cycles from grant output to delivery report (DLV_LAT)")
     parser.add_argument("--beats", type=int, default=128, help="beats in each replay stream")
     arguments = parser.parse_args()
 

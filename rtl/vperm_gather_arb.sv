@@ -106,6 +106,13 @@ module vperm_gather_arb #(
   logic [31:0]      win;
   logic [31:0]      lost;
   logic [31:0]      head_done_next;
+  logic [31:0]      won;
+  logic [32*4-1:0]  won_bank;
+  logic [32*7-1:0]  won_row;
+  logic [31:0]      won_half;
+  logic [32*TW-1:0] won_tag;
+  logic [32*TW-1:0] won_age;
+  logic             won_sew64;
 
   // Ready and busy are registered from the next state of the queue and the window, so that
   // no output of the arbiter comes from logic.
@@ -323,6 +330,8 @@ module vperm_gather_arb #(
       .new_half   (new_half[l]),
       .new_row    (new_row[5*l +: 5]),
       .win        (win[l]),
+      .won        (won[l]),
+      .won_tag    (won_tag[TW*l +: TW]),
       .slot_valid (slot_valid[l]),
       .slot_bank  (slot_bank[4*l +: 4]),
       .slot_age   (slot_age[OW*l +: OW]),
@@ -344,9 +353,31 @@ module vperm_gather_arb #(
     .win       (win)
   );
 
+  // PICK REGISTERS
+  // The pick and the winners' fields are registered, so the grant select runs in the next
+  // cycle outside the grant loop. An age stays as it was at the pick, because every grant of
+  // one cycle comes from the same pick and the network compares only those.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      won <= '0;
+      won_sew64 <= 1'b0;
+    end else begin
+      won <= win;
+      won_sew64 <= window_sew64;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    won_bank <= slot_bank;
+    won_row <= slot_row;
+    won_half <= slot_half;
+    won_tag <= slot_tag;
+    for (int l = 0; l < 32; l++) begin
+      won_age[TW*l +: TW] <= slot_age[OW*l +: TW];
+    end
+  end
+
   // GRANT REGISTERS
-  // A bank is granted whenever a valid slot asks for it, because its oldest requester always
-  // wins. The valid bits therefore come from the requests and not from the pick.
   logic [15:0]      grant_valid;
   logic [16*7-1:0]  grant_row;
   logic [15:0]      grant_half;
@@ -365,13 +396,13 @@ module vperm_gather_arb #(
       for (int l = 0; l < 32; l++) begin
         logic select;
 
-        select = win[l] & (slot_bank[4*l +: 4] == 4'(k));
-        grant_valid[k] = grant_valid[k] | (slot_valid[l] & (slot_bank[4*l +: 4] == 4'(k)));
-        grant_row[7*k +: 7] = grant_row[7*k +: 7] | ({7{select}} & slot_row[7*l +: 7]);
-        grant_half[k] = grant_half[k] | (select & slot_half[l]);
+        select = won[l] & (won_bank[4*l +: 4] == 4'(k));
+        grant_valid[k] = grant_valid[k] | select;
+        grant_row[7*k +: 7] = grant_row[7*k +: 7] | ({7{select}} & won_row[7*l +: 7]);
+        grant_half[k] = grant_half[k] | (select & won_half[l]);
         grant_lane[5*k +: 5] = grant_lane[5*k +: 5] | ({5{select}} & 5'(l));
-        grant_tag[TW*k +: TW] = grant_tag[TW*k +: TW] | ({TW{select}} & slot_tag[TW*l +: TW]);
-        grant_age[TW*k +: TW] = grant_age[TW*k +: TW] | ({TW{select}} & slot_age[OW*l +: TW]);
+        grant_tag[TW*k +: TW] = grant_tag[TW*k +: TW] | ({TW{select}} & won_tag[TW*l +: TW]);
+        grant_age[TW*k +: TW] = grant_age[TW*k +: TW] | ({TW{select}} & won_age[TW*l +: TW]);
       end
     end
   end
@@ -382,12 +413,12 @@ module vperm_gather_arb #(
       gnt_sew64 <= 1'b0;
     end else begin
       gnt_valid <= grant_valid;
-      gnt_sew64 <= window_sew64;
+      gnt_sew64 <= won_sew64;
     end
   end
 
-  // The grant fields need no reset. They are zero whenever no slot wins, and every slot is
-  // invalid from the first reset cycle on.
+  // The grant fields need no reset. They are zero whenever no lane has won, and won is
+  // cleared from the first reset cycle on.
   always_ff @(posedge clk) begin
     gnt_row <= grant_row;
     gnt_half <= grant_half;

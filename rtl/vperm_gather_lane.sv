@@ -24,6 +24,8 @@ module vperm_gather_lane #(
   input  logic [4:0]           new_row,
 
   input  logic                 win,
+  input  logic                 won,           // the lane won the previous cycle's pick
+  input  logic [TW-1:0]        won_tag,
   output logic                 slot_valid,
   output logic [OW-1:0]        slot_age,     // WINDOW when the slot is empty
   output logic [3:0]           slot_bank,
@@ -55,7 +57,8 @@ module vperm_gather_lane #(
 
   // DELIVERY DELAY LINE
   // Stage j holds the entry of the element whose grant was on the arbiter's outputs j cycles
-  // ago, or NONE. The last stage meets its report on dlv_lane.
+  // ago, or NONE. The last stage meets its report on dlv_lane. The line starts from the pick
+  // registers, because a grant reaches the outputs two cycles after its pick.
   logic [DW-1:0]     stage [DLV_LAT+1];
   logic              report;
   logic [WINDOW-1:0] report_onehot;
@@ -66,7 +69,7 @@ module vperm_gather_lane #(
         stage[j] <= NONE;
       end
     end else begin
-      stage[0] <= win ? DW'(slot_tag) : NONE;
+      stage[0] <= won ? DW'(won_tag) : NONE;
       for (int j = 1; j <= DLV_LAT; j++) begin
         stage[j] <= stage[j-1];
       end
