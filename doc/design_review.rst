@@ -6,8 +6,9 @@ review worked concrete cases through the plan and recomputed its budgets, and it
 faults that it could show with a failing case. Rows R1 to R8 come from the first pass over the
 plan. Rows R9 to R11 come from a second pass over the plan and the interface document, and each
 of them also held for the plan as first written. Row R12 was found by bench run ``stall`` and
-changed the interface, so it is kept here with the same columns. Every fix below is now part of the
-specification or the interface document.
+changed the interface, so it is kept here with the same columns. Row R13 comes from the routed top
+of run top-09 and changed the gather arbiter's pipeline after the RTL freeze, so it is kept here in
+the same way. Every fix below is now part of the specification or the interface document.
 
 A finding is serious when it breaks the function, a locked target or a sign-off check, and
 moderate when it breaks a stated figure or rule but leaves a margin or a workaround.
@@ -150,6 +151,24 @@ moderate when it breaks a stated figure or rule but leaves a margin or a workaro
        beat.
      - Bench runs ``corner``, ``gaps`` and ``stall`` (every kind of compress end at both
        widths, with valid gaps and late mask beats).
+   * - R13
+     - The grant select sits inside the single-cycle grant loop, after the 16 oldest-first
+       picks. It is an AND-OR over the 32 lanes' row, half, lane, tag and age for each of the
+       16 banks, about 10,000 terms. On the routed top of run top-09 setup misses by -208.1 ps
+       into the grant registers ``gnt_*``, and 11,184 of the 13,231 violations left by the
+       detailed route lie around the grant select.
+     - serious
+     - The picks and the winners' slot fields go into per-lane pick registers (673 flops), and
+       the select runs from them in the next cycle into the grant registers. A grant reaches
+       the arbiter's outputs two cycles after its pick, ``DLV_LAT`` stays 7 from the outputs,
+       and an entry is reused every ``DLV_LAT + 5`` = 12 cycles, exactly ``WINDOW``. The cycle
+       that the window kept for a further crossing register is used, and none is left. Ages
+       stay as taken at the pick, which keeps the (age, lane) order of each cycle's grants.
+     - Bench runs on the whole unit and the partition, with ``gather_epc`` at 16.00 at both
+       widths in run ``workload``. Routing proof (``make proofs``), replay simulation at
+       ``DLV_LAT`` 7 and two cycles from pick to grant. Pipeline model (``make model``) with
+       the pick registers and the grant-age order check. Mutants, coverage and the four-state
+       run. Timing and routing of the top are to be run on it.
 
 Several cases held when they were worked through. Every rotation passes the output half without
 a conflict, and compress by rank passes the input half without a conflict (20,000 random masks
@@ -166,11 +185,14 @@ over a 132 um partition and 44% over the 150 um one, before the power straps.
 What the covering runs have shown so far:
 
 - The routing proof passes all twelve claims, and it fails on both injected faults. The
-  transpose and bit-reversal bound of 8 of 16 grants a cycle is reached, and the replay
-  simulation runs the transpose at 4.07 elements a cycle (R1). The bench measures 4.15.
-- With the crossing register ahead of stage 6, ``DLV_LAT`` is 7, an entry is reused every 11
-  cycles and the window is 12 (R2). The bench measures ``gather_epc`` at 16 on the whole design
-  (run ci-04).
+  transpose and bit-reversal bound of 8 of 16 grants a cycle is reached. With the registered
+  grant select the replay simulation runs the transpose at 8.19 elements a cycle and the bench
+  measures 8.54, against 4.07 and 4.15 before it (R1, R13).
+- With the crossing register ahead of stage 6, ``DLV_LAT`` is 7, and with the registered grant
+  select an entry is reused every 12 cycles, which is the window (R2, R13). The bench measures
+  ``gather_epc`` at 16 on the whole design, as it did with the 11-cycle loop (run ci-04). The
+  replay simulation falls to 14.72 at 64 bits with a window of 11, so the routing proof fails
+  there.
 - Both Murphi models pass, and each of six injected faults fails, the missing ordering rule (R9)
   among them.
 - At commit 40564bf all twelve bench runs pass, among them ``gather`` (R9), ``corner`` (R4,

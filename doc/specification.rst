@@ -459,14 +459,18 @@ element, which is a replay, or else the element of the next beat. Every cycle ea
 granted to the oldest slot that requests it, ordered by beat age and then lane. A granted slot
 refills in the next cycle from indices that the arbiter already holds, so the partition queues
 stay outside this loop. The pending set, the 16 picks and the slot update form the spine's one
-single-cycle loop.
+single-cycle loop. The picks and the winners' slot fields are registered in the pick registers
+(``won``, ``won_bank``, ``won_row``, ``won_half``, ``won_tag`` and ``won_age``, one set per
+lane), and the grant select reads them in the next cycle. The select is an AND-OR over the 32
+lanes for each of the 16 banks, so it stays out of the loop, and a grant reaches the arbiter's
+outputs two cycles after its pick.
 
-A granted element reads its bank in the next cycle and its word crosses to stage 4. When it
-loses a switch it is dropped, its lane is reported as not delivered, and it takes its slot
-again ahead of newer elements. A beat retires in order when all its lanes are delivered, and
-result staging then writes it with ``res_we`` set for its active lanes. Elements that are masked
-off or out of range take no grant and are marked delivered at once. Staging returns zero for
-every granule of a retiring beat that no delivery wrote.
+A granted element reads its bank while its grant is on the arbiter's outputs, and its word then
+crosses to stage 4. When it loses a switch it is dropped, its lane is reported as not delivered,
+and it takes its slot again ahead of newer elements. A beat retires in order when all its lanes
+are delivered, and result staging then writes it with ``res_we`` set for its active lanes.
+Elements that are masked off or out of range take no grant and are marked delivered at once.
+Staging returns zero for every granule of a retiring beat that no delivery wrote.
 
 The grant loop holds no subtraction and no broadcast pointer. Each slot keeps the age of its
 beat relative to the oldest beat in flight, and the registered retire steps every age down. An
@@ -476,6 +480,14 @@ from the oldest beat and over the whole window side by side, and the grant drive
 multiplexer into the slot. The retire decision is a flop, the AND of one registered done flag
 per lane for the oldest beat.
 
+The pick registers keep the age that a slot had at its pick, and no retire steps it. A retire in
+the pick cycle or in the cycle after it moves the window on, so the age on the grant outputs can
+be up to two above the beat's age at that time. This cannot change which element wins a switch.
+Two elements meet at a switch only when their grants were on the outputs in the same cycle, so
+both come from one pick and their ages share one oldest beat. Their (age, lane) order is
+therefore the order of their beats in the window and then of their lanes, exactly as at the
+pick. The pipeline model checks this order on every grant set (section Replay model).
+
 Gather loop and beat window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -483,7 +495,7 @@ Index beats reach the arbiter through the partitions' queues, the ``xo_index`` c
 three-entry buffer in the spine, and the mask comes from the spine's own copy. The arbiter's grant
 registers drive the banks directly (``sq_gnt_*``). A granted word leaves its partition through
 the ``xo_`` register like a slide beat. In the table, grant cycle ``g`` is the cycle in which the
-grant is on the arbiter's outputs.
+grant is on the arbiter's outputs, two cycles after its pick.
 
 .. list-table::
    :header-rows: 1
@@ -491,13 +503,16 @@ grant is on the arbiter's outputs.
    * - Cycle
      - Place
      - Work
-   * - ``g - 2``
+   * - ``g - 3``
      - spine
      - The index beat is taken into a window entry. Each element whose lane slot is free goes
        straight into the slot.
+   * - ``g - 2``
+     - spine
+     - The grant loop picks an element for each bank and loads the pick registers.
    * - ``g - 1``
      - spine
-     - The grant loop picks an element for each bank and loads the grant registers.
+     - The grant select reads the pick registers and loads the grant registers.
    * - ``g``
      - partition
      - The grant crosses to the bank, which takes the row address. The partition registers the
@@ -535,12 +550,14 @@ grant is on the arbiter's outputs.
      - ``ret_valid`` is on the arbiter's outputs, the entry is free, and the next index beat
        enters it.
 
-An entry is therefore reused every ``DLV_LAT + 4`` cycles, 11 with ``DLV_LAT`` = 7. A 64-bit
-gather without conflicts needs one beat a cycle, so ``WINDOW`` must be at least ``DLV_LAT + 4``.
-A 32-bit beat takes two grant cycles, so it needs ``(DLV_LAT + 5) / 2``, which is 6. We keep
-``WINDOW`` at 12, which leaves one cycle for a further crossing register. ``TW`` is 4. In the
-arbiter's own test at ``DLV_LAT`` 9 the 64-bit rate falls to 14.84, which is 16 x 12/13, as the
-count predicts.
+An entry is therefore reused every ``DLV_LAT + 5`` cycles, 12 with ``DLV_LAT`` = 7. A 64-bit
+gather without conflicts needs one beat a cycle, so ``WINDOW`` must be at least ``DLV_LAT + 5``.
+A 32-bit beat takes two grant cycles, so it needs ``(DLV_LAT + 6) / 2`` rounded up, which is 7.
+``WINDOW`` stays at 12. The cycle that it kept for a further crossing register now holds the
+grant select, so the window has no spare cycle left, and a further register anywhere in the loop
+would bring 64-bit gathers down to 16 x 12/13 elements a cycle. ``TW`` is 4. The replay simulation follows this count. Its
+64-bit stream stays at 16 elements a cycle for ``WINDOW`` 12 and above, and falls to 14.72 at
+``WINDOW`` 11 and to 14.83 at ``DLV_LAT`` 8, close to 16 x 11/12 and 16 x 12/13.
 
 A retiring beat leaves the arbiter in cycle ``r``, the partitions read it from staging into the
 result flops, and the write is on the ports in ``r + 4``. Result staging in each partition holds
@@ -582,9 +599,11 @@ is reached. A 4 x 4 transpose of 64-bit elements uses 4 outputs of stage 5 and i
 
 The arbiter's own grant sets are among the worst. Within a beat the lower lane wins each bank,
 so the four banks that hold one pair of columns all pick the same column, and only 4 of the 16
-grants are delivered. The routing proof also simulates the replay rules (one slot per lane,
-each bank to its oldest slot by age and lane, a lost element pickable again in the cycle after
-its report, in-order retirement) with ``WINDOW`` = 12 and ``DLV_LAT`` = 6.
+grants are delivered. The routing proof also simulates the replay rules with ``WINDOW`` = 12
+and ``DLV_LAT`` = 7: one slot per lane, each bank to its oldest slot by age and lane, a grant on
+the outputs two cycles after its pick, a lost element pickable again two cycles after its
+report, in-order retirement, and the elements of a new beat pickable in the cycle after their
+entry is taken.
 
 .. list-table::
    :header-rows: 1
@@ -594,17 +613,26 @@ its report, in-order retirement) with ``WINDOW`` = 12 and ``DLV_LAT`` = 6.
    * - Identity or rotation, 32 and 64 bits
      - 16.00
    * - 128 transpose beats back to back, first to last result write
-     - 4.07, never more than 4 in a cycle
+     - 8.19, never more than 8 in a cycle
    * - One LMUL-8 transpose gather (32 beats), first to last result write
-     - 4.31
+     - 9.36
    * - Bit reversal
      - as the transpose
 
-The simulation rests on our model of the loop timing, not on the RTL. Its figures move by less
-than 0.1 for ``DLV_LAT`` from 6 to 10 and ``WINDOW`` from 10 to 14, and the bound of 8 does not
-depend on it. Beats of a short gather retire in a burst at its end, so a figure taken from the
-first to the last result write overstates a gather of a few beats. The bench therefore runs each
-transpose pattern over a whole LMUL-8 group.
+The transpose rate depends on the parity of the replay loop, the cycles from a pick to the next
+pick of the same element after it lost. That loop is 11 cycles (2 to the outputs, ``DLV_LAT`` to
+the report and 2 back to the pick). With 10 cycles, before the grant select was registered, the
+simulation gave 4.05 and the bench 4.15. Over loops of 8 to 16 cycles (``DLV_LAT`` 4 to 12,
+``WINDOW`` 12) the simulation gives 4.02 to 4.17 for every even loop and 7.51 to 8.33 for every odd one. With the
+odd loop of 11 cycles almost every pick holds even columns of one beat and odd columns of
+another, and it delivers 8. With the even loop of 10 every pick holds columns of one parity, and
+it delivers 4. The bound itself does not depend on the timing.
+
+The simulation counts the loop as section Gather loop and beat window does, but it rests on our
+model and not on the RTL. Beats of a short gather retire in a burst at its end, so a figure
+taken from the first to the last result write overstates a gather of a few beats, and both
+figures above 8 come from that. The bench therefore runs each transpose pattern over a whole
+LMUL-8 group.
 
 Replay model
 ~~~~~~~~~~~~
@@ -612,7 +640,7 @@ Replay model
 The grant, loss, replay, refill and retire rules and the ordering between ``LOAD`` and
 ``GATHER`` are model-checked in Murphi before the arbiter's RTL. ``make model`` runs two models,
 which take about 4 minutes together on one thread, and ``make -C model faults`` builds six copies
-with injected faults and requires each of them to fail (37 s).
+with injected faults and requires each of them to fail (79 s).
 
 .. list-table::
    :header-rows: 1
@@ -627,21 +655,26 @@ with injected faults and requires each of them to fail (37 s).
      - Passes, 2,809,689 states, about 30 s of search and 90 s for the liveness proof
    * - Pipeline (``gather_pipe.m``)
      - The arbiter's registers cycle by cycle (command pair, window entries with waiting and
-       in-flight bits per lane, slots with binary age, grant registers, the delivery delay line,
-       the network's report pipeline, the registered per-lane done flags and the retire
-       flop), 4 lanes, a window of 3, ``DLV_LAT`` = 2, 1 group, programs of 3 micro-ops with up
-       to 2 index beats per gather
-     - Passes, 512,064 states in about 45 s
+       in-flight bits per lane, slots with binary age, pick registers, grant registers, the
+       delivery delay line, the network's report pipeline, the registered per-lane done flags
+       and the retire flop), 4 lanes, a window of 3, ``DLV_LAT`` = 2, 1 group, programs of 3
+       micro-ops with up to 2 index beats per gather
+     - Passes, 931,178 states in about 26 s on 4 threads
 
 The protocol model takes its index beats from six patterns: identity, a 2 x 2 transpose that
 collides at a switch, all indices in one bank, masked and out-of-range elements, a 64-bit beat all
 in one bank, and a single 64-bit element. It keeps a version number for each bank group, and it
 checks that no element is lost or delivered twice, that every delivered element carries the version
 of its group that its gather must see, that beats retire in order, that the oldest waiting element
-is granted in every round, and that nothing starves or deadlocks. The pipeline model follows the
-arbiter's registers cycle by cycle and bounds progress. With ``DLV_LAT`` = 2 the oldest beat retires
-at most 11 cycles after the one before it, and the bound fails at 11 on a 2 x 2 transpose beat that
-loses twice. It grows by about two cycles for each further cycle of ``DLV_LAT``.
+is granted in every round, and that nothing starves or deadlocks. Its grant rounds and network
+rounds interleave freely, so a retire can already fall between a grant and its round through the
+network. The pipeline model follows the arbiter's registers cycle by cycle and bounds progress.
+With ``DLV_LAT`` = 2 and two cycles from the pick to the grant outputs, the oldest beat retires at
+most 13 cycles after the one before it, and the bound fails at 13 on a single 2 x 2 transpose
+beat whose lost elements are replayed. With one cycle from pick to outputs the bound was 11. It
+also checks that the ages on the grant outputs, taken at the pick, order the grants of a cycle as
+their beats are ordered in the window. A copy whose grant select reads the slot's current age
+instead fails that check after 2,609 states.
 
 The models leave out the full sizes (32 lanes, 16 banks, a window of 12 and ``DLV_LAT`` = 7),
 element data beyond the group versions, the other operations, and the result bus after
@@ -711,9 +744,9 @@ to the delivery report for it). ``TW`` is ``$clog2(WINDOW)``.
    * - ``gnt_age``
      - out
      - 16 x TW
-     - Age of the element's beat relative to the oldest beat in flight, 0 for the oldest.
-       Two elements that meet at a network switch were granted in the same cycle, and the one
-       with the lower (age, lane) wins.
+     - Age of the element's beat relative to the oldest beat in flight at its pick, two cycles
+       earlier, 0 for the oldest. Two elements that meet at a network switch were granted in
+       the same cycle, and the one with the lower (age, lane) wins.
    * - ``gnt_sew64``
      - out
      - 1
@@ -1439,10 +1472,10 @@ spine chains on ``clk`` 1,474 or 1,475 each, so the chains are balanced to one f
 RTL freeze
 ----------
 
-The RTL is frozen at the content of ``rtl/`` in commit cd8c4ea, the last commit that changed it.
-From here on an RTL change needs a reason from a report, a review or a failing test, and the
-commit that makes it names that reason. Coverage is in CI since the freeze: 99.6% of lines and
-98.8% of branches on this RTL (run ci-06), against the 90% asked for.
+The RTL was frozen at the content of ``rtl/`` in commit cd8c4ea. From there on an RTL change
+needs a reason from a report, a review or a failing test, and the commit that makes it names that
+reason. Coverage is in CI since the freeze: 99.6% of lines and 98.8% of branches on this RTL (run
+ci-06), against the 90% asked for.
 
 Two figures of the frozen RTL miss their targets and stay on the pending list with them: the
 top's own logic (71,385 cells against the sign-off limit of 34,000, most of it the gather
@@ -1451,6 +1484,40 @@ architectural change to the arbiter that has not been reviewed, so neither is a 
 the frozen RTL yet. The partition's outline was to be derived again at the freeze from the
 synthesized area and the growth through placement; the first full pass keeps the outline of
 run lg-06 (150.066 x 75.33 um), and deriving it again is open.
+
+One RTL change has been made after the freeze, in commit a428f8b. The gather arbiter registers
+its picks and the winners' slot fields, and the grant select runs from those registers in the
+next cycle (section Arbiter and replay, row R13 of the design review). The reason is run top-09.
+There setup missed by -208.1 ps into the grant registers ``gnt_*``, and 11,184 of the 13,231
+violations left by the detailed route lay around the grant select. The change touches
+``vperm_gather_arb`` and ``vperm_gather_lane`` only, and the rest of ``rtl/`` is unchanged from
+cd8c4ea. It uses the window's spare cycle (section Gather loop and beat window).
+
+On the changed RTL we ran the checks of the function, not yet the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, whole unit and partition (``make bench``, ``make bench-lg``)
+     - All twelve runs pass at both levels. ``gather_epc`` 16.00, ``slide_bpc`` 1,024,
+       ``compress_bpc`` 1,024, ``slide_latency`` 9, ``gather_transpose_epc`` 8.54
+   * - Routing proof (``make proofs``)
+     - All twelve claims pass. The replay claim fails with ``--window 11``
+   * - Murphi models (``make model``, ``make -C model faults``)
+     - Both pass, and all six injected faults are caught
+   * - Four-state run (``make xcheck``)
+     - Passes
+   * - Coverage
+     - 99.6% of lines (1,760 of 1,767) and 98.8% of branches (672 of 680)
+   * - Mutants
+     - 26 of 30 (86.7%) and 19 of 20 in control logic (95%), with the same five survivors as
+       run ci-06
+
+The change raises the transpose and bit-reversal gathers from 4.15 to 8.54 elements a cycle in
+the bench, because the replay loop becomes 11 cycles (section Bound on colliding routes). The
+top has not been synthesized, placed or routed with it yet.
 
 Open points
 -----------
@@ -1479,20 +1546,23 @@ runs/.
   and 0.45) the route converges but slowly: 13,231 violations were left after its bound of five
   passes, 11,184 of them there (run top-09). The top of that run has a GDS and a full sign-off
   run, which ends SIGNOFF FAIL: setup -208.1 ps into the grant registers, hold -93.1 ps at fast,
-  slew, the routing violations and the shorts they leave, and IR drop of about 9%. Registering
-  the grant select one cycle after the pick would take it out of the single-cycle loop; the
-  window's spare cycle (section Gather loop and beat window) allows it, but it changes the
-  architecture and needs its own review.
+  slew, the routing violations and the shorts they leave, and IR drop of about 9%. These figures
+  are of the frozen RTL. The grant select is now registered one cycle after the pick, out of the
+  single-cycle loop, in the window's spare cycle (section RTL freeze). The top has not been built
+  with that change, and the change has not had a review pass of its own. The placement regions
+  still take the grant loop's cells from the slot and grant registers, so the select now falls in
+  the arbiter's region.
 - The partition is routed on the frozen RTL, with a GDS and a full sign-off run (run lg-08):
   setup -172.6 ps at slow on the input ``sq_in_first`` to ``xo_data[]``, output setup -7.0 ps,
   70 pins over the slew limit and two clock pins over the clock slew limit at typical, all
   caught only after routing. Hold is met at every corner, and the gate-level runs pass. The ECO
   stage on the routed database takes setup to -116.5 ps and the slew misses to 12 pins, and
   one clock pin stays over its slew limit (run lg-09).
-- The transpose and bit-reversal gathers reach 4.15 elements a cycle against the stated 16
-  (bound 8, section Bound on colliding routes).
+- The transpose and bit-reversal gathers reach 8.54 elements a cycle against the stated 16
+  (bound 8, section Bound on colliding routes), 4.15 on the frozen RTL.
 - The worst slide and compress latency in the bench is 9 cycles, exactly the bound, so no
-  spare cycle is left for a further crossing register.
+  spare cycle is left for a further crossing register. The gather window has none left either
+  (section Gather loop and beat window).
 - Some mutant survivors cannot be reached from the ports: the tie-break of stage 3, which no
   legal input exercises, and reset values whose only effect is on outputs while ``res_valid``
   is low, for which the interface gives no value.

@@ -12,8 +12,11 @@ port and the droop sensor.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at the content of `rtl/` in commit cd8c4ea
-(specification, section RTL freeze). The partition of the frozen RTL is routed with no DRC
+The design is not signed off. The RTL was frozen at the content of `rtl/` in commit cd8c4ea,
+and one change has been made since: commit a428f8b registers the gather picks and runs the grant
+select a cycle later, for the setup miss and routing violations of run top-09 (specification,
+section RTL freeze). The runs of the partition and the top below are of the frozen RTL, and the
+flow has not run on the change yet. The partition of the frozen RTL is routed with no DRC
 violation, has a GDS and routed views, and the sign-off command's full run on its ECO ends
 SIGNOFF OPEN (run lg-09): 24 checks pass, and setup, slew and clock slew are open on the pending
 list. The top now has a GDS and a full sign-off run, on a route that is not clean (run top-09):
@@ -53,8 +56,8 @@ measures it):
   spine around the grant select and the `gnt_*` registers, and about 650 at the west edge's port
   pins beside the vias of the first M5 strap. Sign-off's routing, drc (996 markers in the
   windows it ran) and lvs (161 shorts, VDD to VSS among them) fail from them. The grant select
-  is a crossbar from 32 lanes to 16 banks inside the single-cycle grant loop; taking it out of
-  the loop needs an architecture change (specification, open points).
+  was a crossbar from 32 lanes to 16 banks inside the single-cycle grant loop; commit a428f8b
+  takes it out of the loop, and the top has not been rebuilt with it.
 - Top timing (run top-09, sign-off and flat timing agree): setup -208.1 ps at SS in func mode
   into the grant registers (1,173 endpoints), hold -93.1 ps at FF (612 endpoints), 5,621 pins
   over the slew limit at SS and 13 clock pins over the clock slew limit at TT. The top has no
@@ -70,7 +73,8 @@ measures it):
 - The top's own logic is 64,655 cells in its final netlist, buffers and ties aside, against at
   most 51,000 (71,385 at synthesis against the plan's 34,000), mostly the gather arbiter, and the
   spine is 170.64 um tall against the plan's 40 um.
-- The transpose gather reaches 4.15 elements a cycle against the stated 16 (bound 8).
+- The transpose gather reaches 8.54 elements a cycle in the bench on the RTL of a428f8b (4.15 on
+  the frozen RTL) against the stated 16 (bound 8).
 - Partition utilization is 57.3% of the rows after routing and 49.8% at placement against 46%;
   the outline was to be derived again at RTL freeze.
 
