@@ -99,11 +99,11 @@ foreach inst [$block getInsts] {
 }
 
 # GRANT LOOP
-# The pending slots, the oldest-first pick, the grant select and the grant registers close one
-# loop within a cycle. Its gates are the members both behind and ahead of those registers.
+# The pending slots, the oldest-first pick and the pick registers close one loop within a cycle.
+# Its gates are the members both behind and ahead of those registers.
 set loop [dict create]
 dict for {name inst} $members {
-    if {[string match "u_spine.u_arb.g_lane*.u_lane.slot_*" $name] || [string match "u_spine.u_arb.gnt_*" $name]} {
+    if {[string match "u_spine.u_arb.g_lane*.u_lane.slot_*" $name] || [string match "u_spine.u_arb.won*" $name]} {
         dict set loop $name $inst
     }
 }
@@ -112,6 +112,22 @@ set ahead [logic_cone [dict values $loop] output $members]
 dict for {name inst} [logic_cone [dict values $loop] input $members] {
     if {[dict exists $ahead $name]} {
         dict set loop $name $inst
+    }
+}
+
+# GRANT SELECT
+# The grant registers and the select from the pick registers into them, a crossbar from 32 lanes
+# to 16 banks, run in the cycle after the pick.
+set grant [dict create]
+dict for {name inst} $members {
+    if {[string match "u_spine.u_arb.gnt_*" $name]} {
+        dict set grant $name $inst
+    }
+}
+set grant_registers [dict size $grant]
+dict for {name inst} [logic_cone [dict values $grant] input $members] {
+    if {![dict exists $loop $name]} {
+        dict set grant $name $inst
     }
 }
 
@@ -125,7 +141,8 @@ proc cell_area {insts} {
 }
 
 set loop_area [cell_area [dict values $loop]]
-set arbiter_area [expr {[cell_area [dict values $members]] - $loop_area}]
+set grant_area [cell_area [dict values $grant]]
+set arbiter_area [expr {[cell_area [dict values $members]] - $loop_area - $grant_area}]
 
 # SPINE ROWS
 set north [$block findInst u_lg1]
@@ -184,26 +201,30 @@ proc fitted_column {rows step area density} {
 # network stages, whose registers belong under their partitions' pin columns (x of 40 to 155 um).
 # Over the full height the arbiter pushed them west of it and east of x 126 um, 60 um and more
 # from their pins.
-# The grant loop takes the west part of the band between, beside the grant pins (x of 23 to
-# 28 um), and the rest of the arbiter, mostly the lanes' index store, the part east of it. Each
-# gets its density of the free rows at its synthesized size. The global placer reads a region as
-# its bounding box, so the two must not nest, and it reads about 24% more cell area for the
-# loop's small gates than the masters' sum, 1% more for the rest.
+# The grant select takes the west part of the band between, beside the grant pins (x of 23 to
+# 28 um), the grant loop the part east of it, and the rest of the arbiter, mostly the lanes' index
+# store, the part east of that. Each gets its density of the free rows at its synthesized size.
+# The global placer reads a region as its bounding box, so they must not nest, and it reads
+# about 24% more cell area for the loop's small gates than the masters' sum, 1% more for the rest.
 set site [[lindex [$block getRows] 0] getSite]
 set step [$site getWidth]
 set band [expr {int(ceil([dbu $::env(TOP_NETWORK_BAND)] / double([$site getHeight]))) * [$site getHeight]}]
 set west [expr {$partition_west + [dbu $::env(TOP_SEQUENCER_ROOM)]}]
 set rows [list $west [expr {$row_bottom + $band}] $row_right [expr {$row_top - $band}]]
+set grant_box [fitted_column $rows $step $grant_area $::env(TOP_GRANT_DENSITY)]
+set rows [lreplace $rows 0 0 [lindex $grant_box 2]]
 set loop_box [fitted_column $rows $step $loop_area $::env(TOP_LOOP_DENSITY)]
 set rows [lreplace $rows 0 0 [lindex $loop_box 2]]
 set arbiter_box [fitted_column $rows $step $arbiter_area $::env(TOP_ARBITER_DENSITY)]
 
-set region [odb::dbRegion_create $block grant_loop]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}$loop_box
-set group [odb::dbGroup_create $region grant_loop]
-foreach inst [dict values $loop] {
-    $group addInst $inst
+foreach {name box set} [list grant_select $grant_box $grant grant_loop $loop_box $loop] {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [dict values $set] {
+        $group addInst $inst
+    }
 }
 
 set region [odb::dbRegion_create $block arbiter]
@@ -211,20 +232,23 @@ $region setRegionType EXCLUSIVE
 odb::dbBox_create $region {*}$arbiter_box
 set group [odb::dbGroup_create $region arbiter]
 dict for {name inst} $members {
-    if {![dict exists $loop $name]} {
+    if {![dict exists $loop $name] && ![dict exists $grant $name]} {
         $group addInst $inst
     }
 }
 
 set arbiter_registers 0
 dict for {name inst} $members {
-    if {![dict exists $loop $name] && [is_register $inst]} {
+    if {![dict exists $loop $name] && ![dict exists $grant $name] && [is_register $inst]} {
         incr arbiter_registers
     }
 }
 utl::info FLW 943 [format "Arbiter region: %d registers and clock gates (%d bare-named) and %d gates, %.0f um2, in x %.2f to %.2f um." \
-    $arbiter_registers $bare [expr {[dict size $members] - [dict size $loop] - $arbiter_registers}] [expr {$arbiter_area / 1e6}] \
+    $arbiter_registers $bare [expr {[dict size $members] - [dict size $loop] - [dict size $grant] - $arbiter_registers}] [expr {$arbiter_area / 1e6}] \
     [microns [lindex $arbiter_box 0]] [microns [lindex $arbiter_box 2]]]
 utl::info FLW 945 [format "Grant loop region: %d registers and %d gates, %.0f um2, in x %.2f to %.2f um." \
     $loop_registers [expr {[dict size $loop] - $loop_registers}] [expr {$loop_area / 1e6}] \
     [microns [lindex $loop_box 0]] [microns [lindex $loop_box 2]]]
+utl::info FLW 946 [format "Grant select region: %d registers and %d gates, %.0f um2, in x %.2f to %.2f um." \
+    $grant_registers [expr {[dict size $grant] - $grant_registers}] [expr {$grant_area / 1e6}] \
+    [microns [lindex $grant_box 0]] [microns [lindex $grant_box 2]]]

@@ -74,11 +74,11 @@ export MAX_ROUTING_LAYER = M7
 # from the placed loads. Timing-driven global placement is off: its first resizing pass on this
 # netlist did not end within 15 minutes, while the resizing after placement takes about ten. The
 # setup repair after placement (place_repair.tcl) works on the worst 5% of the failing endpoints.
-# The gather arbiter is placed in two regions (arbiter_region.tcl), since its grant loop is a
+# The gather arbiter is placed in three regions (arbiter_region.tcl), since its grant loop is a
 # single cycle and the placer otherwise spread it over the whole spine and put the grant registers
-# beside the partitions' pins. The loop's slots, picks and grant registers take the west part of
-# the spine's middle band, beside the grant pins, and the rest of the arbiter the part east of
-# it. The sequencer keeps the spine's rows west of both, and the network bands along the spine's
+# beside the partitions' pins. The grant select and the grant registers take the west part of the
+# spine's middle band, beside the grant pins, the loop's slots, picks and pick registers the part
+# east of it, and the rest of the arbiter the part east of that. The sequencer keeps the spine's rows west of both, and the network bands along the spine's
 # edges. After global placement the synchronized reset and every other signal net of more than
 # TOP_FANOUT_LIMIT loads are built as trees from the placed loads (reset_tree.tcl,
 # fanout_tree.tcl).
@@ -86,13 +86,16 @@ export MAX_ROUTING_LAYER = M7
 # 0.60 and regions at 0.52 (loop) and 0.55 (arbiter) of their rows (run top-08), the loop's west
 # half filled 58 to 68% of each 10 um column, and after two passes of the detailed route 35,000 of
 # the 42,000 violation markers lay in x 20 to 50 um, though the global route had no overflow. At
-# 0.50, 0.40 and 0.45 those columns fill about half of their rows (run top-09).
+# 0.50, 0.40 and 0.45 those columns fill about half of their rows (run top-09). The grant select,
+# a crossbar from 32 lanes to 16 banks with about twice the pin density of the rest, held most of
+# the violations left after the route; it now runs a cycle after the pick in a region of its own.
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/arbiter_region.tcl
 export TOP_ARBITER_DENSITY = 0.45
 export TOP_LOOP_DENSITY = 0.40
+export TOP_GRANT_DENSITY = 0.40
 export TOP_SEQUENCER_ROOM = 12
 export TOP_NETWORK_BAND = 15
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
