@@ -153,11 +153,13 @@ set top [[$north getBBox] yMin]
 set row_bottom $top
 set row_top $bottom
 set row_right 0
+set row_left [[$block getDieArea] xMax]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
         set row_bottom [expr {min($row_bottom, [$box yMin])}]
         set row_top [expr {max($row_top, [$box yMax])}]
+        set row_left [expr {min($row_left, [$box xMin])}]
         set row_right [expr {max($row_right, [$box xMax])}]
     }
 }
@@ -209,7 +211,10 @@ proc fitted_column {rows step area density} {
 set site [[lindex [$block getRows] 0] getSite]
 set step [$site getWidth]
 set band [expr {int(ceil([dbu $::env(TOP_NETWORK_BAND)] / double([$site getHeight]))) * [$site getHeight]}]
+# Region edges lie on the rows' sites. Off the sites, the detailed placer left cells across an
+# edge and its region check failed (DPL-0033).
 set west [expr {$partition_west + [dbu $::env(TOP_SEQUENCER_ROOM)]}]
+set west [expr {$row_left + int(ceil(double($west - $row_left) / $step)) * $step}]
 set rows [list $west [expr {$row_bottom + $band}] $row_right [expr {$row_top - $band}]]
 set grant_box [fitted_column $rows $step $grant_area $::env(TOP_GRANT_DENSITY)]
 set rows [lreplace $rows 0 0 [lindex $grant_box 2]]
