@@ -162,11 +162,14 @@ top-report: top-place
 	  TIMING_ODB=3_place.odb TIMING_SDC=3_place.sdc TIMING_REPORT=paths_3_place.txt
 	@head -3 $(TOP_REPORTS)/paths_3_5_place_dp.txt $(TOP_REPORTS)/paths_3_place.txt
 
-# Failing paths by register family at a stage (placement parasitics, the stage's own SDC).
-TOP_PATHS_STAGE ?= 4_cts
-top-paths: top-cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/timing_report.tcl RUN_LOG_NAME_STEM=paths_$(TOP_PATHS_STAGE) \
-	  TIMING_ODB=$(TOP_PATHS_STAGE).odb TIMING_SDC=$(TOP_PATHS_STAGE).sdc TIMING_REPORT=paths_$(TOP_PATHS_STAGE).txt
+# Failing paths by register family after the tree, with the stage's own SDC and the tree views:
+# the tree at placement parasitics, the global route at its own.
+top-paths: top-grt
+	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(TOP_COMMON)/timing_report.tcl RUN_LOG_NAME_STEM=paths_4_cts \
+	  TIMING_ODB=4_cts.odb TIMING_SDC=4_cts.sdc TIMING_REPORT=paths_4_cts.txt
+	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(TOP_COMMON)/timing_report.tcl RUN_LOG_NAME_STEM=paths_5_1_grt \
+	  TIMING_ODB=5_1_grt.odb TIMING_SDC=5_1_grt.sdc TIMING_REPORT=paths_5_1_grt.txt TIMING_PARASITICS=global_routing
+	@head -3 $(TOP_REPORTS)/paths_4_cts.txt $(TOP_REPORTS)/paths_5_1_grt.txt
 
 # QT_QPA_PLATFORM lets the layout viewer draw without a display.
 top-picture: top-place

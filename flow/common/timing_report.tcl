@@ -4,7 +4,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TIMING_ODB)
 read_sdc $::env(RESULTS_DIR)/$::env(TIMING_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
+switch $parasitics {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  default { error "timing report: parasitics $parasitics unknown" }
+}
+set clock [expr {[llength [all_clocks]] && [get_property [lindex [all_clocks] 0] is_propagated] ? "propagated" : "ideal"}]
 
 # Register and port names without bit indices, so one bus or array is one line
 proc family {name} {
@@ -47,7 +53,7 @@ set_case_analysis 0 $scan_enable
 lassign [failing_families] func_worst func_total func_endpoints func_families
 
 set report [open $::env(REPORTS_DIR)/$::env(TIMING_REPORT) w]
-puts $report "[file tail $::env(TIMING_ODB)], slow corner, placement parasitics, ideal clock"
+puts $report "[file tail $::env(TIMING_ODB)], slow corner, [string map {_ " "} $parasitics] parasitics, $clock clock"
 puts $report [format "func (scan_en low, as sign-off): WNS %.0f ps, TNS %.0f ps, %d failing endpoints" $func_worst $func_total $func_endpoints]
 puts $report [format "flow (scan_en free):             WNS %.0f ps, TNS %.0f ps, %d failing endpoints" $flow_worst $flow_total $flow_endpoints]
 
