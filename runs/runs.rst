@@ -276,14 +276,35 @@ Runs
      - 0 after 21 rounds
      - 71,192, 37,869, 38,134, 17,674 and 13,231 after passes 0 to 4 (bound); 11,184 in x 20 to 50 um; sign-off drc 996, lvs 161 shorts
      - 7,131 hold buffers
+   * - lg-10
+     - ``vperm_lg``
+     - frozen partition RTL, flow of d8bb7ab, empty build folder
+     - synthesis to the final report again; ECO stopped for memory
+     - -139.2 ps at global route, -170.8 ps final
+     - -1.00 ns, -2.36 ns
+     - +15.4 ps slow, +6.7 ps fast final
+     - 0
+     - 13,377 to 0 in iterations 0 to 7, as lg-08
+     - every figure equal to lg-08's
+   * - top-10
+     - ``vperm``
+     - RTL of a428f8b (registered grant select), flow of 560f992, abstracts of lg-10
+     - placement, clock tree, global route, detailed route (not finished at landing)
+     - -0 ps placed (func), -53.5 ps after the tree, -121.2 ps at global route
+     - -1.51 ns, -10.39 ns
+     - -3.9 ps after the tree, -40.5 ps at global route
+     - 0 after about 14 rounds
+     - 56,418 and 22,162 after passes 0 and 1 (top-09: 71,192 and 37,869); running at landing
+     - 72,263 cells synthesized, 4,894 hold buffers
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
 ``vperm_lg_congestion.png`` (run lg-08),
 ``vperm_spine_placed.png`` (run top-05), ``vperm_congestion_M7.png`` (run top-06),
 ``vperm_congestion_M4.png`` (run top-08, global route with the spine at 42%),
-``vperm_drc_top08.png`` (run top-08's route after two passes, mapped in run top-09) and
-``vperm_drc_top09.png`` (run top-09, after the bounded route).
+``vperm_drc_top08.png`` (run top-08's route after two passes, mapped in run top-09),
+``vperm_drc_top09.png`` (run top-09, after the bounded route) and
+``vperm_congestion_M4_top10.png`` (run top-10, global route).
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
