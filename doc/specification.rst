@@ -1548,10 +1548,15 @@ runs/.
   run, which ends SIGNOFF FAIL: setup -208.1 ps into the grant registers, hold -93.1 ps at fast,
   slew, the routing violations and the shorts they leave, and IR drop of about 9%. These figures
   are of the frozen RTL. The grant select is now registered one cycle after the pick, out of the
-  single-cycle loop, in the window's spare cycle (section RTL freeze). The top has not been built
-  with that change, and the change has not had a review pass of its own. The placement regions
-  still take the grant loop's cells from the slot and grant registers, so the select now falls in
-  the arbiter's region.
+  single-cycle loop, in the window's spare cycle (section RTL freeze), and the change has not had
+  a review pass of its own. The select and the grant registers now have a placement region of
+  their own west of the loop. On that top (run top-10) placement reaches -0 ps in func mode after
+  the setup repair, the tree -53.5 ps, and the global route -121.2 ps without overflow, with
+  nothing into the grant registers failing. The worst paths are the loop's refills, from the
+  window's ``from_head`` register in the arbiter's region and from the slots' ages. M4 is still
+  at 90% and more over the select's region and a band of the loop's region, and the detailed
+  route left 56,418 and 22,162 violations after its first two passes (71,192 and 37,869 in run
+  top-09); it had not ended when this was written.
 - The partition is routed on the frozen RTL, with a GDS and a full sign-off run (run lg-08):
   setup -172.6 ps at slow on the input ``sq_in_first`` to ``xo_data[]``, output setup -7.0 ps,
   70 pins over the slew limit and two clock pins over the clock slew limit at typical, all

@@ -15,16 +15,19 @@ port and the droop sensor.
 The design is not signed off. The RTL was frozen at the content of `rtl/` in commit cd8c4ea,
 and one change has been made since: commit a428f8b registers the gather picks and runs the grant
 select a cycle later, for the setup miss and routing violations of run top-09 (specification,
-section RTL freeze). The runs of the partition and the top below are of the frozen RTL, and the
-flow has not run on the change yet. The partition of the frozen RTL is routed with no DRC
+section RTL freeze). The partition's RTL is unchanged by it. The partition is routed with no DRC
 violation, has a GDS and routed views, and the sign-off command's full run on its ECO ends
 SIGNOFF OPEN (run lg-09): 24 checks pass, and setup, slew and clock slew are open on the pending
-list. The top now has a GDS and a full sign-off run, on a route that is not clean (run top-09):
-its detailed route, bounded to five passes, left 13,231 violations, 11,184 of them in the grant
-loop's part of the spine, and the run ends SIGNOFF FAIL with 17 checks passing. Flat timing
-across both levels with extracted parasitics, the partition budgets and our own scripts have run
-on it. Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b whose RTL is
-the frozen one, unless a row names another run.
+list. Rebuilt from an empty build folder, it gave every figure of run lg-08 again up to its final
+report (run lg-10). The top of the frozen RTL has a GDS and a full sign-off run, on a route that
+is not clean (run top-09), which ends SIGNOFF FAIL with 17 checks passing; flat timing, the
+partition budgets and our own scripts have run on it. The top of the changed RTL (run top-10) is
+placed at -0 ps in func mode, reads -53.5 ps after the tree and -121.2 ps at global route
+without overflow, with no path into the grant registers failing, and its detailed route had not
+finished at this landing (56,418 and 22,162 violations after its first two passes, against
+71,192 and 37,869 in run top-09). The sign-off figures of the top below are therefore still
+run top-09's. Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b
+whose RTL is the frozen one, unless a row names another run.
 
 Closed:
 - The specification, the interface document, the design review table and the integration
@@ -32,6 +35,10 @@ Closed:
   gather replay rules.
 - The RTL of every unit at full size (16 banks, 32 granules, 1,024-bit beats) with `FOLD_ALUS`
   4, frozen. Back-to-back slides reach 1,024 bits a cycle.
+- The RTL change of commit a428f8b: the bench at both levels (gather at 16 elements a cycle),
+  the routing proofs, the four-state run, the mutants (26 of 30, 19 of 20 in control), coverage
+  (99.6% of lines, 98.8% of branches) and both Murphi models pass on it, and the pipeline model
+  checks that ages taken at the pick keep the switches' order.
 - A self-checking testbench of twelve runs written from the specification. All pass at both
   levels from zeros, all ones and random starts, on the RTL and on the synthesized and routed
   netlists of both levels (sign-off's gate-level runs, runs lg-09 and top-09). The mutants meet
@@ -57,15 +64,22 @@ measures it):
   pins beside the vias of the first M5 strap. Sign-off's routing, drc (996 markers in the
   windows it ran) and lvs (161 shorts, VDD to VSS among them) fail from them. The grant select
   was a crossbar from 32 lanes to 16 banks inside the single-cycle grant loop; commit a428f8b
-  takes it out of the loop, and the top has not been rebuilt with it.
+  takes it out of the loop, and commit 2b6944d moves the first M5 strap 2.7 um in from the west
+  edge. On that top (run top-10) the first pass of the detailed route left 56,418 violations
+  (71,192 in run top-09) and the second 22,162 (37,869), and the route was still running; the global route's congestion map still shows M4 at 90%
+  and more over the select's region and a band of the loop's region.
 - Top timing (run top-09, sign-off and flat timing agree): setup -208.1 ps at SS in func mode
   into the grant registers (1,173 endpoints), hold -93.1 ps at FF (612 endpoints), 5,621 pins
   over the slew limit at SS and 13 clock pins over the clock slew limit at TT. The top has no
   repair after global route and no post-route ECO yet. The partition budgets miss in all four
-  placements (3,110 port checks at func slow).
+  placements (3,110 port checks at func slow). On the changed RTL (run top-10) the global route
+  reads -121.2 ps (354 endpoints), all in the grant loop's refills from the window's
+  `from_head` register and the slots' ages, and hold -40.5 ps.
 - The top was placed and routed with the partition's placed abstract and signed off with its
   routed views, whose obstructions differ, so sign-off's macros check fails; `make signoff`
-  builds the top with the routed views, and has not run end to end.
+  builds the top with the routed views, and has not run end to end. Its parts now run side by
+  side, but the partition and the top together take longer than a working session on this
+  machine (the partition's detailed route alone took 2 h 24 min in run lg-10).
 - Top IR drop 8.9% on VDD and 8.2% on VSS against 2% (sign-off, run top-09), worst inside the
   outer partitions.
 - Partition, after the ECO (run lg-09): setup -116.5 ps at slow on the input `sq_in_first` to
@@ -89,6 +103,10 @@ measures it):
 | Top global route | no overflow | 0 after 11 rounds; setup -112.1 ps, hold -48.6 ps at global-route parasitics | top-08 |
 | Top global route, grant loop spread | no overflow | 0 after 21 rounds; setup -140.7 ps, hold -72.1 ps at global-route parasitics | top-09 |
 | Top detailed route | no violation | 13,231 left after the bound of five passes (71,192 after the first) | top-09 |
+| Top placed, registered grant select, func mode | WNS no worse than -50 ps | -0 ps (1 endpoint) after the bounded repair (-466 ps before) | top-10 |
+| Top after its clock tree, registered grant select | met | setup -53.5 ps, TNS -1.51 ns, hold -3.9 ps with 4,894 hold buffers, placement parasitics | top-10 |
+| Top global route, registered grant select | no overflow | 0 after about 14 rounds; setup -121.2 ps, hold -40.5 ps at global-route parasitics | top-10 |
+| Top detailed route, registered grant select | no violation | 56,418 and 22,162 after passes 0 and 1 (71,192 and 37,869 in top-09); not finished at landing | top-10 |
 | Setup and hold at SS and FF, routed top | met | setup -208.1 ps at SS, hold -93.1 ps at FF (sign-off, func) | top-09 |
 | Setup and hold at SS and FF, routed partition | met | setup -116.5 ps at SS, hold +8.5 ps at FF (sign-off on the ECO) | lg-09 |
 | DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-09 |
@@ -129,7 +147,8 @@ needs Debian's `rumur`). `make lg-timing` repairs setup on the placed partition 
 failing paths. `make signoff` rebuilds both levels to GDS in a clean checkout, runs the sign-off
 command on each and then our own scripts (flat timing, partition budgets, alarm path, scan shift
 simulation, SLVT share, utilization, channels, keep-out and IR drop), and fails when any part
-fails. It takes hours. It has not run end to end: the top of run top-09 was built step by step
+fails. Parts run side by side, at most three at a time, each after the parts whose results it
+reads. It takes hours: about three for the partition and three to four for the top. It has not run end to end: the top of run top-09 was built step by step
 in a second clone with the partition's placed abstract, and the command and the scripts ran on
 it.
 
