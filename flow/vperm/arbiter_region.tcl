@@ -107,11 +107,42 @@ dict for {name inst} $members {
         dict set loop $name $inst
     }
 }
-set loop_registers [dict size $loop]
 set ahead [logic_cone [dict values $loop] output $members]
 dict for {name inst} [logic_cone [dict values $loop] input $members] {
     if {[dict exists $ahead $name]} {
         dict set loop $name $inst
+    }
+}
+
+# Registers of the arbiter that mostly feed the loop's gates join the loop, when their names match
+# one of TOP_LOOP_FEEDERS. In the arbiter's own region they sat east of the loop, and the loop's
+# refills from the window's from_head register were the worst paths at global route (run top-10).
+set feeders 0
+if {[info exists ::env(TOP_LOOP_FEEDERS)] && [llength $::env(TOP_LOOP_FEEDERS)]} {
+    set joining {}
+    dict for {name inst} $members {
+        if {[dict exists $loop $name] || ![is_register $inst]} continue
+        foreach pattern $::env(TOP_LOOP_FEEDERS) {
+            if {[string match $pattern $name]} {
+                if {[inside_share $inst [list $loop]] > 0.5} {
+                    lappend joining $name $inst
+                }
+                break
+            }
+        }
+    }
+    foreach {name inst} $joining {
+        dict set loop $name $inst
+        incr feeders
+    }
+    if {$feeders == 0} {
+        utl::error FLW 947 "Arbiter region: no register named as in TOP_LOOP_FEEDERS mostly feeds the grant loop."
+    }
+}
+set loop_registers 0
+dict for {name inst} $loop {
+    if {[is_register $inst]} {
+        incr loop_registers
     }
 }
 
@@ -251,8 +282,8 @@ dict for {name inst} $members {
 utl::info FLW 943 [format "Arbiter region: %d registers and clock gates (%d bare-named) and %d gates, %.0f um2, in x %.2f to %.2f um." \
     $arbiter_registers $bare [expr {[dict size $members] - [dict size $loop] - [dict size $grant] - $arbiter_registers}] [expr {$arbiter_area / 1e6}] \
     [microns [lindex $arbiter_box 0]] [microns [lindex $arbiter_box 2]]]
-utl::info FLW 945 [format "Grant loop region: %d registers and %d gates, %.0f um2, in x %.2f to %.2f um." \
-    $loop_registers [expr {[dict size $loop] - $loop_registers}] [expr {$loop_area / 1e6}] \
+utl::info FLW 945 [format "Grant loop region: %d registers (%d of them feeders) and %d gates, %.0f um2, in x %.2f to %.2f um." \
+    $loop_registers $feeders [expr {[dict size $loop] - $loop_registers}] [expr {$loop_area / 1e6}] \
     [microns [lindex $loop_box 0]] [microns [lindex $loop_box 2]]]
 utl::info FLW 946 [format "Grant select region: %d registers and %d gates, %.0f um2, in x %.2f to %.2f um." \
     $grant_registers [expr {[dict size $grant] - $grant_registers}] [expr {$grant_area / 1e6}] \

@@ -89,13 +89,25 @@ export MAX_ROUTING_LAYER = M7
 # 0.50, 0.40 and 0.45 those columns fill about half of their rows (run top-09). The grant select,
 # a crossbar from 32 lanes to 16 banks with about twice the pin density of the rest, held most of
 # the violations left after the route; it now runs a cycle after the pick in a region of its own.
+# Every arbiter register that mostly feeds the loop's gates is placed in the loop's region
+# (TOP_LOOP_FEEDERS): 3,662 registers, most of them the lanes' index store (store_row and
+# store_bank), with the window's from_head. In the arbiter's region their outputs crossed into
+# the loop at one line, which the
+# global route's M4 map showed as a band at 90% and more over the spine's height, and from_head's
+# refills were the worst paths (-121 ps, run top-10). With them in the loop, the global route
+# needed 7 rounds instead of about 14 and from_head's paths read -36 ps (run top-11). With only
+# from_head moved, the global route kept 50 overflows after 60 rounds and its demand was 15%
+# higher (2,424,371 against 2,116,873 track units). The
+# select's region is sized at 0.30, which leaves the routability-driven placer room to spread it
+# within its edges.
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/arbiter_region.tcl
 export TOP_ARBITER_DENSITY = 0.45
 export TOP_LOOP_DENSITY = 0.40
-export TOP_GRANT_DENSITY = 0.40
+export TOP_GRANT_DENSITY = 0.30
+export TOP_LOOP_FEEDERS = u_spine.u_arb.*
 export TOP_SEQUENCER_ROOM = 12
 export TOP_NETWORK_BAND = 15
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
