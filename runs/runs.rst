@@ -296,6 +296,26 @@ Runs
      - 0 after about 14 rounds
      - 56,418 and 22,162 after passes 0 and 1 (top-09: 71,192 and 37,869); running at landing
      - 72,263 cells synthesized, 4,894 hold buffers
+   * - lg-11
+     - ``vperm_lg``
+     - frozen partition RTL, flow of bd48695, empty build folder
+     - synthesis, ECO, routed views and the sign-off command's full run
+     - -139.2 ps at global route, -116.9 ps on the ECO
+     - -1.00 ns, -13.78 ns (1,159 endpoints, most from ``scan_en`` in the flow's mode)
+     - +26.8 ps slow, +8.5 ps fast on the ECO
+     - 0
+     - 13,377 to 0 as lg-08; the ECO's route 6,380 to 0
+     - every figure equal to lg-09's; sign-off FAIL only on record (transpose 8.54 against 4.15 recorded), then recorded
+   * - top-11
+     - ``vperm``
+     - RTL of a428f8b, flow of 5b5582e (variant B: every arbiter register that mostly feeds the loop in its region; select at 0.30), abstracts of lg-11
+     - placement, clock tree, global route, detailed route, final report, GDS; no sign-off run
+     - -1.2 ps placed (func), -105.2 ps after the tree, -89.5 ps at global route, -136.45 ps in the flow's final report
+     - -4.03 ns, -8.85 ns, -26.52 ns
+     - -0.1 ps after the tree, -16.5 ps at global route
+     - 0 after 7 extra rounds (variant A, only from_head moved: 50 after 60 rounds, stopped)
+     - 43,046, 13,503, 12,454, 1,392, 723 after passes 0 to 4 (top-09: 13,231 left)
+     - 3,668 hold buffers; global-route demand 2,116,873 (variant A 2,424,371)
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
@@ -304,8 +324,9 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_congestion_M4.png`` (run top-08, global route with the spine at 42%),
 ``vperm_drc_top08.png`` (run top-08's route after two passes, mapped in run top-09),
 ``vperm_drc_top09.png`` (run top-09, after the bounded route) and
-``vperm_congestion_M4_top10.png`` (run top-10, global route).
+``vperm_congestion_M4_top10.png`` (run top-10, global route), ``vperm_congestion_M4_top11.png`` (run top-11, global route).
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
-run top-09.
+run top-09, except the transpose and bit-reversal gather figures of both, which ``--only bench
+--record`` renewed on the RTL of a428f8b (8.54, run lg-11).

@@ -1,8 +1,8 @@
 name,figure,value
 vperm,bench_compress_bpc,1024
-vperm,bench_gather_bitreverse_epc,4.15
+vperm,bench_gather_bitreverse_epc,8.54
 vperm,bench_gather_epc,16
-vperm,bench_gather_transpose_epc,4.15
+vperm,bench_gather_transpose_epc,8.54
 vperm,bench_slide_bpc,1024
 vperm,bench_slide_latency,9
 vperm,cell_area_um2,12452.9
@@ -19,9 +19,9 @@ vperm,synth_cells,71380
 vperm,timed_endpoints,62350
 vperm,wire_length_um,1.29184e+06
 vperm_lg,bench_compress_bpc,1024
-vperm_lg,bench_gather_bitreverse_epc,4.15
+vperm_lg,bench_gather_bitreverse_epc,8.54
 vperm_lg,bench_gather_epc,16
-vperm_lg,bench_gather_transpose_epc,4.15
+vperm_lg,bench_gather_transpose_epc,8.54
 vperm_lg,bench_slide_bpc,1024
 vperm_lg,bench_slide_latency,9
 vperm_lg,cell_area_um2,5699.16

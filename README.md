@@ -29,6 +29,13 @@ finished at this landing (56,418 and 22,162 violations after its first two passe
 run top-09's. Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b
 whose RTL is the frozen one, unless a row names another run.
 
+Latest runs (commit 5b5582e): the partition rebuilt from an empty build folder gave run lg-09's
+figures again through its ECO and sign-off (run lg-11). The top with every arbiter register that
+mostly feeds the grant loop placed in the loop's region reached global route without overflow
+after 7 rounds at -89.5 ps, and its bounded detailed route left 723 violations (13,231 in run
+top-09); it has a GDS and a final report (-136.45 ps, the flow's own), but no sign-off run yet
+(run top-11, runs/top-11 row in the runs table).
+
 Closed:
 - The specification, the interface document, the design review table and the integration
   notes, in `doc/`, the reference model with the routing proofs, and two Murphi models of the
@@ -106,6 +113,7 @@ measures it):
 | Top placed, registered grant select, func mode | WNS no worse than -50 ps | -0 ps (1 endpoint) after the bounded repair (-466 ps before) | top-10 |
 | Top after its clock tree, registered grant select | met | setup -53.5 ps, TNS -1.51 ns, hold -3.9 ps with 4,894 hold buffers, placement parasitics | top-10 |
 | Top global route, registered grant select | no overflow | 0 after about 14 rounds; setup -121.2 ps, hold -40.5 ps at global-route parasitics | top-10 |
+| Top detailed route, loop feeders in the loop's region | no violation | 723 left after the bound of five passes | top-11 |
 | Top detailed route, registered grant select | no violation | 56,418 and 22,162 after passes 0 and 1 (71,192 and 37,869 in top-09); not finished at landing | top-10 |
 | Setup and hold at SS and FF, routed top | met | setup -208.1 ps at SS, hold -93.1 ps at FF (sign-off, func) | top-09 |
 | Setup and hold at SS and FF, routed partition | met | setup -116.5 ps at SS, hold +8.5 ps at FF (sign-off on the ECO) | lg-09 |
