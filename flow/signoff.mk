@@ -21,19 +21,20 @@ SIGNOFF_RUN_lg-signoff = $(MAKE) lg-signoff
 
 # TOP
 # Stages run in order. A stage that the flow does not define yet stops the top with its name.
-SIGNOFF_TOP_STAGES ?= top-route top-final top-gds
-SIGNOFF_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-SIGNOFF_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-SIGNOFF_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+# The top that is signed off is the ECO's (vperm.mk, top-eco).
+SIGNOFF_TOP_STAGES ?= top-route top-final top-gds top-eco
+SIGNOFF_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
+SIGNOFF_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
+SIGNOFF_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 
 SIGNOFF_RUN_top-build = for stage in $(SIGNOFF_TOP_STAGES); do \
     if ! grep -q "^$$stage:" $(MAKEFILE_LIST); then echo "FAIL  top: stage $$stage is not written yet"; exit 1; fi; \
     $(MAKE) TOP_LG_VIEWS=$(SIGNOFF_LG_VIEWS) TOP_LG_TREE_VIEWS=$(SIGNOFF_LG_VIEWS) \
-      TOP_LG_GDS=$(SIGNOFF_LG_VIEWS)/vperm_lg.gds $$stage || exit 1; \
+      TOP_LG_ECO_VIEWS=$(SIGNOFF_LG_VIEWS) TOP_LG_GDS=$(SIGNOFF_LG_VIEWS)/vperm_lg.gds $$stage || exit 1; \
   done
 SIGNOFF_TOP_THREADS ?= 8
 SIGNOFF_RUN_top-signoff = signoff run signoff/vperm.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/vperm \
-  -D lg_views=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_LG_VIEWS))
+  -D lg_views=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_LG_VIEWS)) -D top=$(patsubst $(CURDIR)/%,%,$(TOP_ECO_RESULTS))
 
 # FLAT TIMING AND BUDGETS
 SIGNOFF_FLAT = FLAT_OUT=$(SIGNOFF_OUT)/flat FLAT_TOP_NETLIST=$(SIGNOFF_TOP_NETLIST) FLAT_TOP_SPEF=$(SIGNOFF_TOP_SPEF) \

@@ -2,8 +2,10 @@ include = ["signoff/vperm.limits.toml", "signoff/vperm.bumps.toml"]
 design = "design.json"
 patience = 3
 
+# The flow's results that are judged: the ECO on the routed top (vperm.mk, top-eco), or the base
+# run's (-D top=build/vperm/results/asap7/vperm/base).
 [vars]
-top = "build/vperm/results/asap7/vperm/base"
+top = "build/vperm/results/asap7/vperm/eco"
 lg_views = "build/vperm_lg/abstract"
 
 [files]

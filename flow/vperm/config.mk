@@ -176,6 +176,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 4
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# ECO
+# The ECO on the routed top (vperm.mk, top-eco; eco.tcl) bounds setup repair as after the tree,
+# since the worst paths are the RTL's, and resumes the detailed route for at most 30 iterations,
+# which writes a database whether or not the route has converged.
+export TOP_ECO_SETUP_MOVES = 100
+export TOP_ECO_ROUTE_ARGS = -droute_end_iter 30 -verbose 1 -drc_report_iter_step 1
 # FINISHING
 # The sensor has no layout, and the partition's GDS joins once its own flow has written it with
 # its routed views. Until then both stand in the GDS as empty cells of their own name. The
