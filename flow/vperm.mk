@@ -167,7 +167,7 @@ TOP_ORFS_ECO = $(TOP_ORFS) TOP_LG_VIEWS=$(TOP_LG_ECO_VIEWS) TOP_LG_GDS=$(TOP_LG_
 
 top-eco: top-gds
 	@$(TOP_STAGE) $(TOP_STAMPS) eco gds $(TOP_ECO_RESULTS)/6_1_fill.odb \
-	  "$(TOP_FLOW)/eco.tcl $(TOP_CONFIG)#ECO $(TOP_FLOW)/global_route_layers.tcl $(TOP_COMMON)/layers.tcl \
+	  "$(TOP_FLOW)/eco.tcl $(TOP_COMMON)/eco.tcl $(TOP_CONFIG)#ECO $(TOP_FLOW)/global_route_layers.tcl $(TOP_COMMON)/layers.tcl \
 	  $(TOP_COMMON)/rc.tcl $(TOP_COMMON)/supplies.tcl $(TOP_LG_ECO_VIEWS)/vperm_lg_slow.lib \
 	  $(TOP_LG_ECO_VIEWS)/vperm_lg_fast.lib" "$(TOP_ROUTE_THREADS)" \
 	  $(TOP_ORFS_ECO) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \

@@ -171,7 +171,7 @@ lg-final: lg-route
 # Arguments: variant, the variant it starts from, and the stamp of that variant's last step.
 define lg_eco_round
 	@$(LG_STAGE) $(LG_STAMPS) $(1) $(3) $(LG_WORK)/results/asap7/vperm_lg/$(1)/6_1_fill.odb \
-	  "$(CURDIR)/flow/vperm_lg/eco.tcl $(LG_CONFIG)#CLOCK $(LG_CONFIG)#ROUTE $(CURDIR)/flow/vperm_lg/global_route.tcl \
+	  "$(CURDIR)/flow/vperm_lg/eco.tcl $(CURDIR)/flow/common/eco.tcl $(LG_CONFIG)#CLOCK $(LG_CONFIG)#ROUTE $(CURDIR)/flow/vperm_lg/global_route.tcl \
 	  $(CURDIR)/flow/common/layers.tcl $(CURDIR)/flow/common/rc.tcl $(CURDIR)/flow/common/supplies.tcl" \
 	  "$(LG_ROUTE_THREADS)" $(LG_ORFS) NUM_CORES=$(LG_ROUTE_THREADS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/vperm_lg/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(LG_WORK)/results/asap7/vperm_lg/$(2)
