@@ -16,8 +16,11 @@ SIGNOFF_LG_NETLIST ?= $(LG_FINAL_RESULTS)/6_final.v
 SIGNOFF_LG_SPEF ?= $(LG_FINAL_RESULTS)/6_final.spef
 SIGNOFF_LG_ODB ?= $(LG_FINAL_RESULTS)/6_final.odb
 
-SIGNOFF_RUN_lg-build = $(MAKE) $(LG_FINAL_STAGE) lg-views && rm -rf $(SIGNOFF_LG_VIEWS) && cp -r $(LG_ROUTED_VIEWS_DIR) $(SIGNOFF_LG_VIEWS)
-SIGNOFF_RUN_lg-signoff = $(MAKE) lg-signoff
+# The flow's steps run in order in one make without jobs (-j 1): inheriting this run's job slots,
+# the top's floorplan started do-2_floorplan beside do-2_4_floorplan_pdn, before the database that
+# it copies was written (make signoff of commit 8bcdc1f).
+SIGNOFF_RUN_lg-build = $(MAKE) -j 1 $(LG_FINAL_STAGE) lg-views && rm -rf $(SIGNOFF_LG_VIEWS) && cp -r $(LG_ROUTED_VIEWS_DIR) $(SIGNOFF_LG_VIEWS)
+SIGNOFF_RUN_lg-signoff = $(MAKE) -j 1 lg-signoff
 
 # TOP
 # Stages run in order. A stage that the flow does not define yet stops the top with its name.
@@ -29,7 +32,7 @@ SIGNOFF_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 
 SIGNOFF_RUN_top-build = for stage in $(SIGNOFF_TOP_STAGES); do \
     if ! grep -q "^$$stage:" $(MAKEFILE_LIST); then echo "FAIL  top: stage $$stage is not written yet"; exit 1; fi; \
-    $(MAKE) TOP_LG_VIEWS=$(SIGNOFF_LG_VIEWS) TOP_LG_TREE_VIEWS=$(SIGNOFF_LG_VIEWS) \
+    $(MAKE) -j 1 TOP_LG_VIEWS=$(SIGNOFF_LG_VIEWS) TOP_LG_TREE_VIEWS=$(SIGNOFF_LG_VIEWS) \
       TOP_LG_ECO_VIEWS=$(SIGNOFF_LG_VIEWS) TOP_LG_GDS=$(SIGNOFF_LG_VIEWS)/vperm_lg.gds $$stage || exit 1; \
   done
 SIGNOFF_TOP_THREADS ?= 8
@@ -86,15 +89,16 @@ SIGNOFF_NEEDS_scan-top = lg-build top-build scan-lg
 SIGNOFF_NEEDS_targets-lg = lg-build
 SIGNOFF_NEEDS_targets-top = lg-build top-build lg-signoff
 
-# A part passes when its command succeeds and its last verdict line is not a failure. Its target
-# succeeds either way, so that the parts after it still run.
+# A part passes when its command succeeds and its last verdict line is neither a failure nor open:
+# the sign-off command ends with SIGNOFF OPEN and status 0 when only pending items miss, and only
+# SIGNOFF PASS signs off. Its target succeeds either way, so that the parts after it still run.
 define signoff_part
 .PHONY: signoff-part-$(1)
 signoff-part-$(1): $(addprefix signoff-part-,$(filter $(SIGNOFF_NEEDS_$(1)),$(SIGNOFF_PARTS)))
 	@start=$$$$(date +%s); \
 	  if ( $$(SIGNOFF_RUN_$(1)) ) > $$(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  last=$$$$(grep -E 'PASS|FAIL' $$(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
-	  case "$$$$last" in *FAIL*) verdict=FAIL ;; esac; \
+	  last=$$$$(grep -E 'PASS|FAIL|OPEN' $$(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+	  case "$$$$last" in *FAIL*|*OPEN*) verdict=FAIL ;; esac; \
 	  printf '%-16s %-4s %6d s  %s\n' $(1) $$$$verdict $$$$(( $$$$(date +%s) - start )) "$$$$last" | tee -a $$(SIGNOFF_SUMMARY)
 
 endef
