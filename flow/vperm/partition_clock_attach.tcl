@@ -104,11 +104,14 @@ foreach iterm [$root getITerms] {
   }
 }
 set mean [mean_arrival $spine_pins]
+# Buffers and their nets take different names: with one name for both, insert_buffer gave a buffer
+# and its net the same numbered name (clkdly_partitions8686 on run top-12), one identifier twice
+# in the written Verilog, which the scan shift simulation's compiler rejected.
 set step 0.0
 set cells 0
 while {$cells < 40 && $mean + $step / 2.0 < [mean_arrival [partition_pins]] + $inside} {
   insert_buffer -buffer_cell $delay_cell -load_pins $spine_loads \
-    -location [list [microns $entry_x] [microns $entry_y]] -buffer_name clkdly_spine -net_name clkdly_spine
+    -location [list [microns $entry_x] [microns $entry_y]] -buffer_name clkdly_spine -net_name clkdly_spine_net
   estimate_parasitics -placement
   set step [expr {[mean_arrival $spine_pins] - $mean}]
   set mean [expr {$mean + $step}]
@@ -120,7 +123,7 @@ set step 0.0
 while {$cells < 40 && [mean_arrival [partition_pins]] + $inside + $step / 2.0 < $mean} {
   set before [mean_arrival [partition_pins]]
   insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clkbuf_partitions/A] \
-    -location [list [microns $entry_x] [microns $entry_y]] -buffer_name clkdly_partitions -net_name clkdly_partitions
+    -location [list [microns $entry_x] [microns $entry_y]] -buffer_name clkdly_partitions -net_name clkdly_partitions_net
   estimate_parasitics -placement
   set step [expr {[mean_arrival [partition_pins]] - $before}]
   incr cells
