@@ -1517,7 +1517,10 @@ On the changed RTL we ran the checks of the function, not yet the flow:
 
 The change raises the transpose and bit-reversal gathers from 4.15 to 8.54 elements a cycle in
 the bench, because the replay loop becomes 11 cycles (section Bound on colliding routes). The
-top has not been synthesized, placed or routed with it yet.
+top of this RTL has since been placed, routed to a GDS and run through the sign-off command
+(runs top-10 to top-12); no path into the grant registers fails there any more, and the worst
+setup paths are the grant loop's own, from the slots' ages into the slots' entries (section Open
+points).
 
 Open points
 -----------
@@ -1552,11 +1555,18 @@ runs/.
   a review pass of its own. The select and the grant registers now have a placement region of
   their own west of the loop. On that top (run top-10) placement reaches -0 ps in func mode after
   the setup repair, the tree -53.5 ps, and the global route -121.2 ps without overflow, with
-  nothing into the grant registers failing. The worst paths are the loop's refills, from the
-  window's ``from_head`` register in the arbiter's region and from the slots' ages. M4 is still
-  at 90% and more over the select's region and a band of the loop's region, and the detailed
-  route left 56,418 and 22,162 violations after its first two passes (71,192 and 37,869 in run
-  top-09); it had not ended when this was written.
+  nothing into the grant registers failing. The worst paths were the loop's refills, from the
+  window's ``from_head`` register in the arbiter's region and from the slots' ages. With every
+  arbiter register that mostly feeds the loop placed in the loop's region (runs top-11 and
+  top-12), ``from_head``'s paths read -36 ps at global route, and the worst are the slots' ages
+  into the slots' entries (-89 ps), the ``ix_valid`` broadcast into the outer partitions and the
+  first network stage's inputs from ``u_lg0``. The bounded detailed route left 581 violations,
+  nearly all in the spine's west strip and the grant select's region. The sign-off command's run
+  on that top (run top-12) reads setup -130.6 ps at SS in func mode (555 endpoints), hold
+  -32.3 ps at FF on the partitions' ``op_data`` inputs, and 2,580 pins over the slew limit; the
+  top has no repair after the route in a finished run yet, since the ECO stage's route was
+  stopped by the machine's memory. Its netlist-reading checks did not run, because the written
+  Verilog named one clock-tree buffer and its net alike.
 - The partition is routed on the frozen RTL, with a GDS and a full sign-off run (run lg-08):
   setup -172.6 ps at slow on the input ``sq_in_first`` to ``xo_data[]``, output setup -7.0 ps,
   70 pins over the slew limit and two clock pins over the clock slew limit at typical, all

@@ -15,26 +15,27 @@ port and the droop sensor.
 The design is not signed off. The RTL was frozen at the content of `rtl/` in commit cd8c4ea,
 and one change has been made since: commit a428f8b registers the gather picks and runs the grant
 select a cycle later, for the setup miss and routing violations of run top-09 (specification,
-section RTL freeze). The partition's RTL is unchanged by it. The partition is routed with no DRC
-violation, has a GDS and routed views, and the sign-off command's full run on its ECO ends
-SIGNOFF OPEN (run lg-09): 24 checks pass, and setup, slew and clock slew are open on the pending
-list. Rebuilt from an empty build folder, it gave every figure of run lg-08 again up to its final
-report (run lg-10). The top of the frozen RTL has a GDS and a full sign-off run, on a route that
-is not clean (run top-09), which ends SIGNOFF FAIL with 17 checks passing; flat timing, the
-partition budgets and our own scripts have run on it. The top of the changed RTL (run top-10) is
-placed at -0 ps in func mode, reads -53.5 ps after the tree and -121.2 ps at global route
-without overflow, with no path into the grant registers failing, and its detailed route had not
-finished at this landing (56,418 and 22,162 violations after its first two passes, against
-71,192 and 37,869 in run top-09). The sign-off figures of the top below are therefore still
-run top-09's. Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b
-whose RTL is the frozen one, unless a row names another run.
+section RTL freeze). The partition's RTL is unchanged by it.
 
-Latest runs (commit 5b5582e): the partition rebuilt from an empty build folder gave run lg-09's
-figures again through its ECO and sign-off (run lg-11). The top with every arbiter register that
-mostly feeds the grant loop placed in the loop's region reached global route without overflow
-after 7 rounds at -89.5 ps, and its bounded detailed route left 723 violations (13,231 in run
-top-09); it has a GDS and a final report (-136.45 ps, the flow's own), but no sign-off run yet
-(run top-11, runs/top-11 row in the runs table).
+The partition is routed with no DRC violation, has a GDS and routed views, and the sign-off
+command's full run on its ECO ends SIGNOFF OPEN (run lg-12, commit 8bcdc1f): 25 checks pass,
+and setup (-115.9 ps at SS on the input `sq_in_first`), slew (12 pins) and clock slew (1 pin)
+are open on the pending list. Rebuilt from an empty build folder in runs lg-10, lg-11 and lg-12,
+it gave the same figures each time.
+
+The top of the changed RTL has a GDS and a full sign-off run (run top-12, flow of commit
+8bcdc1f, RTL of a428f8b): its bounded detailed route left 581 violations, 524 of them in the
+spine's west strip and the grant select's region, and the sign-off command's run ends SIGNOFF
+FAIL (figures below and in `signoff/pending`). Flat timing, the partition budgets and our own
+scripts ran on it. The checks that read the top's netlist (gatesim, equiv, power, ir and the
+others named in `signoff/pending`) failed to run on it, because the written Verilog declares
+`clkdly_partitions8686` both as a net and as a buffer, a name clash from the step that hangs the
+partitions on the clock tree; commit dbcd3e6 gives such nets names of their own, and no top has
+been built with it yet. The ECO stage on the routed top (`make top-eco`) repaired the top to
+-46.9 ps with hold met by its own estimate, but its detailed route was killed by the machine's
+memory guard in its first pass, so no ECO'd top exists yet. Figures come from run ci-06, a CI run
+from a clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a row names another
+run.
 
 Closed:
 - The specification, the interface document, the design review table and the integration
