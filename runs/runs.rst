@@ -316,6 +316,26 @@ Runs
      - 0 after 7 extra rounds (variant A, only from_head moved: 50 after 60 rounds, stopped)
      - 43,046, 13,503, 12,454, 1,392, 723 after passes 0 to 4 (top-09: 13,231 left)
      - 3,668 hold buffers; global-route demand 2,116,873 (variant A 2,424,371)
+   * - lg-12
+     - ``vperm_lg``
+     - frozen partition RTL, flow of 8bcdc1f (ECO steps shared with the top), empty build folder
+     - synthesis to ECO, routed views, sign-off command's full run (``make signoff``, part lg-signoff)
+     - -116.3 ps on the ECO (final report); -115.86 ps in sign-off
+     - -13.78 ns (flow's mode), 0.84 ns in sign-off (41 endpoints)
+     - +26.8 ps slow, +8.5 ps fast on the ECO
+     - 0
+     - 0 after the ECO's route; sign-off drc and lvs pass
+     - SIGNOFF OPEN, 25 checks pass; open slack, electrical, clocks
+   * - top-12
+     - ``vperm``
+     - RTL of a428f8b, flow of 8bcdc1f (that of top-11 up to the final report, with the new ECO stage), abstracts of lg-12
+     - placement to GDS, sign-off command's full run, flat timing and our scripts on the base route; ECO repaired but its route stopped by memory
+     - -88.8 ps at global route, -136.64 ps final report, -130.6 ps in sign-off
+     - -8.85 ns, -25.56 ns, -24.79 ns (555 endpoints)
+     - -16.5 ps at global route; -32.3 ps at FF in sign-off
+     - 0 after 7 extra rounds
+     - 42,824, 13,695, 12,296, 1,345, 581 after passes 0 to 4; sign-off 580 and 63 shorts
+     - 3,668 hold buffers; 64,768 top cells in sign-off
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
@@ -324,7 +344,9 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_congestion_M4.png`` (run top-08, global route with the spine at 42%),
 ``vperm_drc_top08.png`` (run top-08's route after two passes, mapped in run top-09),
 ``vperm_drc_top09.png`` (run top-09, after the bounded route) and
-``vperm_congestion_M4_top10.png`` (run top-10, global route), ``vperm_congestion_M4_top11.png`` (run top-11, global route).
+``vperm_congestion_M4_top10.png`` (run top-10, global route), ``vperm_congestion_M4_top11.png`` (run top-11, global route),
+``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
+markers in the spine).
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of

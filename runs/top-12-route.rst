@@ -78,5 +78,61 @@ and 18,289 lost their wires; of 147,675 fillers and decaps, 142,509 went back an
 one-site fillers filled the rest. The detailed route then started on the touched nets and the
 581 violations: its first pass had 37,782 violations at 80% when the kernel's memory guard
 killed it at 37.1 GB, because the sign-off run of the base top had been started beside it. The
-ECO has therefore no routed result in this run, and the partition's GDS, sign-off and our own
-scripts ran on the base top below.
+ECO has therefore no routed result in this run; sign-off, flat timing and our own scripts ran on
+the base top (below). The route of the ECO was started again once the sign-off run had ended.
+
+Flat timing and our own scripts
+-------------------------------
+
+``make signoff`` with no build parts (``SIGNOFF_BUILDS=``), its top results pointed at the base
+run and the partition's routed views of run lg-12, on commit 6cb5173:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - Flat timing, func slow
+     - setup -130.6 ps, TNS -26.80 ns, 624 endpoints; hold +10.4 ps
+   * - Flat timing, func fast
+     - setup +125.0 ps; hold -23.6 ps, TNS -9.72 ns, 1,675 endpoints
+   * - Flat timing, shift slow
+     - setup +126.3 ps, hold +2.8 ps: passes
+   * - Flat timing, shift fast
+     - hold -23.6 ps, TNS -25.36 ns, 3,046 endpoints
+   * - Partition budgets
+     - misses in all four placements: 3,822 port checks at func slow, 2,721 at func fast, 3,087 at
+       shift slow, 2,724 at shift fast; ``op_valid`` up to 186.8 ps late into ``u_lg0``,
+       ``ix_valid`` 90.3 ps late, ``ix_index`` bits about 27 ps early, ``sq_in_first`` 117.4 ps
+       late on the partition's side
+   * - Alarm path
+     - 43.7 ps at SS against 200 ps: passes
+   * - Scan shift, partition
+     - passes
+   * - Scan shift, top
+     - fails before simulating: all 37 chains were walked, and the compiler rejected the written
+       netlist, where ``clkdly_partitions8686`` is both a net and a buffer
+   * - Physical targets, top
+     - SLVT 3.1%, channels 8.094 and 7.806 um, strips 9.744 and 9.696 um, keep-out clean,
+       VDDA_TS 0.07%: pass; IR drop 10.43% on VDD and 10.02% on VSS against 2%: fail
+   * - Physical targets, partition
+     - utilization 57.3% against 46%: fails
+
+The name clash comes from the step that hangs the partitions on the clock tree
+(``partition_clock_attach.tcl``), which named a delay buffer and its net alike; commit dbcd3e6
+names the nets apart, and no top has been built with it yet.
+
+Sign-off command
+----------------
+
+``signoff run signoff/vperm.toml -j 3`` on the base route, with the partition's routed views of
+run lg-12 (commit 6cb5173, 5,091 s; verdict lines in ``top-12-signoff.txt``): SIGNOFF FAIL, 13
+checks pass (lock, placement, design, grid, bench, parasitics, corners, coverage, exceptions,
+constrained, sdc, mutants, goals). Open on their pending rows: size (64,768 cells), macros,
+routing (580), ir (not run, below), drc (32 markers in 6 rules on 170 of 850 windows), lvs (63
+shorts), slack (setup -130.6 ps at SS, 555 endpoints; hold -32.3 ps at FF, 1,459 endpoints;
+-19.6 ps at TT), clocks (19 pins at TT, worst 110.7 ps), electrical (2,580 slew pins at SS) and
+levels (the partition is OPEN). Failed: gatesim, equiv, rtl, structure, crossings and power
+could not read the top's netlist (the name clash above), and record, whose figures are run
+top-09's (setup -208.1 ps then). A second run of the checks after drc with ``--only`` and
+``-j 8`` gave the same verdicts for them, and mutants pass. The run was not recorded.

@@ -21,19 +21,21 @@ The partition is routed with no DRC violation, has a GDS and routed views, and t
 command's full run on its ECO ends SIGNOFF OPEN (run lg-12, commit 8bcdc1f): 25 checks pass,
 and setup (-115.9 ps at SS on the input `sq_in_first`), slew (12 pins) and clock slew (1 pin)
 are open on the pending list. Rebuilt from an empty build folder in runs lg-10, lg-11 and lg-12,
-it gave the same figures each time.
+it gave the same figures each time, apart from 0.6 ps of setup slack in lg-12.
 
 The top of the changed RTL has a GDS and a full sign-off run (run top-12, flow of commit
 8bcdc1f, RTL of a428f8b): its bounded detailed route left 581 violations, 524 of them in the
-spine's west strip and the grant select's region, and the sign-off command's run ends SIGNOFF
-FAIL (figures below and in `signoff/pending`). Flat timing, the partition budgets and our own
-scripts ran on it. The checks that read the top's netlist (gatesim, equiv, power, ir and the
-others named in `signoff/pending`) failed to run on it, because the written Verilog declares
-`clkdly_partitions8686` both as a net and as a buffer, a name clash from the step that hangs the
-partitions on the clock tree; commit dbcd3e6 gives such nets names of their own, and no top has
-been built with it yet. The ECO stage on the routed top (`make top-eco`) repaired the top to
--46.9 ps with hold met by its own estimate, but its detailed route was killed by the machine's
-memory guard in its first pass, so no ECO'd top exists yet. Figures come from run ci-06, a CI run
+spine's west strip and the grant select's region. The sign-off command's run ends SIGNOFF FAIL:
+13 checks pass, and the top's setup, hold, slew, routing, drc, lvs, size, macros and IR misses
+are open on the pending list. Gatesim, equiv, rtl, structure, crossings and power failed to run,
+and ir did not measure, because the written Verilog declares `clkdly_partitions8686` both as a
+net and as a buffer, a name clash from the step that hangs the partitions on the clock tree;
+commit dbcd3e6 gives such nets names of their own, and no top has been built with it yet. Flat
+timing, the partition budgets and our own scripts ran on it. The ECO stage on the routed top
+(`make top-eco`) repaired the top to -46.9 ps with hold met by its own estimate, but its
+detailed route was killed by the machine's memory guard in its first pass; it was started again
+after the sign-off run and had not finished at this landing, so no ECO'd top exists yet.
+Figures come from run ci-06, a CI run
 from a clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a row names another
 run.
 
@@ -66,35 +68,41 @@ Closed:
 
 Open (each with its figure in `signoff/pending` where a sign-off check or our own script
 measures it):
-- Top routing (run top-09): 13,231 violations after the bounded detailed route (71,192,
-  37,869, 38,134, 17,674, 13,231 after passes 0 to 4), 11,184 of them in x 20 to 50 um of the
-  spine around the grant select and the `gnt_*` registers, and about 650 at the west edge's port
-  pins beside the vias of the first M5 strap. Sign-off's routing, drc (996 markers in the
-  windows it ran) and lvs (161 shorts, VDD to VSS among them) fail from them. The grant select
-  was a crossbar from 32 lanes to 16 banks inside the single-cycle grant loop; commit a428f8b
-  takes it out of the loop, and commit 2b6944d moves the first M5 strap 2.7 um in from the west
-  edge. On that top (run top-10) the first pass of the detailed route left 56,418 violations
-  (71,192 in run top-09) and the second 22,162 (37,869), and the route was still running; the global route's congestion map still shows M4 at 90%
-  and more over the select's region and a band of the loop's region.
-- Top timing (run top-09, sign-off and flat timing agree): setup -208.1 ps at SS in func mode
-  into the grant registers (1,173 endpoints), hold -93.1 ps at FF (612 endpoints), 5,621 pins
-  over the slew limit at SS and 13 clock pins over the clock slew limit at TT. The top has no
-  repair after global route and no post-route ECO yet. The partition budgets miss in all four
-  placements (3,110 port checks at func slow). On the changed RTL (run top-10) the global route
-  reads -121.2 ps (354 endpoints), all in the grant loop's refills from the window's
-  `from_head` register and the slots' ages, and hold -40.5 ps.
+- Top routing (run top-12): 581 violations after the bounded detailed route (42,824, 13,695,
+  12,296, 1,345 and 581 after passes 0 to 4), 524 of them in x 10 to 30 um of the spine, the west
+  strip and the grant select's region, and 47 shorts beside the inner partitions' west edges.
+  Sign-off's routing (580) and lvs (63 shorts, VDD and VSS to signal nets among them) fail from
+  them, and drc finds 32 markers in 6 rules on the 170 of 850 windows that it ran. The ECO stage resumes the route
+  on the repaired top; its first run was stopped by the machine's memory (37 GB) with the
+  sign-off run beside it.
+- Top timing (run top-12, sign-off, func mode): setup -130.6 ps at SS (555 endpoints, -24.79 ns),
+  the grant loop's paths from the slots' ages into the slots' entries; hold -32.3 ps at FF (1,459
+  endpoints) and -19.6 ps at TT on the top's `op_data` inputs into `u_lg0`; 2,580 pins over the
+  slew limit at SS, 4 to 8 over the capacitance limit, 19 clock pins over the clock slew limit
+  at TT. Flat timing agrees on setup (-130.6 ps, 624 endpoints) and reads hold -23.6 ps at FF.
+  The partition budgets miss in all four placements (3,822 port checks at func slow). The ECO
+  stage repaired setup to -46.9 ps, hold to +10 ps and slew to 16 pins by its own estimate
+  before its route was stopped.
+- The top's netlist of run top-12 declares `clkdly_partitions8686` as a net and as a buffer, so
+  sign-off's gatesim, power, ir and netlist checks and our scan shift simulation could not read
+  it. Commit dbcd3e6 names the tree's delay nets apart; no top has been built with it yet. On
+  run top-09 gatesim, power and the scan simulation passed.
 - The top was placed and routed with the partition's placed abstract and signed off with its
   routed views, whose obstructions differ, so sign-off's macros check fails; `make signoff`
-  builds the top with the routed views, and has not run end to end. Its parts now run side by
-  side, but the partition and the top together take longer than a working session on this
-  machine (the partition's detailed route alone took 2 h 24 min in run lg-10).
-- Top IR drop 8.9% on VDD and 8.2% on VSS against 2% (sign-off, run top-09), worst inside the
-  outer partitions.
-- Partition, after the ECO (run lg-09): setup -116.5 ps at slow on the input `sq_in_first` to
+  builds the top with the routed views. It ran in this session on commit 8bcdc1f and stopped
+  in the top's floorplan, where the flow's steps raced under its job slots (fixed in commit
+  6cb5173), and again on 6cb5173, whose partition parts ran (lg-signoff SIGNOFF OPEN, scan shift
+  passes, physical targets fail on utilization) and whose top build passed its floorplan, tree
+  and checks and was stopped by hand at global route to leave the machine's memory to run
+  top-12. It has still not run end to end: the partition and the top together take longer than
+  a working session on this machine.
+- Top IR drop: our estimate 10.43% on VDD and 10.02% on VSS against 2% (run top-12); sign-off
+  read 8.92% and 8.18% on run top-09 and could not run on run top-12.
+- Partition, after the ECO (run lg-12): setup -115.9 ps at slow on the input `sq_in_first` to
   `xo_data[]`, output setup -5.8 ps, 12 slew pins and one clock pin over their limits.
-- The top's own logic is 64,655 cells in its final netlist, buffers and ties aside, against at
-  most 51,000 (71,385 at synthesis against the plan's 34,000), mostly the gather arbiter, and the
-  spine is 170.64 um tall against the plan's 40 um.
+- The top's own logic is 64,768 cells in its final netlist, buffers and ties aside, against at
+  most 51,000 (71,385 at synthesis on the frozen RTL against the plan's 34,000), mostly the
+  gather arbiter, and the spine is 170.64 um tall against the plan's 40 um.
 - The transpose gather reaches 8.54 elements a cycle in the bench on the RTL of a428f8b (4.15 on
   the frozen RTL) against the stated 16 (bound 8).
 - Partition utilization is 57.3% of the rows after routing and 49.8% at placement against 46%;
@@ -115,13 +123,14 @@ measures it):
 | Top after its clock tree, registered grant select | met | setup -53.5 ps, TNS -1.51 ns, hold -3.9 ps with 4,894 hold buffers, placement parasitics | top-10 |
 | Top global route, registered grant select | no overflow | 0 after about 14 rounds; setup -121.2 ps, hold -40.5 ps at global-route parasitics | top-10 |
 | Top detailed route, loop feeders in the loop's region | no violation | 723 left after the bound of five passes | top-11 |
+| Top detailed route, same flow, partition of lg-12 | no violation | 581 left after the bound of five passes; sign-off counts 580 | top-12 |
 | Top detailed route, registered grant select | no violation | 56,418 and 22,162 after passes 0 and 1 (71,192 and 37,869 in top-09); not finished at landing | top-10 |
-| Setup and hold at SS and FF, routed top | met | setup -208.1 ps at SS, hold -93.1 ps at FF (sign-off, func) | top-09 |
-| Setup and hold at SS and FF, routed partition | met | setup -116.5 ps at SS, hold +8.5 ps at FF (sign-off on the ECO) | lg-09 |
-| DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-09 |
-| DRC and LVS, routed top | clean | drc 996 markers in the windows run, lvs 161 shorts | top-09 |
-| Static IR drop | 1% in the partition, 2% at the top | 0.68% (partition, sign-off); 8.9% VDD, 8.2% VSS (top, sign-off), 10.7% and 9.9% (top, own estimate) | lg-09, top-09 |
-| Alarm path | under 200 ps | 41.2 ps at SS, extracted parasitics | top-09 |
+| Setup and hold at SS and FF, routed top | met | setup -130.6 ps at SS (555 endpoints), hold -32.3 ps at FF (sign-off, func; -208.1 and -93.1 ps on the frozen RTL, run top-09) | top-12 |
+| Setup and hold at SS and FF, routed partition | met | setup -115.9 ps at SS, hold met at FF (sign-off on the ECO) | lg-12 |
+| DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-12 |
+| DRC and LVS, routed top | clean | routing 580 violations, lvs 63 shorts, drc 32 markers on 170 of 850 windows | top-12 |
+| Static IR drop | 1% in the partition, 2% at the top | 0.68% (partition, sign-off); 8.9% VDD, 8.2% VSS (top, sign-off, top-09); 10.4% and 10.0% (top, own estimate, top-12) | lg-09, top-09, top-12 |
+| Alarm path | under 200 ps | 43.7 ps at SS, extracted parasitics | top-12 |
 | `gather_epc` | at least 16 | 16 | ci-06 |
 | `slide_bpc` | at least 1,024 | 1,024 | ci-06 |
 | `compress_bpc` | at least 1,024 | 1,024 | ci-06 |
@@ -130,14 +139,14 @@ measures it):
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | ci-06 |
 | Coverage | 90% of lines and branches, from RTL freeze | 99.6% of lines, 98.8% of branches | ci-06 |
 | Partition cells | planned 22,000, limit 44,000 | 30,587 at synthesis (`FOLD_ALUS` 4) | ci-06 |
-| Top's own cells | limit 34,000 | 71,385 at synthesis; 64,655 in the final netlist, buffers and ties aside (sign-off allows 51,000) | ci-06, top-09 |
+| Top's own cells | limit 34,000 | 71,385 at synthesis; 64,768 in the final netlist, buffers and ties aside (sign-off allows 51,000) | ci-06, top-12 |
 | Partition utilization | 46% | 49.8% of the rows placed, 57.3% routed | ci-06, lg-09 |
-| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 6.4% (top, routed) | lg-07, lg-09, top-09 |
-| Channels and strips | at most 12 um | 8.046 and 7.806 um channels, 9.744 and 9.696 um strips | top-09 |
-| Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply wires or signal wires on M1 to M3 inside | top-09 |
-| VDDA_TS drop | 2% | 0.08% (own estimate) | top-09 |
-| Scan shift through every chain | passes | passes on the routed partition (ECO) and the routed top (37 chains) | lg-09, top-09 |
-| Flat timing and partition budgets | met | func setup -208.1 ps at SS, hold -93.1 ps at FF; budgets miss in all four placements | top-09 |
+| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 3.1% (top, routed) | lg-07, lg-12, top-12 |
+| Channels and strips | at most 12 um | 8.094 and 7.806 um channels, 9.744 and 9.696 um strips | top-12 |
+| Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply wires or signal wires on M1 to M3 inside | top-12 |
+| VDDA_TS drop | 2% | 0.07% (own estimate) | top-12 |
+| Scan shift through every chain | passes | passes on the routed partition (ECO, lg-12) and on the routed top of top-09 (37 chains); top-12's netlist could not be compiled (name clash) | lg-12, top-09, top-12 |
+| Flat timing and partition budgets | met | func setup -130.6 ps at SS, hold -23.6 ps at FF; budgets miss in all four placements | top-12 |
 
 ## Test command
 
@@ -153,13 +162,14 @@ floorplan check of both levels.
 
 `make model` runs the Murphi models of the gather replay rules (outside CI, about 4 minutes;
 needs Debian's `rumur`). `make lg-timing` repairs setup on the placed partition and reports its
-failing paths. `make signoff` rebuilds both levels to GDS in a clean checkout, runs the sign-off
-command on each and then our own scripts (flat timing, partition budgets, alarm path, scan shift
-simulation, SLVT share, utilization, channels, keep-out and IR drop), and fails when any part
-fails. Parts run side by side, at most three at a time, each after the parts whose results it
-reads. It takes hours: about three for the partition and three to four for the top. It has not run end to end: the top of run top-09 was built step by step
-in a second clone with the partition's placed abstract, and the command and the scripts ran on
-it.
+failing paths. `make signoff` rebuilds both levels to GDS in a clean checkout, the top with the ECO stage on its
+routed database (`make top-eco`), runs the sign-off command on each and then our own scripts
+(flat timing, partition budgets, alarm path, scan shift simulation, SLVT share, utilization,
+channels, keep-out and IR drop), and fails when any part fails or ends SIGNOFF OPEN. Parts run
+side by side, at most three at a time, each after the parts whose results it reads. It takes
+hours: about two for the partition and four for the top on this machine. It has not run end to
+end (see the Open list under Status); the top of run top-12 was built step by step in a second clone with the
+partition's placed abstract, and the command and the scripts ran on it.
 
 ## Required tools
 
