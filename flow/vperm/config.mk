@@ -170,10 +170,11 @@ export TOP_GRT_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # DRT
-# The first detailed route of the full top is bounded to iterations 0 to 4 (about half an hour
-# each at 12 threads while violations are many), so that a routed database is written whether
-# or not the route has converged; what is left is listed, and a further pass can resume from it.
-export DETAILED_ROUTE_END_ITERATION = 4
+# The first detailed route of the full top is bounded, so that a routed database is written
+# whether or not the route has converged, and what is left is listed. Iterations 0 to 4 took
+# 4,802 s and left 581 violations, 1,345 after iteration 3, nearly all in the spine's west strip
+# (run top-12). Later iterations work only around the violations left, so the bound is 15.
+export DETAILED_ROUTE_END_ITERATION = 15
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO
