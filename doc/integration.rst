@@ -168,7 +168,8 @@ Power
 
 The block takes ``VDD`` and ``VSS`` from bumps on a 40 um staggered pitch, through M9 and M8
 straps over the whole block, and ``VDDA_TS`` from its own bump. Bumps stand 40 um apart along a
-row, every other row is shifted by half a pitch, and ``VDD`` and ``VSS`` alternate along a row.
+row, every other row is shifted by half a pitch, and ``VDD`` and ``VSS`` alternate along a row
+except in the two edge columns, which take the net opposite to their neighbour's.
 The ``VDDA_TS`` bump sits over the sensor, and no other bump lies within 30 um of it. The chip's
 bump map must follow these positions, which the top's power-grid script computes from the die
 size. The static IR limit of 3% per

@@ -1405,19 +1405,23 @@ The supplies are ``VDD``, ``VSS`` and the sensor's ``VDDA_TS``.
 - M7 straps over the partitions join the partitions' M6 pins to the upper grid. They go only in
   the gaps between the spine-facing pin columns that are wide enough for a ``VDD`` and ``VSS``
   pair with 2 um clear on each side (5.6 um), and in the strips, so the crossing tracks above the
-  columns stay free.
-- M9 straps run under the bump columns, and M8 straps tie them across the die every 10.8 um. The
-  via connections use the kit's cut pitches.
+  columns stay free. The gap that holds the sensor's x range also holds the middle of the
+  partitions' pin straps, where the abstract draws each partition's current. It gets four pairs
+  at the minimum spacing from that middle eastwards, and then a pair every 5.4 um.
+- M8 straps cross the die as a ``VDD`` and ``VSS`` pair every 5.4 um, 1.7 um wide. M9 straps,
+  2 um wide on a 3 um pitch, fill each run of bump columns of one net, with 2.5 um between runs
+  of the two nets. The via connections use the kit's cut pitches.
 - ``VDDA_TS`` has its own bump above the sensor and its own M6 to M8 straps over the sensor, down
   to the sensor's M5 stripes. It is a distinct net in LVS.
 
 The bumps stand 40 um apart along a row, and rows are 40 um apart with every other row shifted by
-half a pitch, so the M9 straps run on a 20 um column pitch. Along a row ``VDD`` and ``VSS``
-alternate. The ``VDDA_TS`` bump sits over the sensor's middle row, where its M9 strap clears the
-other columns, and regular bumps within 30 um of it are dropped. The bump plan is generated from the
+half a pitch, so the bump columns are 20 um apart. Along a row ``VDD`` and ``VSS`` alternate,
+except that each edge column takes the net opposite to its neighbour's, so that both nets have a
+column near each edge. The ``VDDA_TS`` bump sits over the sensor's middle row, where its M9 strap
+clears the other columns, and regular bumps within 30 um of it are dropped. The bump plan is generated from the
 floorplan of each synthesis (``make top-bumps``). On the 169.506 x 439.83 um die of commit
-40564bf it gives 44 bumps. The IR analysis models each bump
-as 16 um of M9 strap under its pad, fed at five points along it.
+40564bf it gives 44 bumps. The IR analysis models each pad as
+16 um square, feeding every M9 strap of its net under it at five points along 16 um.
 
 Static IR drop on ``VDD`` and ``VSS`` is limited to 3% per rail. The drops of the two levels add,
 so the limit is shared out between them. Every SRAM macro is taken to draw 3 mW, 12 mW for the

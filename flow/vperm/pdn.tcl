@@ -59,7 +59,43 @@ if {$lg_x1 - $previous > 2 * $column_clearance + $m7_pair} {
 }
 lappend gaps [list $lg_x1 [$die xMax]]
 
-# Stripe offsets give the first stripe's centre.
+# The partitions' supply pins are M6 straps across their full width, and the abstract draws a
+# partition's current at their middle. The gap that holds the sensor's x range also holds that
+# middle and no pin column, so it gets a band of pairs at the minimum spacing from the middle
+# eastwards, VSS first, and then a pair every 5.4 um to its east end. Without the band each pin
+# strap fed its middle over 12 to 14 um of itself, about 37 mV of the 65 mV at floorplan.
+set pin_middle 0
+foreach mterm [$lg_master getMTerms] {
+    if {[$mterm getName] eq "VDD"} {
+        set pin_middle [expr {$lg_x + ([[$mterm getBBox] xMin] + [[$mterm getBBox] xMax]) / 2}]
+    }
+}
+set m7_spacing 72
+set band_pairs 4
+set band_pitch [expr {2 * ($m7_width + $m7_spacing)}]
+set gap_pitch 5400
+set middle_gap {}
+foreach gap $gaps {
+    lassign $gap gap_x0 gap_x1
+    if {$gap_x0 < $pin_middle && $gap_x1 > $pin_middle} {
+        set middle_gap $gap
+    }
+}
+if {$middle_gap eq ""} {
+    utl::error FLW 913 "No gap between the pin columns holds the pin straps' middle at [microns $pin_middle] um."
+}
+set gaps [lsearch -all -inline -not -exact $gaps $middle_gap]
+
+# Stripe offsets give the first stripe's centre. Stripes of one call may stand at the minimum
+# spacing, while pdngen keeps stripes of separate calls twice that apart.
+set band_x [expr {$pin_middle - ($m7_spacing + $m7_width) / 2}]
+add_pdn_stripe -grid top -layer M7 -width [microns $m7_width] -spacing [microns $m7_spacing] \
+    -pitch [microns $band_pitch] -offset [microns $band_x] -number_of_straps $band_pairs -nets {VSS VDD}
+set east_x [expr {$band_x + $band_pairs * $band_pitch - $m7_width - $m7_spacing + $gap_pitch}]
+set east_pairs [expr {([lindex $middle_gap 1] - $m7_pair + $m7_width / 2 - $east_x) / $gap_pitch + 1}]
+add_pdn_stripe -grid top -layer M7 -width [microns $m7_width] -spacing [microns $m7_width] \
+    -pitch [microns $gap_pitch] -offset [microns $east_x] -number_of_straps $east_pairs -nets {VDD VSS}
+
 foreach gap $gaps {
     lassign $gap gap_x0 gap_x1
     set offset [expr {($gap_x0 + $gap_x1) / 2 - $m7_width}]
@@ -68,28 +104,64 @@ foreach gap $gaps {
 }
 
 # M8 AND M9 FROM THE BUMPS
-# M9 straps follow the bump columns, and M8 ties them across the die every 10.8 um.
-set m8_pitch 10800
-set m8_width 1600
+# M8 carries the current across the die, a VDD and VSS pair every 5.4 um. The kit allows M8 and
+# M9 at most 2 um wide with 1 um between long edges, so two 1.7 um straps fill the pitch.
+set m8_pitch 5400
+set m8_width 1700
+set m8_spacing 1000
 set m8_offset 2000
 set sensor_box [$sensor getBBox]
-
-# The sensor's own M8 straps continue this pattern (SENSOR below), so all three must fit in its
-# height. Where they would not, the pattern starts 2 um above the sensor's south edge instead.
-set m8_sensor_span [expr {5 * $m8_width}]
-if {($m8_offset - [$sensor_box yMin]) % $m8_pitch + $m8_sensor_span > [$sensor_box getDY]} {
-    set m8_offset [expr {([$sensor_box yMin] + 2000) % $m8_pitch}]
-}
 lassign [sensor_bump [$die dx] [$die dy] [$sensor_box xMin] [$sensor_box yMin] \
     [$sensor_box xMax] [$sensor_box yMax]] sensor_x sensor_y
 lassign [bump_plan [$die dx] [$die dy] $sensor_x $sensor_y] bumps straps
 
-add_pdn_stripe -grid top -layer M8 -width [microns $m8_width] -spacing [microns $m8_width] \
+add_pdn_stripe -grid top -layer M8 -width [microns $m8_width] -spacing [microns $m8_spacing] \
     -pitch [microns $m8_pitch] -offset [microns $m8_offset] -nets {VDD VSS}
+
+# M9 fills each run of bump columns of one net with 2 um straps at a 3 um pitch, so that every
+# strap under a pad takes its bump's current (bump_sources). Runs of the two nets stand 2.5 um
+# apart, and straps that would come within 1 um of the VDDA_TS strap are left out.
+set m9_strap_width 2000
+set m9_pitch 3000
+set run_spacing 2500
+set ts_clearance [expr {$m9_strap_width / 2 + 1000 + $m9_width / 2}]
+set runs {}
 foreach strap $straps {
     lassign $strap net x
-    add_pdn_stripe -grid top -layer M9 -width [microns $m9_width] -pitch [microns [$die dx]] \
-        -offset [microns $x] -number_of_straps 1 -nets $net
+    if {[llength $runs] && [lindex $runs end 0] eq $net} {
+        lset runs end 2 $x
+    } else {
+        lappend runs [list $net $x $x]
+    }
+}
+for {set k 0} {$k < [llength $runs]} {incr k} {
+    lassign [lindex $runs $k] net run_x0 run_x1
+    if {$k == 0} {
+        set low [expr {[$die xMin] + $m9_strap_width}]
+    } else {
+        set low [expr {($run_x0 + [lindex $runs $k-1 2] + $run_spacing) / 2}]
+    }
+    if {$k == [llength $runs] - 1} {
+        set high [expr {[$die xMax] - $m9_strap_width}]
+    } else {
+        set high [expr {($run_x1 + [lindex $runs $k+1 1] - $run_spacing) / 2}]
+    }
+    set count [expr {($high - $low + $m9_pitch - $m9_strap_width) / $m9_pitch}]
+    set first [expr {($low + $high - ($count - 1) * $m9_pitch) / 2}]
+    set part {}
+    for {set i 0} {$i <= $count} {incr i} {
+        set x [expr {$first + $i * $m9_pitch}]
+        if {$i < $count && abs($x - $sensor_x) >= $ts_clearance} {
+            lappend part $x
+            continue
+        }
+        if {[llength $part]} {
+            add_pdn_stripe -grid top -layer M9 -width [microns $m9_strap_width] \
+                -spacing [microns [expr {$m9_pitch - $m9_strap_width}]] -pitch [microns $m9_pitch] \
+                -offset [microns [lindex $part 0]] -number_of_straps [llength $part] -nets $net
+        }
+        set part {}
+    }
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -106,17 +178,17 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SENSOR
 # The top grid stops at the keep-out, so the sensor's own grid carries all three nets from its
-# pins up to M8. There its M8 straps continue the top's VDD and VSS pattern, with VDDA_TS in the
-# free third of each pitch. The VDDA_TS strap on M9, under its bump, is added after the grid.
-set m8_sensor_offset [expr {($m8_offset - [$sensor_box yMin]) % $m8_pitch}]
+# pins up to M8, where its straps take VDD, VSS and VDDA_TS in turn and the M9 straps above
+# reach them. pdngen cuts the top's M8 back from them. The VDDA_TS strap on M9, under its bump,
+# is added after the grid.
 define_pdn_grid -name sensor -macro -instances [$sensor getName] -voltage_domains CORE \
     -halo [lrepeat 4 [microns $sensor_keepout]] -grid_over_boundary
 add_pdn_stripe -grid sensor -layer M6 -width 0.288 -spacing 0.096 -pitch 1.152 -offset 0.5 \
     -nets {VDD VSS VDDA_TS}
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.544 -pitch 3.264 -offset 0.5 \
     -nets {VDD VSS VDDA_TS}
-add_pdn_stripe -grid sensor -layer M8 -width [microns $m8_width] -spacing [microns $m8_width] \
-    -pitch [microns $m8_pitch] -offset [microns $m8_sensor_offset] -nets {VDD VSS VDDA_TS}
+add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0 \
+    -nets {VDD VSS VDDA_TS}
 add_pdn_connect -grid sensor -layers {M5 M6}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.078
