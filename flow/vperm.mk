@@ -29,8 +29,9 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_THREADS := 4
 # Detailed routing takes more threads; the steps before it keep 4. On run top-08's global route
 # its first pass gave the same 102,005 violations at 8 and at 12 threads, in 32 and 26 minutes.
-# Its memory hardly follows the thread count: the first pass of run top-13 peaked at 32.1 GB at
-# 12 threads and had reached 28.9 GB at 6, so the route needs the machine's memory to itself.
+# Its memory hardly follows the thread count: run top-13's route peaked at 38.8 GB at 12 threads
+# (32.1 GB in its first pass), and at 6 threads its first pass had reached 28.9 GB when the kernel
+# stopped it, so the route needs the machine's memory to itself.
 TOP_ROUTE_THREADS := 12
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_RTL="$(TOP_RTL)" \

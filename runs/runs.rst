@@ -336,6 +336,26 @@ Runs
      - 0 after 7 extra rounds
      - 42,824, 13,695, 12,296, 1,345, 581 after passes 0 to 4; sign-off 580 and 63 shorts
      - 3,668 hold buffers; 64,768 top cells in sign-off
+   * - lg-13
+     - ``vperm_lg``
+     - frozen partition RTL, flow of 8bcdc1f (commits 4520d2a and 847083b), empty build folder
+     - synthesis to ECO, routed views, sign-off command's full run (``make signoff``, part lg-signoff)
+     - -116.3 ps on the ECO (final report); -115.86 ps in sign-off
+     - -13.78 ns (flow's mode), 0.84 ns in sign-off (41 endpoints)
+     - +26.8 ps slow, +8.5 ps fast on the ECO
+     - 0
+     - 0 after the ECO's route; sign-off drc and lvs pass
+     - SIGNOFF OPEN, 25 checks pass; equal to lg-12
+   * - top-13
+     - ``vperm``
+     - RTL of a428f8b, flow of 847083b (tree nets named apart, route bounded at iteration 15), abstracts of lg-13
+     - placement to GDS, sign-off command's full run with every check, flat timing and our scripts on the base route
+     - -88.9 ps at global route, -148.74 ps final report, -136.2 ps in sign-off
+     - -8.79 ns, -25.60 ns, -24.84 ns (555 endpoints)
+     - -16.5 ps at global route; -34.2 ps at FF in sign-off
+     - 0 after extra rounds
+     - 43,222 after pass 0, 483 after pass 4, 0 after iteration 14; sign-off routing passes, lvs 2 shorts
+     - SIGNOFF FAIL, 19 checks pass; 64,768 top cells
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
@@ -346,9 +366,10 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_drc_top09.png`` (run top-09, after the bounded route) and
 ``vperm_congestion_M4_top10.png`` (run top-10, global route), ``vperm_congestion_M4_top11.png`` (run top-11, global route),
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
-markers in the spine).
+markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation).
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
 run top-09, except the transpose and bit-reversal gather figures of both, which ``--only bench
---record`` renewed on the RTL of a428f8b (8.54, run lg-11).
+--record`` renewed on the RTL of a428f8b (8.54, run lg-11). The rows for ``vperm`` were written
+again by the full run on run top-13 (``--record``).

@@ -18,23 +18,27 @@ select a cycle later, for the setup miss and routing violations of run top-09 (s
 section RTL freeze). The partition's RTL is unchanged by it.
 
 The partition is routed with no DRC violation, has a GDS and routed views, and the sign-off
-command's full run on its ECO ends SIGNOFF OPEN (run lg-12, commit 8bcdc1f): 25 checks pass,
-and setup (-115.9 ps at SS on the input `sq_in_first`), slew (12 pins) and clock slew (1 pin)
-are open on the pending list. Rebuilt from an empty build folder in runs lg-10, lg-11 and lg-12,
-it gave the same figures each time, apart from 0.6 ps of setup slack in lg-12.
+command's full run on its ECO ends SIGNOFF OPEN (run lg-13, commit 847083b, partition flow of
+8bcdc1f): 25 checks pass, and setup (-115.9 ps at SS on the input `sq_in_first`), slew (12 pins)
+and clock slew (1 pin) are open on the pending list. Rebuilt from an empty build folder in runs
+lg-10 to lg-13, it gave the same figures each time, apart from 0.6 ps of setup slack in lg-12.
 
-The top of the changed RTL has a GDS and a full sign-off run (run top-12, flow of commit
-8bcdc1f, RTL of a428f8b): its bounded detailed route left 581 violations, 524 of them in the
-spine's west strip and the grant select's region. The sign-off command's run ends SIGNOFF FAIL:
-13 checks pass, and the top's setup, hold, slew, routing, drc, lvs, size, macros and IR misses
-are open on the pending list. Gatesim, equiv, rtl, structure, crossings and power failed to run,
-and ir did not measure, because the written Verilog declares `clkdly_partitions8686` both as a
-net and as a buffer, a name clash from the step that hangs the partitions on the clock tree;
-commit dbcd3e6 gives such nets names of their own, and no top has been built with it yet. Flat
-timing, the partition budgets and our own scripts ran on it. The ECO stage on the routed top
-(`make top-eco`) repaired the top to -46.9 ps with hold met by its own estimate, but its
-detailed route was killed by the machine's memory guard in its first pass; it was started again
-after the sign-off run and had not finished at this landing, so no ECO'd top exists yet.
+The top of the changed RTL is routed with no violation and has a GDS and a full sign-off run in
+which every check ran (run top-13, flow of commit 847083b, RTL of a428f8b). The run ends SIGNOFF
+FAIL with 19 checks passing, routing, drc (on the 170 of 850 windows that it samples), gatesim,
+equiv, rtl, structure, crossings and power among them. Setup (-136.2 ps at SS, the grant loop),
+hold (-34.2 ps at FF on `op_data` into `u_lg0`), slew, clock slew, size, macros, ir (VDD 2.78%),
+lvs (2 shorts) and levels are open on the pending list. The routing and drc checks fail only
+because their pending rows no longer match a miss, and the rows are removed. The lvs shorts and
+the macros miss have one cause: the top is routed with the partition's placed abstract, whose
+obstructions stop 0.5 um inside the partition's edge, where its routed wires reach. Flat
+timing, the partition budgets and our own scripts ran on it, and the scan shift simulation
+passes through every chain of the routed top again. The ECO stage on the routed top (`make
+top-eco`) has not run on this route, so no ECO'd top exists yet.
+
+Commit 2cd47a8 changes the top's power grid after our IR estimate (record own-02). It has been
+run through the top's floorplan, its check and the early sign-off (CI on commit df89ce5), and not
+yet placed, routed or signed off, so the top's figures here come from the earlier grid.
 Figures come from run ci-06, a CI run
 from a clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a row names another
 run.
@@ -68,37 +72,31 @@ Closed:
 
 Open (each with its figure in `signoff/pending` where a sign-off check or our own script
 measures it):
-- Top routing (run top-12): 581 violations after the bounded detailed route (42,824, 13,695,
-  12,296, 1,345 and 581 after passes 0 to 4), 524 of them in x 10 to 30 um of the spine, the west
-  strip and the grant select's region, and 47 shorts beside the inner partitions' west edges.
-  Sign-off's routing (580) and lvs (63 shorts, VDD and VSS to signal nets among them) fail from
-  them, and drc finds 32 markers in 6 rules on the 170 of 850 windows that it ran. The ECO stage resumes the route
-  on the repaired top; its first run was stopped by the machine's memory (37 GB) with the
-  sign-off run beside it.
-- Top timing (run top-12, sign-off, func mode): setup -130.6 ps at SS (555 endpoints, -24.79 ns),
-  the grant loop's paths from the slots' ages into the slots' entries; hold -32.3 ps at FF (1,459
-  endpoints) and -19.6 ps at TT on the top's `op_data` inputs into `u_lg0`; 2,580 pins over the
-  slew limit at SS, 4 to 8 over the capacitance limit, 19 clock pins over the clock slew limit
-  at TT. Flat timing agrees on setup (-130.6 ps, 624 endpoints) and reads hold -23.6 ps at FF.
-  The partition budgets miss in all four placements (3,822 port checks at func slow). The ECO
-  stage repaired setup to -46.9 ps, hold to +10 ps and slew to 16 pins by its own estimate
-  before its route was stopped.
-- The top's netlist of run top-12 declares `clkdly_partitions8686` as a net and as a buffer, so
-  sign-off's gatesim, power, ir and netlist checks and our scan shift simulation could not read
-  it. Commit dbcd3e6 names the tree's delay nets apart; no top has been built with it yet. On
-  run top-09 gatesim, power and the scan simulation passed.
-- The top was placed and routed with the partition's placed abstract and signed off with its
-  routed views, whose obstructions differ, so sign-off's macros check fails; `make signoff`
-  builds the top with the routed views. It ran in this session on commit 8bcdc1f and stopped
-  in the top's floorplan, where the flow's steps raced under its job slots (fixed in commit
-  6cb5173), and again on 6cb5173, whose partition parts ran (lg-signoff SIGNOFF OPEN, scan shift
-  passes, physical targets fail on utilization) and whose top build passed its floorplan, tree
-  and checks and was stopped by hand at global route to leave the machine's memory to run
-  top-12. It has still not run end to end: the partition and the top together take longer than
-  a working session on this machine.
-- Top IR drop: our estimate 10.43% on VDD and 10.02% on VSS against 2% (run top-12); sign-off
-  read 8.92% and 8.18% on run top-09 and could not run on run top-12.
-- Partition, after the ECO (run lg-12): setup -115.9 ps at slow on the input `sq_in_first` to
+- Top LVS and macros (run top-13): 2 shorts, a spine clock net into `u_lg2`'s own wires and a
+  network data net into `u_lg1`'s. The top was placed and routed with the partition's placed
+  abstract, whose obstructions on M1 to M6 end 0.5 um inside its edge, and signed off with its
+  routed views, whose wires reach to within 0.03 um of it. `make signoff` builds the top with
+  the routed views.
+- Top timing (run top-13, sign-off, func mode): setup -136.2 ps at SS (555 endpoints, -24.84 ns),
+  the grant loop's paths from the slots' ages into the slots' entries; hold -34.2 ps at FF (1,595
+  endpoints) and -22.7 ps at TT on the top's `op_data` inputs into `u_lg0`, whose clock the top
+  tree balanced against the partition's tree abstract rather than its routed views, and -6.5 ps
+  at SS on 8 scan inputs; 2,618 pins over the slew limit at SS, 6 to 10 over the capacitance
+  limit, 20 clock pins over the clock slew limit at TT. Flat timing agrees on setup (-136.2 ps,
+  635 endpoints) and reads hold -25.2 ps at FF. The partition budgets miss in all four
+  placements (4,169 port checks at func slow). On run top-12 the ECO stage repaired setup to
+  -46.9 ps, hold to +10 ps and slew to 16 pins by its own estimate before its route was stopped
+  by the machine's memory; it has not run on top-13.
+- `make signoff` has not run end to end. Its parts ran separately: the partition's build and
+  sign-off (run lg-13), and the sign-off command, flat timing and our scripts on a top built step
+  by step (run top-13). On this machine the partition takes about 2 h 15 min, the top to GDS
+  about 4 h, and the top's detailed route and ECO route need the machine's memory alone (38.8 GB
+  peak), so the whole run is longer than a working session.
+- Top IR drop (run top-13): the sign-off command reads 2.78% on VDD against 2% and passes VSS;
+  `VDDA_TS` is not measured, since its source point in the generated bump sources file of that
+  commit lies on no wire. Our estimate reads 10.43% and 10.02%, drawing each partition's current
+  at its pin straps' middle. The grid of commit 2cd47a8 is not yet routed.
+- Partition, after the ECO (runs lg-12 and lg-13): setup -115.9 ps at slow on the input `sq_in_first` to
   `xo_data[]`, output setup -5.8 ps, 12 slew pins and one clock pin over their limits.
 - The top's own logic is 64,768 cells in its final netlist, buffers and ties aside, against at
   most 51,000 (71,385 at synthesis on the frozen RTL against the plan's 34,000), mostly the
@@ -124,13 +122,14 @@ measures it):
 | Top global route, registered grant select | no overflow | 0 after about 14 rounds; setup -121.2 ps, hold -40.5 ps at global-route parasitics | top-10 |
 | Top detailed route, loop feeders in the loop's region | no violation | 723 left after the bound of five passes | top-11 |
 | Top detailed route, same flow, partition of lg-12 | no violation | 581 left after the bound of five passes; sign-off counts 580 | top-12 |
+| Top detailed route, bound at iteration 15 | no violation | 0 after iteration 14 (483 after iteration 4); sign-off routing passes | top-13 |
 | Top detailed route, registered grant select | no violation | 56,418 and 22,162 after passes 0 and 1 (71,192 and 37,869 in top-09); not finished at landing | top-10 |
-| Setup and hold at SS and FF, routed top | met | setup -130.6 ps at SS (555 endpoints), hold -32.3 ps at FF (sign-off, func; -208.1 and -93.1 ps on the frozen RTL, run top-09) | top-12 |
-| Setup and hold at SS and FF, routed partition | met | setup -115.9 ps at SS, hold met at FF (sign-off on the ECO) | lg-12 |
-| DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-12 |
-| DRC and LVS, routed top | clean | routing 580 violations, lvs 63 shorts, drc 32 markers on 170 of 850 windows | top-12 |
-| Static IR drop | 1% in the partition, 2% at the top | 0.68% (partition, sign-off); 8.9% VDD, 8.2% VSS (top, sign-off, top-09); 10.4% and 10.0% (top, own estimate, top-12) | lg-09, top-09, top-12 |
-| Alarm path | under 200 ps | 43.7 ps at SS, extracted parasitics | top-12 |
+| Setup and hold at SS and FF, routed top | met | setup -136.2 ps at SS (555 endpoints), hold -34.2 ps at FF (sign-off, func; -208.1 and -93.1 ps on the frozen RTL, run top-09) | top-13 |
+| Setup and hold at SS and FF, routed partition | met | setup -115.9 ps at SS, hold met at FF (sign-off on the ECO) | lg-13 |
+| DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-13 |
+| DRC and LVS, routed top | clean | 0 routing violations; drc passes on the 170 of 850 windows it samples; lvs 2 shorts into the partitions | top-13 |
+| Static IR drop | 1% in the partition, 2% at the top | 0.68% (partition, sign-off, lg-09; 0.62% own estimate, lg-13); top, sign-off: 2.78% on VDD, VSS passes (top-13); own estimate 10.4% and 10.0% (top-13) | lg-09, lg-13, top-13 |
+| Alarm path | under 200 ps | 43.0 ps at SS, extracted parasitics | top-13 |
 | `gather_epc` | at least 16 | 16 | ci-06 |
 | `slide_bpc` | at least 1,024 | 1,024 | ci-06 |
 | `compress_bpc` | at least 1,024 | 1,024 | ci-06 |
@@ -139,14 +138,14 @@ measures it):
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | ci-06 |
 | Coverage | 90% of lines and branches, from RTL freeze | 99.6% of lines, 98.8% of branches | ci-06 |
 | Partition cells | planned 22,000, limit 44,000 | 30,587 at synthesis (`FOLD_ALUS` 4) | ci-06 |
-| Top's own cells | limit 34,000 | 71,385 at synthesis; 64,768 in the final netlist, buffers and ties aside (sign-off allows 51,000) | ci-06, top-12 |
+| Top's own cells | limit 34,000 | 71,385 at synthesis; 64,768 in the final netlist, buffers and ties aside (sign-off allows 51,000) | ci-06, top-13 |
 | Partition utilization | 46% | 49.8% of the rows placed, 57.3% routed | ci-06, lg-09 |
-| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 3.1% (top, routed) | lg-07, lg-12, top-12 |
-| Channels and strips | at most 12 um | 8.094 and 7.806 um channels, 9.744 and 9.696 um strips | top-12 |
-| Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply wires or signal wires on M1 to M3 inside | top-12 |
-| VDDA_TS drop | 2% | 0.07% (own estimate) | top-12 |
-| Scan shift through every chain | passes | passes on the routed partition (ECO, lg-12) and on the routed top of top-09 (37 chains); top-12's netlist could not be compiled (name clash) | lg-12, top-09, top-12 |
-| Flat timing and partition budgets | met | func setup -130.6 ps at SS, hold -23.6 ps at FF; budgets miss in all four placements | top-12 |
+| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 3.1% (top, routed) | lg-07, lg-13, top-13 |
+| Channels and strips | at most 12 um | 8.094 and 7.806 um channels, 9.744 and 9.696 um strips | top-13 |
+| Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply wires or signal wires on M1 to M3 inside | top-13 |
+| VDDA_TS drop | 2% | 0.07% (own estimate) | top-13 |
+| Scan shift through every chain | passes | passes on the routed partition (ECO) and through every chain of the routed top | lg-13, top-13 |
+| Flat timing and partition budgets | met | func setup -136.2 ps at SS, hold -25.2 ps at FF; budgets miss in all four placements | top-13 |
 
 ## Test command
 
@@ -168,8 +167,10 @@ routed database (`make top-eco`), runs the sign-off command on each and then our
 channels, keep-out and IR drop), and fails when any part fails or ends SIGNOFF OPEN. Parts run
 side by side, at most three at a time, each after the parts whose results it reads. It takes
 hours: about two for the partition and four for the top on this machine. It has not run end to
-end (see the Open list under Status); the top of run top-12 was built step by step in a second clone with the
-partition's placed abstract, and the command and the scripts ran on it.
+end (see the Open list under Status); the top of run top-13 was built step by step in a second
+clone with the partition's placed abstract, and the command and the scripts ran on it. Note that
+it starts the partition's sign-off beside the top's build, while the top's detailed route alone
+peaked at 38.8 GB of the machine's 47 GB in run top-13.
 
 ## Required tools
 
