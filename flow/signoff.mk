@@ -73,10 +73,11 @@ SIGNOFF_PARTS = $(SIGNOFF_BUILDS) $(SIGNOFF_SCRIPTS)
 
 # Parts run side by side, at most SIGNOFF_JOBS at a time, each after the parts it reads. The top's
 # sign-off reads the partition's verdict, and the top's IR estimate its power. The flat timing runs
-# follow one another to bound memory.
+# follow one another to bound memory. The top's build waits for the partition's sign-off, because
+# its detailed route alone peaked at 38.8 GB of the machine's 47 GB (run top-13).
 SIGNOFF_JOBS ?= 3
 SIGNOFF_NEEDS_lg-signoff = lg-build
-SIGNOFF_NEEDS_top-build = lg-build
+SIGNOFF_NEEDS_top-build = lg-build lg-signoff
 SIGNOFF_NEEDS_top-signoff = top-build lg-signoff
 SIGNOFF_NEEDS_flat-func-slow = lg-build top-build
 SIGNOFF_NEEDS_flat-func-fast = lg-build top-build flat-func-slow

@@ -168,9 +168,9 @@ channels, keep-out and IR drop), and fails when any part fails or ends SIGNOFF O
 side by side, at most three at a time, each after the parts whose results it reads. It takes
 hours: about two for the partition and four for the top on this machine. It has not run end to
 end (see the Open list under Status); the top of run top-13 was built step by step in a second
-clone with the partition's placed abstract, and the command and the scripts ran on it. Note that
-it starts the partition's sign-off beside the top's build, while the top's detailed route alone
-peaked at 38.8 GB of the machine's 47 GB in run top-13.
+clone with the partition's placed abstract, and the command and the scripts ran on it. The top's
+build waits for the partition's sign-off, since the top's detailed route alone peaked at 38.8 GB
+of the machine's 47 GB in run top-13.
 
 ## Required tools
 
