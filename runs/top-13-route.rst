@@ -104,5 +104,38 @@ Our IR estimate draws each partition's current at the middle of its M6 pin strap
 four times the sign-off command's figure on the same database. The grid change of commit
 2cd47a8 was made against that estimate and is not in this run.
 
-Not run: the ECO stage on this route (``make top-eco``). Its route needs the machine's memory
-alone for more than an hour, and it would have ended after this landing.
+ECO on the routed top
+---------------------
+
+``make top-eco`` on this route, the partition timed with its routed views of run lg-13, started
+after the sign-off run. Its own report, with placement-estimated wires for the nets that repair
+touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Slow setup WNS, TNS, failing
+     - Fast hold
+     - Slew, capacitance
+   * - Before repair
+     - -136.2 ps, -24.85 ns, 556
+     - -18.2 ps, 1,106 endpoints
+     - 2,618 pins, 10 pins
+   * - After slew and capacitance repair
+     - -135.6 ps, -17.71 ns, 410
+     - -18.6 ps, 1,109 endpoints
+     - 13 pins, 0
+   * - After setup (100 moves) and hold repair
+     - -45.3 ps, -0.97 ns, 52
+     - +10.0 ps
+     - 13 pins, 0
+
+23,099 nets were touched and 18,360 lost their wires; 142,212 of 147,675 fillers and decaps went
+back and 49,221 one-site fillers filled the rest. The detailed route then stopped at the start
+of its first pass::
+
+    [ERROR DRT-1231] Pin u_spine.u_seq.ixb_fwd_mask\[22\]$_DFF_P_/SE does not have access point
+
+The stage writes no database between repair and route, so the flop's new place or size and
+what blocks its pin have not been read yet. No ECO'd top exists from this run.

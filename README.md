@@ -34,7 +34,9 @@ the macros miss have one cause: the top is routed with the partition's placed ab
 obstructions stop 0.5 um inside the partition's edge, where its routed wires reach. Flat
 timing, the partition budgets and our own scripts ran on it, and the scan shift simulation
 passes through every chain of the routed top again. The ECO stage on the routed top (`make
-top-eco`) has not run on this route, so no ECO'd top exists yet.
+top-eco`) repaired this route to -45.3 ps with hold met by its own estimate, and its detailed
+route then stopped at once on a flop's scan-enable pin without an access point (DRT-1231), so no
+ECO'd top exists yet.
 
 Commit 2cd47a8 changes the top's power grid after our IR estimate (record own-02). It has been
 run through the top's floorplan, its check and the early sign-off (CI on commit df89ce5), and not
@@ -84,9 +86,10 @@ measures it):
   at SS on 8 scan inputs; 2,618 pins over the slew limit at SS, 6 to 10 over the capacitance
   limit, 20 clock pins over the clock slew limit at TT. Flat timing agrees on setup (-136.2 ps,
   635 endpoints) and reads hold -25.2 ps at FF. The partition budgets miss in all four
-  placements (4,169 port checks at func slow). On run top-12 the ECO stage repaired setup to
-  -46.9 ps, hold to +10 ps and slew to 16 pins by its own estimate before its route was stopped
-  by the machine's memory; it has not run on top-13.
+  placements (4,169 port checks at func slow). On run top-13 the ECO stage repaired setup to
+  -45.3 ps, hold to +10 ps and slew to 13 pins by its own estimate, and its route stopped at the
+  start on `u_seq.ixb_fwd_mask[22]`'s `SE` pin, which had no access point (DRT-1231). The stage
+  writes no database between repair and route, so that pin's cause has not been read.
 - `make signoff` has not run end to end. Its parts ran separately: the partition's build and
   sign-off (run lg-13), and the sign-off command, flat timing and our scripts on a top built step
   by step (run top-13). On this machine the partition takes about 2 h 15 min, the top to GDS
