@@ -49,7 +49,7 @@ TOP_TIMING_VIEWS = $(TOP_LG_VIEWS)/vperm_lg_slow.lib $(TOP_LG_VIEWS)/vperm_lg_fa
 # The partition's own flow writes its abstract, unless other views are named.
 TOP_VIEWS = $(if $(filter $(CURDIR)/build/vperm_lg/abstract,$(TOP_LG_VIEWS)),lg-abstract)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco top-report top-paths top-picture top-congestion top-drc-map top-check top-early top-bumps top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco-repair top-eco top-report top-paths top-picture top-congestion top-drc-map top-check top-early top-bumps top-clean
 
 top-synth: $(TOP_VIEWS)
 	@$(TOP_STAGE) $(TOP_STAMPS) synth - $(TOP_RESULTS)/1_2_yosys.v \
@@ -156,27 +156,46 @@ top-gds: top-final
 	  $(TOP_ORFS_TREE) do-gds
 
 # ECO
-# Slew, capacitance, setup and hold repair on the routed and extracted top, with the nets that
-# repair touched routed again and the route resumed on what the bounded route left (eco.tcl). It
-# is the flow's variant eco, started from the base run's final database and finished like it. The
-# partition is timed there with its routed views (TOP_LG_ECO_VIEWS), as sign-off times it; the
-# database keeps the LEF it was placed with. The synthesized netlist is copied beside the ECO's
-# results, where sign-off's files name it.
+# Slew, capacitance, setup and hold repair on the routed and extracted top, with the touched nets
+# given new guides (eco.tcl, written as 5_eco_repair.odb), then their detailed route, resumed on
+# what the bounded route left (eco_route.tcl). It is the flow's variant eco, started from the base
+# run's final database and finished like it. The partition is timed there with its routed views
+# (TOP_LG_ECO_VIEWS), as sign-off times it; the database keeps the LEF it was placed with. The
+# synthesized netlist is copied beside the ECO's results, where sign-off's files name it.
 TOP_LG_ECO_VIEWS ?= $(CURDIR)/build/vperm_lg/views
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vperm/eco
 TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/vperm/eco
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/vperm/eco
 TOP_ORFS_ECO = $(TOP_ORFS) TOP_LG_VIEWS=$(TOP_LG_ECO_VIEWS) TOP_LG_GDS=$(TOP_LG_GDS) FLOW_VARIANT=eco
+# A route that stops on pins without an access point (DRT-1231) names their nets in
+# TOP_ECO_CLEARED and ends with status 3; the next try removes those nets' wires too. Any other
+# stop, or a third such stop, ends the stage.
+TOP_ECO_ROUTE_TRIES := 3
+TOP_ECO_CLEARED := $(TOP_ECO_RESULTS)/eco_route_cleared.txt
 
-top-eco: top-gds
-	@$(TOP_STAGE) $(TOP_STAMPS) eco gds $(TOP_ECO_RESULTS)/6_1_fill.odb \
+top-eco-repair: top-gds
+	@$(TOP_STAGE) $(TOP_STAMPS) eco gds $(TOP_ECO_RESULTS)/5_eco_repair.odb \
 	  "$(TOP_FLOW)/eco.tcl $(TOP_COMMON)/eco.tcl $(TOP_CONFIG)#ECO $(TOP_FLOW)/global_route_layers.tcl $(TOP_COMMON)/layers.tcl \
 	  $(TOP_COMMON)/rc.tcl $(TOP_COMMON)/supplies.tcl $(TOP_LG_ECO_VIEWS)/vperm_lg_slow.lib \
 	  $(TOP_LG_ECO_VIEWS)/vperm_lg_fast.lib" "$(TOP_ROUTE_THREADS)" \
 	  $(TOP_ORFS_ECO) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(TOP_RESULTS)
 	@grep -E "^eco |FLW-095" $(TOP_ECO_LOGS)/eco.log
-	@$(TOP_STAGE) $(TOP_STAMPS) eco-final eco $(TOP_ECO_RESULTS)/6_final.odb \
+
+top-eco: top-eco-repair
+	@$(TOP_STAGE) $(TOP_STAMPS) eco-route eco $(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  "$(TOP_FLOW)/eco_route.tcl $(TOP_COMMON)/eco.tcl $(TOP_CONFIG)#ECO" "$(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE_TRIES)" \
+	  sh -c 'rm -f $(TOP_ECO_CLEARED) $(TOP_ECO_RESULTS)/6_1_fill.odb; try=1; \
+	    while :; do \
+	      $(TOP_ORFS_ECO) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
+	        RUN_LOG_NAME_STEM=eco_route_$$try ECO_SOURCE=$(TOP_RESULTS) ECO_ROUTE_CLEARED=$(TOP_ECO_CLEARED); \
+	      status=$$?; \
+	      if [ $$status -eq 0 ]; then exit 0; fi; \
+	      grep -q "^eco_route: pin .* cleared for the next try" $(TOP_ECO_LOGS)/eco_route_$$try.log || exit $$status; \
+	      if [ $$try -ge $(TOP_ECO_ROUTE_TRIES) ]; then echo "top-eco: route stopped $$try times on pins without access" >&2; exit 1; fi; \
+	      try=$$((try + 1)); \
+	    done'
+	@$(TOP_STAGE) $(TOP_STAMPS) eco-final eco-route $(TOP_ECO_RESULTS)/6_final.odb \
 	  "$(TOP_CONFIG)#FINISHING $(TOP_FLOW)/final_layers.tcl" "" \
 	  $(TOP_ORFS_ECO) do-6_final.sdc do-6_report
 	@$(TOP_STAGE) $(TOP_STAMPS) eco-gds eco-final $(TOP_ECO_RESULTS)/6_final.gds \

@@ -2,13 +2,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_COMMON)/eco.tcl
 
-# TOP ECO ON THE ROUTED DATABASE
+# TOP ECO ON THE ROUTED DATABASE: REPAIR
 # Slew, capacitance, setup and hold repair on the routed and extracted top, with the partitions
-# and the sensor timed from the views named by TOP_LG_VIEWS and TOP_TS_VIEWS, then a detailed
-# route that routes the touched nets again and resumes on the violations that the bounded first
-# route left. The steps that it shares with the partition's ECO are in flow/common/eco.tcl; the
-# top's own parts are its global-route layers, its functional-mode constraints and the bounds on
-# setup repair and on the route.
+# and the sensor timed from the views named by TOP_LG_VIEWS and TOP_TS_VIEWS. The cells that
+# repair touched are placed, their nets lose their wires and get new guides, and the database is
+# written (5_eco_repair.odb) for the ECO's detailed route (eco_route.tcl), which is a stage of its
+# own so that a route that stops can be read and started again without repairing again. The
+# steps that it shares with the partition's ECO are in flow/common/eco.tcl; the top's own parts
+# are its global-route layers, its functional-mode constraints and the bound on setup repair.
 
 # ROUTED DATABASE
 # The base run's SDC was written in the repair mode (TOP_REPAIR_MODE), with the tree built. The
@@ -61,22 +62,5 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The partitions and the sensor are blocks in the rows and are skipped.
 eco_restore_fill $block $fillers $before $after eco_fill
 
-# LAYERS FOR DETAILED ROUTING
-# As after the flow's global route (global_route_repair.tcl): signals on M2 to M7, and the
-# router's default vias no longer marked.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set tech [ord::get_db_tech]
-foreach name $::env(TOP_GRT_VIAS) {
-  set property [odb::dbStringProperty_find [$tech findVia $name] OR_DEFAULT]
-  if {$property ne "NULL"} {
-    odb::dbProperty_destroy $property
-  }
-}
-
-# ROUTE
-# The route resumes on the violations left, up to TOP_ECO_ROUTE_ARGS' last iteration; antennas
-# are repaired as in the flow's route.
-eco_route $::env(TOP_ECO_ROUTE_ARGS) $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
-
-# RESULTS
-eco_write_results $source
+# REPAIRED DATABASE
+write_db $::env(RESULTS_DIR)/5_eco_repair.odb

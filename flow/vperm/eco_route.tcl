@@ -1,0 +1,89 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_COMMON)/eco.tcl
+
+# TOP ECO ON THE ROUTED DATABASE: DETAILED ROUTE
+# The repaired database (eco.tcl) is routed: the router keeps every wire that it finds, routes
+# the nets that repair touched along their new guides, and resumes on the violations that the
+# bounded first route left, up to TOP_ECO_ROUTE_ARGS' last iteration; antennas are repaired as in
+# the flow's route. The stage runs this script up to TOP_ECO_ROUTE_TRIES times (vperm.mk).
+set source $::env(ECO_SOURCE)
+read_db $::env(RESULTS_DIR)/5_eco_repair.odb
+set block [ord::get_db_block]
+
+# NETS CLEARED AFTER AN EARLIER TRY
+# A router that finds a pin without an access point stops (DRT-1231). On run top-13's ECO that
+# was the scan-enable pin of a flop that repair had not touched, on a net that kept its wires.
+# Each such pin's net is written to ECO_ROUTE_CLEARED, and the next try starts from the repaired
+# database with those nets' wires removed too, so that they are routed with the touched nets.
+set cleared_file $::env(ECO_ROUTE_CLEARED)
+set cleared {}
+if {[file exists $cleared_file]} {
+  set file [open $cleared_file]
+  set cleared [split [string trim [read $file]] "\n"]
+  close $file
+}
+set removed 0
+foreach name $cleared {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: net $name of an earlier try is not in the repaired database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "eco_route: [llength $cleared] nets named by earlier tries, $removed wires removed"
+
+# LAYERS FOR DETAILED ROUTING
+# As after the flow's global route (global_route_repair.tcl): signals on M2 to M7, and the
+# router's default vias no longer marked.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set tech [ord::get_db_tech]
+foreach name $::env(TOP_GRT_VIAS) {
+  set property [odb::dbStringProperty_find [$tech findVia $name] OR_DEFAULT]
+  if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+  }
+}
+
+# ROUTE
+# A stop on pins without an access point names their nets for the next try, and ends this one
+# with status 3; any other error ends it as it is.
+set status [catch {
+  tee -variable route_log [list eco_route $::env(TOP_ECO_ROUTE_ARGS) $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]
+} message]
+if {$status} {
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$pins eq ""} {
+    error "eco_route: $message"
+  }
+  set file [open $cleared_file a]
+  foreach {line pin} $pins {
+    # The name is the database's own, with its escapes.
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      close $file
+      error "eco_route: instance of pin $pin not found"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      close $file
+      error "eco_route: pin $pin has no net"
+    }
+    set name [[$iterm getNet] getName]
+    if {$name in $cleared} {
+      close $file
+      error "eco_route: pin $pin has no access point although its net $name was cleared"
+    }
+    puts $file $name
+    puts "eco_route: pin $pin without an access point, net $name cleared for the next try"
+  }
+  close $file
+  exit 3
+}
+
+# RESULTS
+eco_write_results $source
