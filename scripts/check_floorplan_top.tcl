@@ -276,6 +276,76 @@ if {$blocked} {
     hold "M7 above the spine-facing pin columns is free of supply straps"
 }
 
+# BUMP SOURCES
+# Sign-off feeds each rail at the points of the generated bump sources file (make top-bumps).
+# Each point must lie on a wire of its own net on its layer, or sign-off's drop analysis reads a
+# point on no wire; every rail needs points, and a line of the lists that does not parse fails.
+set bumps_file [expr {[info exists ::env(TOP_BUMPS)] ? $::env(TOP_BUMPS) : "signoff/vperm.bumps.toml"}]
+if {![file exists $bumps_file]} {
+    miss "no bump sources file $bumps_file"
+} else {
+    set file [open $bumps_file]
+    set lines [split [read $file] "\n"]
+    close $file
+    set rail ""
+    set points [dict create VDD 0 VSS 0 VDDA_TS 0]
+    set off 0
+    set unparsed 0
+    foreach line $lines {
+        if {[regexp {^sources\.(\S+) = \[$} $line -> rail]} {
+            if {![dict exists $points $rail] || [$block findNet $rail] eq "NULL"} {
+                miss "bump sources name the rail $rail, which the top does not have"
+                set rail ""
+            }
+            continue
+        }
+        if {$line eq "\]"} {
+            set rail ""
+            continue
+        }
+        if {$rail eq ""} continue
+        if {![regexp {^    \["(M[0-9])", ([0-9]+\.[0-9]+), ([0-9]+\.[0-9]+)\],$} $line -> layer x y]} {
+            incr unparsed
+            continue
+        }
+        dict incr points $rail
+        set xd [expr {round($x * 1000)}]
+        set yd [expr {round($y * 1000)}]
+        set on 0
+        foreach swire [[$block findNet $rail] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer} continue
+                if {$xd >= [$sbox xMin] && $xd <= [$sbox xMax] && $yd >= [$sbox yMin] && $yd <= [$sbox yMax]} {
+                    set on 1
+                    break
+                }
+            }
+            if {$on} break
+        }
+        if {!$on} {
+            incr off
+            if {$off <= 5} {
+                puts "     $rail point $layer $x $y lies on no $rail wire of $layer"
+            }
+        }
+    }
+    if {$unparsed} {
+        miss "$unparsed lines of the bump sources lists do not parse"
+    }
+    set empty 0
+    dict for {rail count} $points {
+        if {!$count} {
+            miss "no bump source point for $rail"
+            incr empty
+        }
+    }
+    if {$off} {
+        miss "$off bump source points lie on no wire of their rail"
+    } elseif {!$empty} {
+        hold "[join [lmap {rail count} $points {string cat "$count $rail"}] {, }] bump source points on their rails' wires"
+    }
+}
+
 if {$failures} {
     puts "FLOORPLAN CHECK FAILED ($failures)"
     exit 1
