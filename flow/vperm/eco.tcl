@@ -52,9 +52,51 @@ source $::env(FLOW_COMMON)/supplies.tcl
 set after [eco_instance_state $block]
 
 # WIRES OF TOUCHED NETS
+# A new, removed, moved or resized cell touches every net on it. A cell that kept its footprint
+# touches only the nets of the pins that changed net, the old net and the new one: its other
+# wires still reach pins that did not move. The partition's ECO touches every net of such a cell
+# (eco_touched_nets in flow/common/eco.tcl); on run top-13 that rule took 23,099 nets, since each
+# buffer that repair put on a wide net changes a pin of every load it takes over, and the route
+# then started from 48,401 violations, more than the base route's 43,222.
+proc eco_touched_pin_nets {before after} {
+  set touched [dict create]
+  set whole 0
+  set pins 0
+  foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
+    set new [expr {[dict exists $after $name] ? [dict get $after $name] : ""}]
+    if {$old eq $new} {
+      continue
+    }
+    if {$old eq "" || $new eq "" || ![eco_same_footprint [lreplace $old 3 3 {}] [lreplace $new 3 3 {}]]} {
+      foreach {pin net} [concat [lindex $old 3] [lindex $new 3]] {
+        dict set touched $net 1
+      }
+      incr whole
+      continue
+    }
+    set old_nets [lindex $old 3]
+    set new_nets [lindex $new 3]
+    foreach pin [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
+      set from [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+      set to [expr {[dict exists $new_nets $pin] ? [dict get $new_nets $pin] : ""}]
+      if {$from ne $to} {
+        foreach net [list $from $to] {
+          if {$net ne ""} {
+            dict set touched $net 1
+          }
+        }
+        incr pins
+      }
+    }
+  }
+  puts "eco: $whole cells new, removed, moved or resized; $pins pins of other cells changed net"
+  return $touched
+}
+
 # Clock nets whose register pins see more than the clock-pin slew limit are routed again too: on
 # the routed top 13 such pins sat at the far end of long detours of their leaf nets (run top-09).
-set touched [eco_clock_slew_nets [eco_touched_nets $before $after]]
+set touched [eco_clock_slew_nets [eco_touched_pin_nets $before $after]]
 eco_clear_wires $block $touched
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
