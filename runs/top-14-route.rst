@@ -78,3 +78,23 @@ were touched and 4,643 lost their wires; 144,175 of 147,976 fillers and decaps w
 Pictures: ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (the global
 route's congestion on M4, where the spine's two dense areas lie, and on M7, where the outer
 partitions cross and the new grid's M7 band runs through the sensor's gap).
+
+The ECO's route stopped twice and was then stopped by hand:
+
+- Try 1 (27,949 and 2,377 violations after passes 0 and 1, 28 minutes) stopped in pass 2 with
+  DRT-1231 on ``u_spine.u_arb.g_lane[5].u_lane.store_row[2][17]$_DFF_P_/SE``, again a flop's
+  scan-enable pin on a net that repair had not touched (``scan_en_tree_1_406``). The stage named
+  the net and started try 2.
+- Try 2 left 27,953, 2,364, 1,656, 285, 229, 224, 222, 221, 221, 217, 217 and 217 violations after
+  passes 0 to 11. It was stopped there, with 18 passes left to its bound of 30 and no progress in
+  the last five, so that the sign-off could run in this session (``make signoff`` stopped with
+  it, at 08:32 UTC). Of the 217, 112 are M6 shorts, 58 M7 shorts, 20 M4 and 13 M5 shorts and 12 V6
+  cut spacing; 94 name a partition as one side (57 ``u_lg2``, 34 ``u_lg1``, 3 ``u_lg0``). They lie
+  at y = 80 to 100 um (the channel between ``u_lg3`` and ``u_lg2``, whose edge is at 83.43), 400 to
+  410 um (between ``u_lg1``, edge 407.97, and ``u_lg0``), 330 to 340 um (``u_lg1``'s south edge at
+  332.64) and 110 to 160 um over ``u_lg2``: where the outer partitions' nets climb from the
+  channels to M7 to cross the inner ones. The base route had none there. The cells that the ECO
+  put in the channels have not been counted yet.
+
+The repaired database (``5_eco_repair.odb``) is kept, so a later route of it needs no repair.
+The base route of this run (10 violations) was signed off instead; see top-14-signoff.txt.
