@@ -93,8 +93,10 @@ The ECO's route stopped twice and was then stopped by hand:
   at y = 80 to 100 um (the channel between ``u_lg3`` and ``u_lg2``, whose edge is at 83.43), 400 to
   410 um (between ``u_lg1``, edge 407.97, and ``u_lg0``), 330 to 340 um (``u_lg1``'s south edge at
   332.64) and 110 to 160 um over ``u_lg2``: where the outer partitions' nets climb from the
-  channels to M7 to cross the inner ones. The base route had none there. The cells that the ECO
-  put in the channels have not been counted yet.
+  channels to M7 to cross the inner ones. The base route had none there. Of the 2,686 cells that the ECO
+  added (fillers aside), 1,377 lie at the spine's height, 1,057 at the partitions' heights (so in
+  the strips beside them), and 101 and 151 in the channels between ``u_lg1`` and ``u_lg0`` and
+  between ``u_lg3`` and ``u_lg2``, counted against the base's instance names.
 
 The repaired database (``5_eco_repair.odb``) is kept, so a later route of it needs no repair.
 The base route of this run (10 violations) was signed off instead; see top-14-signoff.txt.
