@@ -356,6 +356,16 @@ Runs
      - 0 after extra rounds
      - 43,222 after pass 0, 483 after pass 4, 0 after iteration 14; sign-off routing passes, lvs 2 shorts
      - SIGNOFF FAIL, 19 checks pass; 64,768 top cells
+   * - top-14
+     - ``vperm``
+     - RTL of a428f8b, grid of 2cd47a8, ECO of 2959bbf; routed views of lg-13 from placement on (``make signoff`` of db7ca94)
+     - placement to GDS, ECO repair, ECO route stopped at 217; sign-off command's full run, flat timing and our scripts on the base route
+     - -82.4 ps at global route, -117.62 ps final report, -117.6 ps in sign-off; ECO repair -59.5 ps (own estimate)
+     - -8.23 ns, -23.60 ns, -23.45 ns (502 endpoints)
+     - -3.6 ps at global route; -35.6 ps at FF in sign-off
+     - 0 after extra rounds
+     - 42,836 after pass 0, 10 at the bound of iteration 15; sign-off routing 10, lvs 2 shorts
+     - SIGNOFF FAIL, 21 checks pass; 64,768 top cells
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
@@ -366,7 +376,9 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_drc_top09.png`` (run top-09, after the bounded route) and
 ``vperm_congestion_M4_top10.png`` (run top-10, global route), ``vperm_congestion_M4_top11.png`` (run top-11, global route),
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
-markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation).
+markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
+``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
+route's congestion). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of

@@ -99,4 +99,69 @@ The ECO's route stopped twice and was then stopped by hand:
   between ``u_lg3`` and ``u_lg2``, counted against the base's instance names.
 
 The repaired database (``5_eco_repair.odb``) is kept, so a later route of it needs no repair.
-The base route of this run (10 violations) was signed off instead; see top-14-signoff.txt.
+
+Sign-off of the base route
+--------------------------
+
+The base route (10 violations) was signed off instead of the ECO's, by ``make signoff
+SIGNOFF_BUILDS=top-signoff SIGNOFF_SCRIPTS="flat-func-slow flat-func-fast flat-shift-slow
+flat-shift-fast budgets alarm scan-top targets-top" TOP_ECO_RESULTS=<base results>`` on commit
+5ca7389, which reused the partition's sign-off, scan shift and routed views' copy of the stopped
+run. Verdict lines in ``top-14-signoff.txt``. The sign-off command ends SIGNOFF FAIL with 21
+checks passing; macros now passes, because the top was placed and routed with the routed views.
+
+- routing: the 10 violations that the route left (9 M5 and M6 shorts of two top nets in the west
+  strip against the west edges of ``u_lg0`` and ``u_lg1``, at x = 9.76 to 9.90 um, and one M3
+  spacing in the spine), with no pending row; lvs: 2 shorts, the same nets. The 2 shorts into
+  the partitions' own wires of run top-13 are gone.
+- ir: every rail passes (1.31%, 9.14 mV, the command's figure), so the pending row of run top-13
+  failed the check as stale.
+- record: ``power_mw`` reads 208.03 against 27.998 recorded from run top-13, whose clone had no
+  partition report; the 180.53 mW of macros are the four partitions at the 45.03 mW of their own
+  run and the sensor.
+- open on the pending list: setup -117.6 ps at SS (502 endpoints, -23.45 ns), the grant loop
+  from ``slot_age`` to ``slot_onehot``; hold -35.6 ps at FF (1,343 endpoints) and -22.5 ps at TT
+  (492) on ``op_data`` into ``u_lg0``, and -21.7 ps at SS on 40 scan inputs; 2,626 slew pins at
+  SS (worst 0.543 ns); 17 clock pins up to 173.4 ps at TT; size 64,768; levels.
+- pass: lock, placement, design, structure, grid, bench, crossings, coverage, equiv, parasitics,
+  corners, macros, gatesim, power, rtl, exceptions, constrained, sdc, mutants, drc (170 of 850
+  windows) and goals.
+
+Hold into ``u_lg0`` did not improve with the routed views (-34.2 ps at FF in run top-13), so the
+tree abstract was not its cause; the ECO's hold repair put most of its 1,722 buffers on such
+inputs, in the strips and channels where its route then stuck.
+
+Our scripts on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Flat timing, func slow
+     - setup -123.8 ps, TNS -26.37 ns, 581 endpoints; hold +1.6 ps
+   * - Flat timing, func fast
+     - setup +107.0 ps; hold -21.0 ps, TNS -14.35 ns, 1,548 endpoints
+   * - Flat timing, shift slow
+     - setup +128.2 ps; hold -3.4 ps, 1 endpoint
+   * - Flat timing, shift fast
+     - hold -30.5 ps, TNS -31.03 ns, 2,638 endpoints
+   * - Partition budgets
+     - misses in all four placements: 3,088 port checks at func slow, 2,349 at func fast, 2,381 at
+       shift slow, 2,574 at shift fast; ``op_valid`` 228.4 ps and ``ix_valid`` 110.7 ps late into
+       ``u_lg0``, ``ix_index`` bits about 39 ps early, ``sq_in_first`` 124.9 ps late on the
+       partition's side
+   * - Alarm path
+     - 41.8 ps at SS against 200 ps: passes
+   * - Scan shift, top
+     - passes through every chain (1,374 s)
+   * - Physical targets, top
+     - SLVT 2.8% (2,240 of 79,212 cells), channels 8.094 and 7.806 um, strips 9.744 and 9.696 um,
+       keep-out clean, ``VDDA_TS`` 0.05%: pass; IR drop 3.63% on VDD and 2.43% on VSS against 2%:
+       fail (10.43% and 10.02% on run top-13's grid)
+
+The partition's sign-off (lg-signoff, OPEN, 25 passing), its scan shift (passes) and its
+physical targets (utilization 57.3%, fails) ran in the stopped ``make signoff`` and equal run
+lg-13's.
+
+Picture: ``vperm_routed_top14.png`` (the routed base).

@@ -23,27 +23,27 @@ command's full run on its ECO ends SIGNOFF OPEN (run lg-13, commit 847083b, part
 and clock slew (1 pin) are open on the pending list. Rebuilt from an empty build folder in runs
 lg-10 to lg-13, it gave the same figures each time, apart from 0.6 ps of setup slack in lg-12.
 
-The top of the changed RTL is routed with no violation and has a GDS and a full sign-off run in
-which every check ran (run top-13, flow of commit 847083b, RTL of a428f8b). The run ends SIGNOFF
-FAIL with 19 checks passing, routing, drc (on the 170 of 850 windows that it samples), gatesim,
-equiv, rtl, structure, crossings and power among them. Setup (-136.2 ps at SS, the grant loop),
-hold (-34.2 ps at FF on `op_data` into `u_lg0`), slew, clock slew, size, macros, ir (VDD 2.78%),
-lvs (2 shorts) and levels are open on the pending list. The routing and drc checks fail only
-because their pending rows no longer match a miss, and the rows are removed. The lvs shorts and
-the macros miss have one cause: the top is routed with the partition's placed abstract, whose
-obstructions stop 0.5 um inside the partition's edge, where its routed wires reach. Flat
-timing, the partition budgets and our own scripts ran on it, and the scan shift simulation
-passes through every chain of the routed top again. The ECO stage on the routed top (`make
-top-eco`) repaired this route to -45.3 ps with hold met by its own estimate, and its detailed
-route then stopped at once on a flop's scan-enable pin without an access point (DRT-1231), so no
-ECO'd top exists yet.
+The top was built for the first time by `make signoff` (run top-14, from commit db7ca94, RTL
+of a428f8b): placed, balanced and routed with the partition's routed views and the grid of
+commit 2cd47a8, to GDS. Its detailed route left 10 violations at its bound, 9 of them shorts of
+two top nets in the west strip against the partitions' west edges. The ECO stage repaired it to
+-59.5 ps with hold met by its own estimate, and its route stopped at 217 violations at the
+partitions' edges (a second stop on a pin without an access point, DRT-1231, was passed by the
+stage's retry); it was stopped by hand, and `make signoff` with it. The sign-off command's full
+run on the base route ends SIGNOFF FAIL with 21 checks passing (commit 5ca7389): macros now
+passes, ir measures 1.31% on every rail with `VDDA_TS` measured, and the 2 shorts into the
+partitions of run top-13 are gone. Failing: routing and lvs (the 10 route violations, 2
+shorts), ir only because its pending row of run top-13 no longer matched a miss (removed since),
+and record (power now counts the partitions). Open:
+setup -117.6 ps at SS (the grant loop), hold -35.6 ps at FF on `op_data` into `u_lg0`, slew,
+clock slew, size and levels. Flat timing, the budgets and our scripts ran on it; the scan shift
+simulation passes through every chain, and our IR estimate reads 3.63% and 2.43% (10.4% and
+10.0% on the earlier grid). A study of the grant loop (record own-03) found that its logic alone
+takes 601 ps without wires, and that the lane's refill path (590 ps) bounds what a faster pick
+can gain.
 
-Commit 2cd47a8 changes the top's power grid after our IR estimate (record own-02). It has been
-run through the top's floorplan, its check and the early sign-off (CI on commit df89ce5), and not
-yet placed, routed or signed off, so the top's figures here come from the earlier grid.
-Figures come from run ci-06, a CI run
-from a clean checkout of commit 2d55d8b whose RTL is the frozen one, unless a row names another
-run.
+Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b whose RTL is the
+frozen one, unless a row names another run.
 
 Closed:
 - The specification, the interface document, the design review table and the integration
@@ -74,31 +74,32 @@ Closed:
 
 Open (each with its figure in `signoff/pending` where a sign-off check or our own script
 measures it):
-- Top LVS and macros (run top-13): 2 shorts, a spine clock net into `u_lg2`'s own wires and a
-  network data net into `u_lg1`'s. The top was placed and routed with the partition's placed
-  abstract, whose obstructions on M1 to M6 end 0.5 um inside its edge, and signed off with its
-  routed views, whose wires reach to within 0.03 um of it. `make signoff` builds the top with
-  the routed views.
-- Top timing (run top-13, sign-off, func mode): setup -136.2 ps at SS (555 endpoints, -24.84 ns),
-  the grant loop's paths from the slots' ages into the slots' entries; hold -34.2 ps at FF (1,595
-  endpoints) and -22.7 ps at TT on the top's `op_data` inputs into `u_lg0`, whose clock the top
-  tree balanced against the partition's tree abstract rather than its routed views, and -6.5 ps
-  at SS on 8 scan inputs; 2,618 pins over the slew limit at SS, 6 to 10 over the capacitance
-  limit, 20 clock pins over the clock slew limit at TT. Flat timing agrees on setup (-136.2 ps,
-  635 endpoints) and reads hold -25.2 ps at FF. The partition budgets miss in all four
-  placements (4,169 port checks at func slow). On run top-13 the ECO stage repaired setup to
-  -45.3 ps, hold to +10 ps and slew to 13 pins by its own estimate, and its route stopped at the
-  start on `u_seq.ixb_fwd_mask[22]`'s `SE` pin, which had no access point (DRT-1231). The stage
-  writes no database between repair and route, so that pin's cause has not been read.
-- `make signoff` has not run end to end. Its parts ran separately: the partition's build and
-  sign-off (run lg-13), and the sign-off command, flat timing and our scripts on a top built step
-  by step (run top-13). On this machine the partition takes about 2 h 15 min, the top to GDS
-  about 4 h, and the top's detailed route and ECO route need the machine's memory alone (38.8 GB
-  peak), so the whole run is longer than a working session.
-- Top IR drop (run top-13): the sign-off command reads 2.78% on VDD against 2% and passes VSS;
-  `VDDA_TS` is not measured, since its source point in the generated bump sources file of that
-  commit lies on no wire. Our estimate reads 10.43% and 10.02%, drawing each partition's current
-  at its pin straps' middle. The grid of commit 2cd47a8 is not yet routed.
+- Top routing and LVS (run top-14): the detailed route left 10 violations at its bound of
+  iteration 15, 9 of them M5 and M6 shorts of two top nets in the west strip against the west
+  edges of `u_lg0` and `u_lg1`, whose routed views' obstructions reach the partition's edge;
+  they are the 2 LVS shorts. The ECO's route, which resumes on them, stopped at 217 violations
+  where the outer partitions' nets climb from the strips and channels to M7 (1,309 of its 2,686
+  new cells lie there, mostly hold buffers).
+- Top timing (run top-14, sign-off on the base route): setup -117.6 ps at SS (502 endpoints,
+  -23.45 ns), the grant loop's paths from the slots' ages into the slots' entries; hold -35.6 ps
+  at FF (1,343 endpoints) and -22.5 ps at TT on the top's `op_data` inputs into `u_lg0`, which
+  the routed views did not change, and -21.7 ps at SS on 40 scan inputs; 2,626 pins over the
+  slew limit at SS, 8 to 12 over the capacitance limit, 17 clock pins over the clock slew limit
+  at TT. Flat timing reads setup -123.8 ps and hold -21.0 ps at FF; the partition budgets miss
+  in all four placements (3,088 port checks at func slow). The ECO stage repaired setup to
+  -59.5 ps, hold to +10 ps and slew to 5 pins by its own estimate, but has no finished route.
+- `make signoff` has run from the start once (run top-14): the partition's steps were kept by
+  their content keys from run lg-13, which had built them from an empty build folder, its
+  sign-off and scripts ran, and the top was built to GDS and through the ECO's repair; it was
+  stopped in the ECO's route after 4 h 40 min, and the top's sign-off and our scripts then ran on
+  the base route in a second call. A run from an empty build folder takes longer than a working
+  session on this machine (partition about 2 h 15 min, top to GDS about 3 h, ECO route 1 h or
+  more, each detailed route needing the machine's memory alone, 37.2 GB peak).
+- Top IR drop, our estimate (run top-14): 3.63% on VDD and 2.43% on VSS against 2%, each
+  partition's current drawn at its pin straps' middle; the sign-off command reads 1.31% and
+  passes.
+- The sign-off command's record check fails on `power_mw` (208.03 mW, which counts the four
+  partitions at their own run's 45.03 mW, against 28.0 recorded from run top-13).
 - Partition, after the ECO (runs lg-12 and lg-13): setup -115.9 ps at slow on the input `sq_in_first` to
   `xo_data[]`, output setup -5.8 ps, 12 slew pins and one clock pin over their limits.
 - The top's own logic is 64,768 cells in its final netlist, buffers and ties aside, against at
@@ -126,13 +127,14 @@ measures it):
 | Top detailed route, loop feeders in the loop's region | no violation | 723 left after the bound of five passes | top-11 |
 | Top detailed route, same flow, partition of lg-12 | no violation | 581 left after the bound of five passes; sign-off counts 580 | top-12 |
 | Top detailed route, bound at iteration 15 | no violation | 0 after iteration 14 (483 after iteration 4); sign-off routing passes | top-13 |
+| Top detailed route, routed views and grid of 2cd47a8 | no violation | 10 left at the bound of iteration 15 (42,836 after pass 0); the ECO's route stopped at 217 | top-14 |
 | Top detailed route, registered grant select | no violation | 56,418 and 22,162 after passes 0 and 1 (71,192 and 37,869 in top-09); not finished at landing | top-10 |
-| Setup and hold at SS and FF, routed top | met | setup -136.2 ps at SS (555 endpoints), hold -34.2 ps at FF (sign-off, func; -208.1 and -93.1 ps on the frozen RTL, run top-09) | top-13 |
+| Setup and hold at SS and FF, routed top | met | setup -117.6 ps at SS (502 endpoints), hold -35.6 ps at FF (sign-off, func; -136.2 and -34.2 ps in top-13, -208.1 and -93.1 ps on the frozen RTL, run top-09) | top-14 |
 | Setup and hold at SS and FF, routed partition | met | setup -115.9 ps at SS, hold met at FF (sign-off on the ECO) | lg-13 |
 | DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-13 |
-| DRC and LVS, routed top | clean | 0 routing violations; drc passes on the 170 of 850 windows it samples; lvs 2 shorts into the partitions | top-13 |
-| Static IR drop | 1% in the partition, 2% at the top | 0.68% (partition, sign-off, lg-09; 0.62% own estimate, lg-13); top, sign-off: 2.78% on VDD, VSS passes (top-13); own estimate 10.4% and 10.0% (top-13) | lg-09, lg-13, top-13 |
-| Alarm path | under 200 ps | 43.0 ps at SS, extracted parasitics | top-13 |
+| DRC and LVS, routed top | clean | 10 routing violations; drc passes on the 170 of 850 windows it samples; lvs 2 shorts in the west strip | top-14 |
+| Static IR drop | 1% in the partition, 2% at the top | 0.68% (partition, sign-off, lg-09; 0.62% own estimate, lg-13); top, sign-off: 1.31%, every rail passes (top-14; 2.78% on VDD in top-13); own estimate 3.63% and 2.43% (top-14; 10.4% and 10.0% in top-13) | lg-09, lg-13, top-14 |
+| Alarm path | under 200 ps | 41.8 ps at SS, extracted parasitics | top-14 |
 | `gather_epc` | at least 16 | 16 | ci-06 |
 | `slide_bpc` | at least 1,024 | 1,024 | ci-06 |
 | `compress_bpc` | at least 1,024 | 1,024 | ci-06 |
@@ -141,14 +143,14 @@ measures it):
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | ci-06 |
 | Coverage | 90% of lines and branches, from RTL freeze | 99.6% of lines, 98.8% of branches | ci-06 |
 | Partition cells | planned 22,000, limit 44,000 | 30,587 at synthesis (`FOLD_ALUS` 4) | ci-06 |
-| Top's own cells | limit 34,000 | 71,385 at synthesis; 64,768 in the final netlist, buffers and ties aside (sign-off allows 51,000) | ci-06, top-13 |
+| Top's own cells | limit 34,000 | 71,385 at synthesis; 64,768 in the final netlist, buffers and ties aside (sign-off allows 51,000) | ci-06, top-14 |
 | Partition utilization | 46% | 49.8% of the rows placed, 57.3% routed | ci-06, lg-09 |
-| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 3.1% (top, routed) | lg-07, lg-13, top-13 |
-| Channels and strips | at most 12 um | 8.094 and 7.806 um channels, 9.744 and 9.696 um strips | top-13 |
-| Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply wires or signal wires on M1 to M3 inside | top-13 |
-| VDDA_TS drop | 2% | 0.07% (own estimate) | top-13 |
-| Scan shift through every chain | passes | passes on the routed partition (ECO) and through every chain of the routed top | lg-13, top-13 |
-| Flat timing and partition budgets | met | func setup -136.2 ps at SS, hold -25.2 ps at FF; budgets miss in all four placements | top-13 |
+| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 2.8% (top, routed) | lg-07, lg-13, top-14 |
+| Channels and strips | at most 12 um | 8.094 and 7.806 um channels, 9.744 and 9.696 um strips | top-14 |
+| Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply wires or signal wires on M1 to M3 inside | top-14 |
+| VDDA_TS drop | 2% | 0.05% (own estimate); passes in sign-off's ir | top-14 |
+| Scan shift through every chain | passes | passes on the routed partition (ECO) and through every chain of the routed top | lg-13, top-14 |
+| Flat timing and partition budgets | met | func setup -123.8 ps at SS, hold -21.0 ps at FF; budgets miss in all four placements | top-14 |
 
 ## Test command
 
@@ -165,15 +167,19 @@ floorplan check of both levels.
 `make model` runs the Murphi models of the gather replay rules (outside CI, about 4 minutes;
 needs Debian's `rumur`). `make lg-timing` repairs setup on the placed partition and reports its
 failing paths. `make signoff` rebuilds both levels to GDS in a clean checkout, the top with the ECO stage on its
-routed database (`make top-eco`), runs the sign-off command on each and then our own scripts
-(flat timing, partition budgets, alarm path, scan shift simulation, SLVT share, utilization,
-channels, keep-out and IR drop), and fails when any part fails or ends SIGNOFF OPEN. Parts run
-side by side, at most three at a time, each after the parts whose results it reads. It takes
-hours: about two for the partition and four for the top on this machine. It has not run end to
-end (see the Open list under Status); the top of run top-13 was built step by step in a second
-clone with the partition's placed abstract, and the command and the scripts ran on it. The top's
-build waits for the partition's sign-off, since the top's detailed route alone peaked at 38.8 GB
-of the machine's 47 GB in run top-13.
+routed database (`make top-eco-repair`, which writes the repaired database, then `make top-eco`,
+its route, which starts again up to three times when the router stops on a pin without an
+access point, with that pin's net cleared), runs the sign-off command on each and then our own
+scripts (flat timing, partition budgets, alarm path, scan shift simulation, SLVT share,
+utilization, channels, keep-out and IR drop), and fails when any part fails or ends SIGNOFF
+OPEN. Parts run side by side, at most three at a time, each after the parts whose results it
+reads; the top's build waits for the partition's sign-off, since each detailed route needs the
+machine's memory alone (37.2 GB peak in run top-14). It takes hours: about two for the
+partition and four or more for the top on this machine. Its one run so far (run top-14) was
+stopped in the ECO's route, and the top's sign-off and our scripts then ran on the base route
+(`make signoff SIGNOFF_BUILDS=top-signoff SIGNOFF_SCRIPTS=... TOP_ECO_RESULTS=<base results>`).
+The top's floorplan check (`make top-check`, in CI) also holds every bump source point of the
+generated `signoff/vperm.bumps.toml` to a wire of its rail.
 
 ## Required tools
 
