@@ -384,4 +384,6 @@ runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
 run top-09, except the transpose and bit-reversal gather figures of both, which ``--only bench
 --record`` renewed on the RTL of a428f8b (8.54, run lg-11). The rows for ``vperm`` were written
-again by the full run on run top-13 (``--record``).
+again by the full run on run top-13 (``--record``). Its ``power_mw`` and ``wire_length_um`` rows were written again
+from the base route of run top-14 (``--only power,ir,lvs,routing --record``), whose power counts the
+four partitions at their own run's 45.03 mW; the other ``vperm`` rows are still run top-13's.

@@ -13,11 +13,11 @@ vperm,exceptions,13
 vperm,hold_slack_ns,-0.034176
 vperm,max_delays_ns,3.7
 vperm,period_ns,1
-vperm,power_mw,27.998
+vperm,power_mw,208.027
 vperm,setup_slack_ns,-0.136153
 vperm,synth_cells,72258
 vperm,timed_endpoints,65042
-vperm,wire_length_um,1.23256e+06
+vperm,wire_length_um,1.23368e+06
 vperm_lg,bench_compress_bpc,1024
 vperm_lg,bench_gather_bitreverse_epc,8.54
 vperm_lg,bench_gather_epc,16

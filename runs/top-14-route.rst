@@ -165,3 +165,8 @@ physical targets (utilization 57.3%, fails) ran in the stopped ``make signoff`` 
 lg-13's.
 
 Picture: ``vperm_routed_top14.png`` (the routed base).
+
+After the pending list was renewed (commit 0451098), ``signoff run signoff/vperm.toml --only
+power,ir,lvs,routing --record`` on the same database read power and ir as passing and routing and
+lvs as open under their new rows, and wrote the power and wire-length rows of
+``runs/signoff.csv`` again.

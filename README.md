@@ -98,8 +98,11 @@ measures it):
 - Top IR drop, our estimate (run top-14): 3.63% on VDD and 2.43% on VSS against 2%, each
   partition's current drawn at its pin straps' middle; the sign-off command reads 1.31% and
   passes.
-- The sign-off command's record check fails on `power_mw` (208.03 mW, which counts the four
-  partitions at their own run's 45.03 mW, against 28.0 recorded from run top-13).
+- The sign-off command's record check failed in run top-14's full run on `power_mw` (208.03 mW,
+  which counts the four partitions at their own run's 45.03 mW, against 28.0 recorded from run
+  top-13). The power and wire-length rows of `runs/signoff.csv` were then written again from run
+  top-14 (`--only power,ir,lvs,routing --record`, which also read ir as passing and routing and
+  lvs as open under their new rows); no full run has checked the record since.
 - Partition, after the ECO (runs lg-12 and lg-13): setup -115.9 ps at slow on the input `sq_in_first` to
   `xo_data[]`, output setup -5.8 ps, 12 slew pins and one clock pin over their limits.
 - The top's own logic is 64,768 cells in its final netlist, buffers and ties aside, against at
