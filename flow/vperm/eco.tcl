@@ -38,6 +38,13 @@ report_eco before
 # tree, and removes no buffers: with the incremental global route open, merging a removed
 # buffer's two routes stops on wires of the detailed route (GRT-0703). Hold is repaired in full.
 set before [eco_instance_state $block]
+
+# The partitions' clk pins are brought to one arrival, with the spine shifted by their mean
+# shift, ahead of repair, so that hold repair does not buffer the top's inputs into the latest
+# partition for the skew of the branch (partition_clock_balance.tcl).
+source $::env(TOP_FLOW)/partition_clock_balance.tcl
+partition_clock_balance::run $block
+report_eco balance
 repair_design -slew_margin 10 -cap_margin 10
 report_eco design
 if {$::env(TOP_ECO_SETUP_MOVES) > 0} {
