@@ -10,11 +10,11 @@ vperm,core_area_um2,83295.2
 vperm,die_area_um2,83386.8
 vperm,excepted_endpoints,294
 vperm,exceptions,13
-vperm,hold_slack_ns,-0.034176
+vperm,hold_slack_ns,-0.017219
 vperm,max_delays_ns,3.7
 vperm,period_ns,1
 vperm,power_mw,208.027
-vperm,setup_slack_ns,-0.136153
+vperm,setup_slack_ns,-0.057911
 vperm,synth_cells,72258
 vperm,timed_endpoints,65042
 vperm,wire_length_um,1.23368e+06
