@@ -179,12 +179,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO
 # The ECO on the routed top (vperm.mk, top-eco; eco.tcl) bounds setup repair as after the tree,
-# since the worst paths are the RTL's, and resumes the detailed route for at most 15 iterations,
-# as the flow's route, which writes a database whether or not the route has converged. Run
-# top-14's ECO route made no progress after its tenth pass (217 violations); its first two passes
-# took 12 minutes each and the later ones 2 to 3, with 30 to 37 GB in use.
+# since the worst paths are the RTL's, and bounds its detailed route at 15 iterations, as the
+# flow's route, which writes a database whether or not the route has converged. Runs top-14 and
+# top-15 kept the wires of the nets that repair left alone; their routes made no progress after
+# the tenth pass (217 and 243 violations, new nets laid over kept ones on M7 above the inner
+# partitions, eco_route.tcl), with first passes of 12 minutes and 30 to 37 GB in use. Every net
+# is therefore routed again from the guides (TOP_ECO_ROUTE_ALL).
 export TOP_ECO_SETUP_MOVES = 100
 export TOP_ECO_ROUTE_ARGS = -droute_end_iter 15 -verbose 1 -drc_report_iter_step 1
+export TOP_ECO_ROUTE_ALL = 1
 # FINISHING
 # The sensor has no layout, and the partition's GDS joins once its own flow has written it with
 # its routed views. Until then both stand in the GDS as empty cells of their own name. The

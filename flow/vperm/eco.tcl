@@ -12,11 +12,40 @@ source $::env(FLOW_COMMON)/eco.tcl
 # are its global-route layers, its functional-mode constraints and the bound on setup repair.
 
 # ROUTED DATABASE
-# The base run's SDC was written in the repair mode (TOP_REPAIR_MODE), with the tree built. The
-# layers are the global route's (global_route_layers.tcl).
+# As eco_open (flow/common/eco.tcl) opens it, with the global route's layers
+# (global_route_layers.tcl), except for the constraints. The base run's SDC names, for each port
+# budget, the register that was nearest the mean clock arrival when the tree was built, with
+# wires estimated from the placement (u_arb.entry_group[0][1]). On run top-15 sign-off chose
+# u_arb.g_lane[1].u_lane.store_row[1][1] on the extracted wires, whose clock comes 24.6 ps
+# earlier at the fast corner on run top-14's routed base, so hold repair worked to later budgets
+# than sign-off's, and the inputs uop_data into the sequencer missed hold by 12.4 ps at sign-off
+# where the ECO read +10 ps; scan_in[33] into the reset synchronizer missed by 17.2 ps at slow. The
+# SDC is therefore read anew in the repair mode (TOP_REPAIR_MODE) once the extracted wires are
+# in, as sign-off reads it, so that at_mean_arrival chooses on the extracted tree. The partition
+# clock balance below shifts every register of the spine's tree by the same delay, and with it
+# the mean and the chosen register. OpenSTA cannot replace an input delay that has a reference
+# pin, so the base run's SDC is not read at all.
 set source $::env(ECO_SOURCE)
-set fillers [eco_open $source $::env(TOP_FLOW)/global_route_layers.tcl]
+read_db $source/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/global_route_layers.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set fillers [eco_remove_fillers [ord::get_db_block]]
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(TOP_REPAIR_MODE)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "eco: port budgets of $clock count from $pin"
+}
 
 # Slack with failing endpoints, slew and capacitance at each corner
 proc report_eco {when} {

@@ -3,13 +3,38 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_COMMON)/eco.tcl
 
 # TOP ECO ON THE ROUTED DATABASE: DETAILED ROUTE
-# The repaired database (eco.tcl) is routed: the router keeps every wire that it finds, routes
-# the nets that repair touched along their new guides, and resumes on the violations that the
-# bounded first route left, up to TOP_ECO_ROUTE_ARGS' last iteration; antennas are repaired as in
-# the flow's route. The stage runs this script up to TOP_ECO_ROUTE_TRIES times (vperm.mk).
+# The repaired database (eco.tcl) is routed up to TOP_ECO_ROUTE_ARGS' last iteration, and
+# antennas are repaired as in the flow's route. With TOP_ECO_ROUTE_ALL at 1 every net loses its
+# wires first and the router starts from the guides, the base run's for the nets that repair left
+# alone and the ECO's incremental global route's for the others; at 0 the router keeps every wire
+# that it finds and routes only the nets that repair touched. The stage runs this script up to
+# TOP_ECO_ROUTE_TRIES times (vperm.mk).
 set source $::env(ECO_SOURCE)
 read_db $::env(RESULTS_DIR)/5_eco_repair.odb
 set block [ord::get_db_block]
+
+# EVERY WIRE
+# Over the inner partitions M7 is the only layer that the top may route on, so a wire there can
+# change track only beyond the partition's edge. When the router kept the wires of the nets that
+# repair left alone, runs top-14 and top-15 stopped at 217 and 243 violations: nearly all were
+# new nets laid on an M7 track that a kept net already held, from the spine's edge down to a
+# jog on M6 inside the partition's obstruction, where each later pass sees only a window of the
+# 66 um span and can move neither wire. A column of run top-15's had 5 nets in 9 tracks. The
+# flow's own route, which lays every net's tracks together from the guides, left 10 on the same
+# layout. Any other net type (supplies) keeps its wires.
+if {$::env(TOP_ECO_ROUTE_ALL)} {
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+  }
+  puts "eco_route: every net's wires removed ($all nets), the route starts from the guides"
+}
 
 # NETS CLEARED AFTER AN EARLIER TRY
 # A router that finds a pin without an access point stops (DRT-1231). On run top-13's ECO that
