@@ -378,6 +378,17 @@ Runs
      - 26,948 after pass 0, 243 at the bound; sign-off routing 387, lvs 20 shorts
      - SIGNOFF FAIL, 22 checks pass (record only failing); 64,768 top cells
 
+   * - top-16
+     - ``vperm``
+     - base route of top-14; ECO of cafbd44, constraints read anew, every net routed again (``make signoff`` of cafbd44, one call)
+     - ECO repair and a full route from the guides, GDS; sign-off command's full run, flat timing and our scripts on the ECO
+     - -30.9 ps ECO repair (own estimate), -90.5 ps ECO report, -70.9 ps in sign-off
+     - -1.37 ns in sign-off (80 endpoints)
+     - -5.5 ps at FF in sign-off (1 endpoint), +10.0 ps by the ECO's estimate
+     - not run (incremental)
+     - 41,434 after pass 0, 19 at the end; sign-off routing 19, lvs 3 shorts
+     - SIGNOFF FAIL, 22 checks pass (record only failing, on cell area); 64,768 top cells
+
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
 ``vperm_lg_congestion.png`` (run lg-08),
@@ -389,7 +400,7 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
 markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
 ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
-route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop.
+route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
@@ -399,4 +410,7 @@ again by the full run on run top-13 (``--record``). Its ``power_mw`` and ``wire_
 from the base route of run top-14 (``--only power,ir,lvs,routing --record``), whose power counts the
 four partitions at their own run's 45.03 mW; the other ``vperm`` rows are still run top-13's. The ``setup_slack_ns``, ``hold_slack_ns`` and
 ``period_ns`` rows were written again from the routed ECO of run top-15 (``--only slack
---record``), after its full run had failed record on setup slack alone.
+--record``), after its full run had failed record on setup slack alone. The ``cell_area_um2``,
+``setup_slack_ns``, ``hold_slack_ns``, ``power_mw`` and ``wire_length_um`` rows were written again
+from the routed ECO of run top-16 (``--only placement,slack,power,routing --record``), after its
+full run had failed record on cell area alone (the ECO's hold buffers).
