@@ -142,11 +142,13 @@ At FF in sign-off's func run, the top's inputs into the partitions hold with roo
 21 to 24 ps at least and 26 to 29 ps on average in each partition, ``ix_index`` 21 to 25 ps at
 least, against the ECO's hold margin of 10 ps (read from sign-off's endpoint table,
 ``timing/func/FF/sta.tsv``), so at their worst they keep 11 to 15 ps more than the ECO aimed
-at. A likely cause, not measured here: the ECO holds all three corners in one session, where
-``at_mean_arrival`` takes the register nearest the mean at every corner at once
-(``u_seq.ix_add_q[3]``), while sign-off, one corner a session, takes the nearest at FF alone, so
-the ECO's hold budgets at FF may sit later than sign-off's; the new nets' estimated wires are
-the other difference. At SS in sign-off the same inputs keep 88 ps or more of setup on
+at. The register that the ECO's budgets count from is not the cause: in the same table its clock
+(``u_seq.ix_add_q[3]``, 285.9 ps at FF) comes 3.1 ps before that of the register that sign-off
+chose at FF (``u_arb.g_lane[5].u_lane.open[4]``, 289.0 ps, the spine's mean), and ``entry_group[0][1]``,
+the base run's choice, comes at 321.3 ps. Each hold buffer on these paths adds 9 to 13 ps at FF
+(``hold8812`` to ``hold8814`` in run top-15's report), so a path repaired past the 10 ps margin
+lands up to one buffer above it; the new nets' estimated wires are the other difference, not
+measured here. At SS in sign-off the same inputs keep 88 ps or more of setup on
 ``op_data`` and ``ix_index``; the single-bit ``ix_valid`` and ``op_valid`` and some ``ix_mask`` bits
 miss setup by up to 35.9 ps (``ix_mask`` into ``u_lg3``).
 
@@ -159,7 +161,13 @@ Open
 ----
 
 - The 18 markers and 3 shorts at the partitions' west edges (``ix_mask`` pins reached from
-  above).
+  above). The routed views' LEF puts all 405 west pins on M4, each 0.192 x 0.024 um at the edge,
+  at a pitch of 0.144 or 0.192 um (every third or fourth M4 track), under an obstruction on M1 to
+  M6 over the whole block, so every pin must be reached by an M4 wire from the strip. The
+  ``ix_mask`` bits sit in groups of four between ``ix_index`` and ``op_data`` groups (for example
+  ``ix_mask[12]`` to ``[15]`` at 36.58 to 37.10 um), and each ``ix_mask`` net runs along the strip
+  from beside the spine to the pins of both partitions on its side, through the pin rows of the
+  inner one.
 - Setup: ``net_compress`` into the first stage, which the spine's tree skews by 86 ps, and the
   broadcast ``ix_mask`` nets on M3 in the west strip (flat timing).
 - Slew (71 pins), clock slew (17 pins), the one hold endpoint, the hold buffers' area.
