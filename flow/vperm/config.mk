@@ -188,6 +188,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export TOP_ECO_SETUP_MOVES = 100
 export TOP_ECO_ROUTE_ARGS = -droute_end_iter 15 -verbose 1 -drc_report_iter_step 1
 export TOP_ECO_ROUTE_ALL = 1
+# Registers more than 60 um from their leaf buffer move to a nearer leaf of their tree
+# (clock_strays.tcl): on run top-16's routed ECO 13,795 of 13,841 register clock pins lay within
+# 40 um of the buffer that drives them, 19 beyond 60 um (up to 134 um), and 8 of the 17 pins over
+# the clock slew limit were among those 19.
+export TOP_ECO_STRAY_UM = 60
 # FINISHING
 # The sensor has no layout, and the partition's GDS joins once its own flow has written it with
 # its routed views. Until then both stand in the GDS as empty cells of their own name. The

@@ -74,6 +74,12 @@ set before [eco_instance_state $block]
 source $::env(TOP_FLOW)/partition_clock_balance.tcl
 partition_clock_balance::run $block
 report_eco balance
+
+# Registers far from their leaf buffer move to a nearer leaf of the same tree
+# (clock_strays.tcl), ahead of repair, so that repair times them on their new leaf.
+source $::env(TOP_FLOW)/clock_strays.tcl
+clock_strays::run $block $::env(TOP_ECO_STRAY_UM)
+report_eco strays
 repair_design -slew_margin 10 -cap_margin 10
 report_eco design
 if {$::env(TOP_ECO_SETUP_MOVES) > 0} {
