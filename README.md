@@ -43,7 +43,9 @@ violations) and lvs (3 shorts), size and levels; ir and drc pass. Flat timing re
 ps (the `ix_mask` broadcast into `u_lg3`, on M3 in the west strip) and hold -5.5 ps at FF on one
 endpoint; the budgets miss in all four placements; the alarm path (42.4 ps) and the scan shift
 through every chain pass; our IR estimate reads 3.63% and 2.41%. A study of the grant loop
-(record own-03) found that its logic alone takes 601 ps without wires.
+(record own-03) found that its logic alone takes 601 ps without wires. Commit 15d3e07 adds a step
+to the ECO that moves the 17 registers standing more than 60 um from their leaf buffer to a nearer
+leaf of their own tree (`flow/vperm/clock_strays.tcl`); no run on it has been recorded yet.
 
 Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b whose RTL is the
 frozen one, unless a row names another run.
