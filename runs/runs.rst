@@ -389,6 +389,17 @@ Runs
      - 41,434 after pass 0, 19 at the end; sign-off routing 19, lvs 3 shorts
      - SIGNOFF FAIL, 22 checks pass (record only failing, on cell area); 64,768 top cells
 
+   * - top-17
+     - ``vperm``
+     - base route of top-14; ECO of 15d3e07 with the stray clock sinks moved (``make signoff`` of 15d3e07, one call)
+     - ECO repair and a full route from the guides, GDS; sign-off command's full run, flat timing and our scripts on the ECO
+     - -32.2 ps ECO repair (own estimate), -92.2 ps ECO report, -68.7 ps in sign-off
+     - -1.49 ns in sign-off (93 endpoints)
+     - met in sign-off at every corner; +10.0 ps by the ECO's estimate
+     - not run (incremental)
+     - 42,046 after pass 0, 22 at the end; sign-off routing 22, lvs 3 shorts
+     - SIGNOFF OPEN, 23 checks pass, none failing; 64,768 top cells
+
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
 ``vperm_lg_congestion.png`` (run lg-08),
@@ -400,7 +411,7 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
 markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
 ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
-route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop.
+route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
@@ -413,4 +424,4 @@ four partitions at their own run's 45.03 mW; the other ``vperm`` rows are still 
 --record``), after its full run had failed record on setup slack alone. The ``cell_area_um2``,
 ``setup_slack_ns``, ``hold_slack_ns``, ``power_mw`` and ``wire_length_um`` rows were written again
 from the routed ECO of run top-16 (``--only placement,slack,power,routing --record``), after its
-full run had failed record on cell area alone (the ECO's hold buffers).
+full run had failed record on cell area alone (the ECO's hold buffers); run top-17's full run passes record against them.

@@ -25,7 +25,7 @@ lg-10 to lg-13, it gave the same figures each time, apart from 0.6 ps of setup s
 
 The top was built for the first time by `make signoff` in run top-14 (commit db7ca94, RTL of
 a428f8b): placed, balanced and routed with the partition's routed views and the grid of commit
-2cd47a8, to GDS; its detailed route left 10 violations at its bound. Runs top-15 and top-16 are
+2cd47a8, to GDS; its detailed route left 10 violations at its bound. Runs top-15 to top-17 are
 `make signoff` in one call, with the partition's steps and the top's steps to GDS kept by their
 content keys from runs lg-13 and top-14, and the top's ECO run again. The ECO brings the four
 partitions' clk pins to one arrival and delays the spine's tree with them
@@ -34,18 +34,18 @@ partitions' clk pins to one arrival and delays the spine's tree with them
 the port budgets that sign-off uses, and its detailed route starts every net again from the
 guides: run top-15's route had stalled at 243 violations, new nets laid over kept ones on M7
 above the inner partitions, and run top-16's ended at 19, all but one at the partitions' west
-edges (record top-16-eco). The sign-off command's full run on the ECO of run top-16 ends SIGNOFF
-FAIL with 22 checks passing (commit cafbd44): record failed only on cell area (13,000 um2 against
-12,660 recorded, from the hold buffers; the row was written again since, `--only
-placement,slack,power,routing --record`). Open: setup -70.9 ps at SS (80 endpoints), hold -5.5 ps
-at FF on one endpoint (-12.4 ps on 1,116 in run top-15), 71 slew pins, 17 clock pins, routing (19
-violations) and lvs (3 shorts), size and levels; ir and drc pass. Flat timing reads setup -132.1
-ps (the `ix_mask` broadcast into `u_lg3`, on M3 in the west strip) and hold -5.5 ps at FF on one
-endpoint; the budgets miss in all four placements; the alarm path (42.4 ps) and the scan shift
-through every chain pass; our IR estimate reads 3.63% and 2.41%. A study of the grant loop
-(record own-03) found that its logic alone takes 601 ps without wires. Commit 15d3e07 adds a step
-to the ECO that moves the 17 registers standing more than 60 um from their leaf buffer to a nearer
-leaf of their own tree (`flow/vperm/clock_strays.tcl`); no run on it has been recorded yet.
+edges (record top-16-eco). Commit 15d3e07 then moves the 17 registers that stood more than 60 um from their leaf
+buffer to a nearer leaf of their own tree (`flow/vperm/clock_strays.tcl`), and run top-17, `make
+signoff` in one call on it (19:09 to 21:30 UTC), is the latest: the sign-off command's full run on
+its ECO ends SIGNOFF OPEN with 23 checks passing and none failing (record passes). Open: setup
+-68.7 ps at SS (93 endpoints, `u_seq.net_compress` into the network's first stage), 97 slew pins
+at SS, 9 clock pins (worst 70.0 ps), routing (22 violations at the partitions' west edges and one
+in the spine) and lvs (3 shorts there), size and levels; hold is met at every corner in both modes,
+and ir and drc pass. Flat timing reads setup -125.0 ps (the `ix_mask` broadcast into `u_lg3`, on
+M3 in the west strip) and passes hold at FF and both shift corners; the budgets miss in all four
+placements; the alarm path (42.5 ps) and the scan shift through every chain pass; our IR estimate
+reads 3.65% and 2.41%. A study of the grant loop
+(record own-03) found that its logic alone takes 601 ps without wires.
 
 Figures come from run ci-06, a CI run from a clean checkout of commit 2d55d8b whose RTL is the
 frozen one, unless a row names another run.
@@ -79,33 +79,30 @@ Closed:
 
 Open (each with its figure in `signoff/pending` where a sign-off check or our own script
 measures it):
-- Top routing and LVS (run top-16): the ECO's route, which routes every net again from the
-  guides, ended with 19 violations; 18 lie within 0.3 um of the west edges of `u_lg0`, `u_lg1` and
+- Top routing and LVS (run top-17): the ECO's route, which routes every net again from the
+  guides, ended with 22 violations (19 in top-16); 21 lie within 0.3 um of the west edges of `u_lg0`, `u_lg1` and
   `u_lg2`, where via stacks of the `ix_mask` broadcast nets land on the partitions' M4 edge pins
-  from M5 and M6 inside the obstructions, and one M3 spacing marker lies in the spine. lvs counts
-  3 shorts there.
-- Top timing (run top-16, sign-off on the routed ECO): setup -70.9 ps at SS (80 endpoints,
-  -1.37 ns; `u_seq.net_compress` into the network's first stage, whose launch clock comes 86 ps
-  after its capture clock); hold -5.5 ps at FF on one endpoint, met at TT and SS; 71 pins over
-  the slew limit at SS, 17 clock pins over the clock slew limit at TT. Flat timing reads setup
-  -132.1 ps (`ix_mask[25]` into `u_lg3`, a broadcast net 235 um long on M3 in the west strip,
-  620 ps of slew at the pin) and hold -5.5 ps at FF; the partition budgets miss in all four
-  placements (2,597 port checks at func slow). The tree stage does not balance the partitions'
+  from M5 and M6 inside the obstructions and meet hold-buffer nets beside the pins, and one M3
+  spacing marker lies in the spine. lvs counts 3 shorts there.
+- Top timing (run top-17, sign-off on the routed ECO): setup -68.7 ps at SS (93 endpoints,
+  -1.49 ns; `u_seq.net_compress` into the network's first stage, whose launch clock comes 86 ps
+  after its capture clock); hold met at every corner; 97 pins over the slew limit at SS, 9 clock
+  pins over the clock slew limit at TT. Flat timing reads setup -125.0 ps (`ix_mask[25]` into
+  `u_lg3`, a broadcast net 235 um long on M3 in the west strip, 620 ps of slew at the pin in run
+  top-16) and meets hold; the partition budgets miss in all four placements (2,530 port checks at
+  func slow). The tree stage does not balance the partitions'
   branch: one delay cell there adds 32 to 41 ps at SS against gaps of 6 to 22 ps (record
   top-15-eco), so the ECO does it.
-- `make signoff` finished in one call in runs top-15 (2 h 37 min) and top-16 (2 h 8 min), with the
+- `make signoff` finished in one call in runs top-15 (2 h 37 min), top-16 (2 h 8 min) and top-17
+  (2 h 21 min), with the
   partition's steps and the top's steps to GDS kept by their content keys from runs lg-13 and
   top-14, which had built them from empty build folders. A run from an empty build folder takes
   longer than a working session on this machine (partition about 2 h 15 min, top to GDS about
   3 h, ECO about 70 min, each detailed route needing the machine's memory alone, 36.8 GB peak),
   and has not been made in one call.
-- Top IR drop, our estimate (runs top-14 to top-16): 3.63% on VDD and 2.41% on VSS against 2%, each
+- Top IR drop, our estimate (runs top-14 to top-17): 3.65% on VDD and 2.41% on VSS against 2%, each
   partition's current drawn at its pin straps' middle; the sign-off command reads 1.31% and
   passes.
-- The sign-off command's record check failed in run top-16's full run on `cell_area_um2` alone
-  (13,000 um2 against 12,660 recorded, the ECO's 3,626 hold buffers); the placement, slack,
-  power and routing rows of `runs/signoff.csv` were then written again from run top-16 (`--only
-  placement,slack,power,routing --record`), and no full run has checked the record since.
 - Partition, after the ECO (runs lg-12 and lg-13): setup -115.9 ps at slow on the input `sq_in_first` to
   `xo_data[]`, output setup -5.8 ps, 12 slew pins and one clock pin over their limits.
 - The top's own logic is 64,768 cells in its final netlist, buffers and ties aside, against at
@@ -136,13 +133,14 @@ measures it):
 | Top detailed route, routed views and grid of 2cd47a8 | no violation | 10 left at the bound of iteration 15 (42,836 after pass 0); the ECO's route stopped at 217 | top-14 |
 | Top ECO route, partition clock balance | no violation | 243 at the bound of iteration 15 (26,948 after pass 0), at the inner partitions' edges | top-15 |
 | Top ECO route, every net routed again from the guides | no violation | 19 (41,434 after pass 0), 18 of them at the partitions' west edges | top-16 |
+| Top ECO route, stray clock sinks moved | no violation | 22 (42,046 after pass 0), 21 of them at the partitions' west edges | top-17 |
 | Top detailed route, registered grant select | no violation | 56,418 and 22,162 after passes 0 and 1 (71,192 and 37,869 in top-09); not finished at landing | top-10 |
-| Setup and hold at SS and FF, routed top | met | setup -70.9 ps at SS (80 endpoints), hold -5.5 ps at FF on 1 endpoint (sign-off, func, routed ECO; -57.9 and -12.4 ps in top-15, -117.6 and -35.6 ps on the base route of top-14, -208.1 and -93.1 ps on the frozen RTL, run top-09) | top-16 |
+| Setup and hold at SS and FF, routed top | met | setup -68.7 ps at SS (93 endpoints), hold met (sign-off, func, routed ECO; -70.9 and -5.5 ps in top-16, -57.9 and -12.4 ps in top-15, -117.6 and -35.6 ps on the base route of top-14, -208.1 and -93.1 ps on the frozen RTL, run top-09) | top-16 |
 | Setup and hold at SS and FF, routed partition | met | setup -115.9 ps at SS, hold met at FF (sign-off on the ECO) | lg-13 |
 | DRC and LVS, routed partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-13 |
-| DRC and LVS, routed top | clean | routed ECO: 19 routing violations, lvs 3 shorts (top-15: 387 and 20; base route of top-14: 10 and 2); drc passes on the windows it samples | top-16, top-15, top-14 |
+| DRC and LVS, routed top | clean | routed ECO: 22 routing violations, lvs 3 shorts (top-16: 19 and 3; top-15: 387 and 20; base route of top-14: 10 and 2); drc passes on the windows it samples | top-17, top-16, top-15, top-14 |
 | Static IR drop | 1% in the partition, 2% at the top | 0.68% (partition, sign-off, lg-09; 0.62% own estimate, lg-13); top, sign-off: 1.31%, every rail passes (top-14; 2.78% on VDD in top-13); own estimate 3.63% and 2.43% (top-14; 10.4% and 10.0% in top-13) | lg-09, lg-13, top-14 |
-| Alarm path | under 200 ps | 42.4 ps at SS, extracted parasitics | top-16 |
+| Alarm path | under 200 ps | 42.5 ps at SS, extracted parasitics | top-17 |
 | `gather_epc` | at least 16 | 16 | ci-06 |
 | `slide_bpc` | at least 1,024 | 1,024 | ci-06 |
 | `compress_bpc` | at least 1,024 | 1,024 | ci-06 |
@@ -153,12 +151,12 @@ measures it):
 | Partition cells | planned 22,000, limit 44,000 | 30,587 at synthesis (`FOLD_ALUS` 4) | ci-06 |
 | Top's own cells | limit 34,000 | 71,385 at synthesis; 64,768 in the final netlist, buffers and ties aside (sign-off allows 51,000) | ci-06, top-14 |
 | Partition utilization | 46% | 49.8% of the rows placed, 57.3% routed | ci-06, lg-09 |
-| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 3.9% (top, routed ECO; 2.8% on the base route of top-14) | lg-07, lg-13, top-16 |
+| SLVT share | at most 32% | 0.27% placed, 4.1% routed (partition); 3.9% (top, routed ECO; 2.8% on the base route of top-14) | lg-07, lg-13, top-17 |
 | Channels and strips | at most 12 um | 8.094 and 7.806 um channels, 9.744 and 9.696 um strips | top-14 |
 | Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply wires or signal wires on M1 to M3 inside | top-14 |
 | VDDA_TS drop | 2% | 0.05% (own estimate); passes in sign-off's ir | top-14 |
-| Scan shift through every chain | passes | passes on the routed partition (ECO) and through every chain of the routed top's ECO | lg-13, top-16 |
-| Flat timing and partition budgets | met | func setup -132.1 ps at SS, hold -5.5 ps at FF on 1 endpoint, shift hold -5.5 ps at FF; budgets miss in all four placements (func setup -85.3 ps and hold -3.4 ps in top-15, -123.8 and -21.0 ps in top-14) | top-16 |
+| Scan shift through every chain | passes | passes on the routed partition (ECO) and through every chain of the routed top's ECO | lg-13, top-17 |
+| Flat timing and partition budgets | met | func setup -125.0 ps at SS, hold met in both modes; budgets miss in all four placements (func setup -132.1 ps and hold -5.5 ps in top-16, -85.3 and -3.4 ps in top-15) | top-17 |
 
 ## Test command
 
