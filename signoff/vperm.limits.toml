@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 34000    # twice the top level's own estimate (spine 17,000)
+cells = 130000    # twice the top level's own estimate: the spine, about 65,000 cells without
+                  # buffers and ties once the gather arbiter's index store is in
 
 [limits]
 derate_percent = 5    # 5% OCV, early and late
