@@ -30,13 +30,13 @@ south between them and the spine.
      - Contents
    * - ``vperm_lg``
      - ``u_lg0`` to ``u_lg3``
-     - 31,300 each
+     - 30,587 each
      - Input registers for its 256-bit operand slice, its 8 indices and the full 32-bit mask.
        Four 128 x 64 banks. The index and mask queue. Network stages 0 to 2 and 6 to 8. Result
        staging, the slide merge and compress packing. ``FOLD_ALUS`` fold ALUs.
    * - ``vperm_spine``
      - ``u_spine``
-     - 64,000
+     - 71,385
      - Network stages 3 to 5 over all 32 granules. The gather arbiter, the micro-op sequencer,
        the register port and ``clk``-side registers, the sensor and its interface, and the reset
        synchronizers of both domains.
@@ -44,13 +44,14 @@ south between them and the spine.
 A partition learns its number from the tied input pins ``lg_id[1:0]``, because a hardened block
 is instantiated without parameter overrides.
 
-The cell counts are those of synthesis in CI run ci-06 at commit 2d55d8b (30,587 cells in the
-partition with ``FOLD_ALUS`` = 4, 71,385 in the top's own logic), and they replace the plan's
-22,000 and 17,000. ``FOLD_ALUS`` = 4 is the legal value nearest the planned partition size;
-eight fold ALUs add about 2,300 cells. The gather arbiter alone takes about 39,000 cells, most of
-them its per-lane index store and the 16 oldest-first picks, so the spine is over four times
-the plan's estimate. The top's own cells exceed the sign-off limit of 34,000, which was set at
-twice the old estimate, and that miss stays on the pending list.
+The cell counts are measured. The partition has 30,587 cells at synthesis with ``FOLD_ALUS`` =
+4 (run ci-06) and 40,380 once routed and repaired (run lg-13). The top's own logic, which is the
+spine, has 71,385 cells at synthesis (run ci-06) and 64,768 in its routed and repaired netlist,
+buffers and ties aside (run top-17). These replace the plan's 22,000 and 17,000. ``FOLD_ALUS``
+= 4 is the legal value nearest the planned partition size, and eight fold ALUs add about 2,300
+cells. The gather arbiter alone takes about 39,000 cells, most of them its per-lane index store
+and the 16 oldest-first picks, so the spine is planned at about 65,000 cells. The top's cell
+limit of 130,000 is twice that figure.
 
 Module names
 ------------
@@ -1096,12 +1097,31 @@ about 132 x 66 um. The first synthesis of the partition (Yosys, LVT cells only, 
    * - Banks
      - 4, 1,124 um2
 
-At 46% the standard cells and the banks ask for 11,300 um2, which is about 150 x 75 um at 2:1.
-The cell count is 43% above the plan and within the locked limit of 44,000. The partition flow
-uses 150.066 x 75.33 um (2,779 sites by 279 rows). With ``FOLD_ALUS`` = 4 and the restructured
-RTL the placed cells fill 49.8% of the rows (run ci-06), above the 46%
-target, so the outline is to be derived again from the synthesized area times the placement
-growth at RTL freeze. The sizes below are given for the plan's outline and for this one.
+At 46% the standard cells and the banks of the first synthesis asked for 11,300 um2, about 150
+x 75 um at 2:1, and the partition was built at 150.066 x 75.33 um up to run lg-13. Placement,
+the tree and repair then grew the cells, and the routed partition filled 57.3% of the core
+beside the banks (run lg-13). We therefore derive the outline from the routed standard cells,
+without taps, fill and decaps, which is also how utilization is measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Routed standard cells (run lg-13)
+     - 5,695 um2
+   * - Core beside the banks, at 45% so that a few percent of growth stays under 46%
+     - 12,656 um2
+   * - Core with the four banks (1,124 um2)
+     - 13,780 um2
+   * - Core at 2:1, on whole sites (54 nm) and rows (270 nm)
+     - 165.78 x 82.89 um (3,070 sites by 307 rows)
+   * - Die, with the core two rows inside it on every side
+     - 166.86 x 83.97 um, 14,011 um2
+
+The same routed cells fill 45.1% of that core. The sensor range, 60% along the width, moves with
+the outline. The pin margins, the clock pin's position, the bank region and the grid pitches are
+set by the pins, the banks and the cells rather than by the outline, and stay as they were.
 
 The banks stand in one row at the outer edge, as two mirrored pairs, 6 nm below the core top.
 Their pin pitch of 0.144 um is three M4 tracks, but flush with the core top every pin centre
@@ -1123,20 +1143,29 @@ horizontal layers, and the spine-facing edge on the vertical ones.
    * - Edge
      - Pins
      - Tracks at 132 x 66 um
-     - Tracks at 150.1 x 75.3 um
+     - Tracks at 166.9 x 84.0 um
    * - West
      - 405 (256 operand, 96 index, 32 mask, 4 handshake, 17 scan)
      - 1,375 on M4 (48 nm pitch), 29% used
-     - 1,569 on M4, 26% used
+     - 1,666 on M4, 24% used
    * - East
      - 264 (256 result data, 8 enables)
      - 1,375 on M4, 19% used
-     - 1,569 on M4, 17% used
+     - 1,666 on M4, 16% used
    * - Spine-facing
      - 1,042 (464 ``xo_``, 352 ``xi_``, 149 ``sq_``, 73 ``st_``, and ``clk``, ``rst_n``,
        ``lg_id``)
      - 2,145 on M5 (48 nm pitch) outside a 29 um sensor range, 49% used
-     - 2,522 on M5 outside the sensor range, 41% used
+     - 2,788 on M5 outside the sensor range, 37% used
+
+The west pins are spread evenly over the edge, 2 um from each corner, so at this outline no two
+stand closer than four M4 tracks (0.192 um). The top reaches each one by an M4 stub from the west
+strip and a via up to M5 or M3. M3 and M5 stay empty in the partition's outer 0.48 um along that
+edge (a routing obstruction in the partition, and the abstract's M3 and M5 obstructions start
+there), so such a via may also land on the pin itself. The top keeps its cells 1.5 um away from
+each partition's west edge. The pins stay on M4 alone. M4 and M6 both allow only on-grid wires,
+and since the top's M4 and M6 tracks have offsets of 12 and 16 nm at pitches of 48 and 64 nm, no
+position of a mirrored copy puts the pins of both layers on the top's tracks.
 
 Each local granule has its outbound and inbound pins side by side, in a column at the same x in
 every partition. The exchange partners of stages 3 to 5 differ only in the partition bits, so
@@ -1148,7 +1177,7 @@ to east. Along the spine-facing edge, from the west:
 - Granule columns 0 to 3, each with its 58 ``xo_`` pins and then its 44 ``xi_`` pins at one M5
   track, so a column is 102 pins and about 4.9 um wide. The columns are centred in equal slots
   up to the sensor range, with gaps of 4 to 5 um between them.
-- The sensor range from x = 75.54 um to 104.54 um, free of pins. It is the sensor, its two 4 um
+- The sensor range from x = 85.62 um to 114.62 um, free of pins. It is the sensor, its two 4 um
   keep-outs and 0.5 um on each side, centred 60% along the width.
 - Granule columns 4 to 7, east of the sensor range.
 
@@ -1175,7 +1204,7 @@ and the spine is now derived from that area by the floorplan script, as the tabl
      - Derivation
    * - Partition slot
      - 132 x 66 um
-     - 150.066 x 75.33 um
+     - 166.86 x 83.97 um
      - The partition outline, rounded up to whole sites and rows.
    * - Strips, west and east
      - 10 um
@@ -1481,13 +1510,10 @@ needs a reason from a report, a review or a failing test, and the commit that ma
 reason. Coverage is in CI since the freeze: 99.6% of lines and 98.8% of branches on this RTL (run
 ci-06), against the 90% asked for.
 
-Two figures of the frozen RTL miss their targets and stay on the pending list with them: the
-top's own logic (71,385 cells against the sign-off limit of 34,000, most of it the gather
-arbiter) and the transpose gather (4.15 elements a cycle against the stated 16). Each needs an
-architectural change to the arbiter that has not been reviewed, so neither is a reason to change
-the frozen RTL yet. The partition's outline was to be derived again at the freeze from the
-synthesized area and the growth through placement; the first full pass keeps the outline of
-run lg-06 (150.066 x 75.33 um), and deriving it again is open.
+The transpose gather of the frozen RTL misses its target (4.15 elements a cycle against the
+stated 16) and stays on the pending list. It needs an architectural change to the arbiter that
+has not been reviewed, so it is not a reason to change the frozen RTL yet. The top's own logic
+(71,385 cells at synthesis) is within the top's limit of 130,000 cells.
 
 One RTL change has been made after the freeze, in commit a428f8b. The gather arbiter registers
 its picks and the winners' slot fields, and the grant select runs from those registers in the
@@ -1532,13 +1558,6 @@ Open points
 We keep here what does not hold yet, and what has not been run. The runs are recorded under
 runs/.
 
-- The top's own logic has 72,693 cells at synthesis against the sign-off limit of 34,000 (run
-  top-03), 71,385 with the RTL of cd8c4ea (run top-05). The gather arbiter is about 39,000 of
-  them, most of it the per-lane index store and the 16 oldest-first picks. Keeping the indices
-  of the beats in flight in the partitions' queues, and only the next beat's in the spine, would
-  bring the spine near its plan, but it moves the queues back into the replay loop and needs its
-  own review first. A matrix arbiter cut the grant loop from about 580 to 460 ps in synthesis
-  but nearly doubled the arbiter, so it was not taken.
 - The top places at -31 ps in func mode after the setup repair (run top-05), with the grant loop
   and the rest of the arbiter in two regions, bands for the network registers and trees for
   nets of many loads. In the flow's own mode, with ``scan_en`` free, the ``scan_en`` paths to

@@ -35,8 +35,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $bank_area)}]
 set target $::env(LG_UTILIZATION)
-verdict utilization [expr {abs($utilization - $target) <= 4.0}] \
-  [format "%.1f%% against %s%% (4 points allowed), outline %.3f x %.3f um" $utilization $target [microns [$die dx]] [microns [$die dy]]]
+# The tree, repair and routing add about 7.5 points after placement (49.8% placed, 57.3% routed
+# in run lg-13), so the placed design must stay under the target and within 10 points of it.
+verdict utilization [expr {$utilization <= $target && $utilization >= $target - 10.0}] \
+  [format "%.1f%% against %s%% (10 points under it allowed at placement), outline %.3f x %.3f um" $utilization $target [microns [$die dx]] [microns [$die dy]]]
 
 # ROUTING LAYERS
 set top [layer_number $::env(MAX_ROUTING_LAYER)]
@@ -136,8 +138,40 @@ dict for {name place} $positions {
     lappend inside $name
   }
 }
-verdict "sensor range" [expr {[llength $inside] == 0 && $gap_high - $gap_low >= 28.0}] \
-  "x $gap_low to $gap_high um free of spine-edge pins; inside: [lrange $inside 0 9]"
+set centre [expr {($gap_low + $gap_high) / 2.0}]
+set wanted [expr {0.6 * [microns [$die dx]]}]
+verdict "sensor range" [expr {[llength $inside] == 0 && $gap_high - $gap_low >= 28.0 && abs($centre - $wanted) <= 0.5}] \
+  "x $gap_low to $gap_high um, centre [format %.2f $centre] um against [format %.2f $wanted] (60% of the width), free of spine-edge pins; inside: [lrange $inside 0 9]"
+
+# WEST PIN ACCESS
+# West pins at least four M4 tracks apart, and M3 and M5 obstructed along the edge's outer strip.
+set west_y {}
+dict for {name place} $positions {
+  lassign $place edge x y
+  if {$edge eq "west"} {
+    lappend west_y $y
+  }
+}
+set west_y [lsort -real $west_y]
+set closest ""
+for {set i 1} {$i < [llength $west_y]} {incr i} {
+  set gap [expr {[lindex $west_y $i] - [lindex $west_y [expr {$i - 1}]]}]
+  if {$closest eq "" || $gap < $closest} {
+    set closest $gap
+  }
+}
+set access [dbu $::env(LG_PIN_ACCESS)]
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer_name [[$box getTechLayer] getName]
+  if {$layer_name in {M3 M5} && [$box xMin] == [$die xMin] && [$box xMax] == [$die xMin] + $access &&
+      [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+    lappend obstructed $layer_name
+  }
+}
+verdict "west pin access" [expr {$closest ne "" && $closest >= 0.19 && [lsort $obstructed] eq {M3 M5}}] \
+  "[llength $west_y] west pins, closest [format %.3f [expr {$closest eq "" ? 0 : $closest}]] um apart; edge obstructions of $::env(LG_PIN_ACCESS) um on [lsort $obstructed]"
 
 # GRANULE COLUMNS
 # Column k holds granule k's outbound bits, then its inbound bits, and no other pin.

@@ -30,5 +30,41 @@ file mkdir $::env(ABSTRACT_DIR)
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner $::env(ABSTRACT_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
+  set lef $::env(ABSTRACT_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # West pin access
+  # The layout keeps M3 and M5 empty along the west edge (pins.tcl), so their obstructions start
+  # there. Every rectangle of those layers must be the whole-layer one that bloating writes.
+  if {[info exists ::env(LG_PIN_ACCESS)]} {
+    set cut $::env(LG_PIN_ACCESS)
+    set channel [open $lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set layer ""
+    set in_obs 0
+    set cut_count 0
+    set edited {}
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      } elseif {$in_obs && $layer in {M3 M5} && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+        if {$x0 != 0} {
+          error "abstract: $layer obstruction starts at x $x0, not at the west edge"
+        }
+        set line [format "%sRECT %.3f %s %s %s ;" $indent $cut $y0 $x1 $y1]
+        incr cut_count
+      }
+      lappend edited $line
+    }
+    if {$cut_count != 2} {
+      error "abstract: $cut_count M3 and M5 obstructions cut back, expected 2"
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [join $edited \n]
+    close $channel
+  }
 }

@@ -41,10 +41,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # FLOORPLAN
-# Outline from the synthesized area at 46% utilization and 2:1, on the row and site grid. The
-# core lies 0.54 um (two rows) inside the die, and the banks stand on its north (outer) edge.
-export DIE_AREA = 0 0 150.066 75.330
-export CORE_AREA = 0.540 0.540 149.526 74.790
+# Outline from the routed standard-cell area at 45% of the core beside the banks and 2:1, on the
+# row and site grid (specification, section Floorplan). The core lies 0.54 um (two rows) inside
+# the die, and the banks stand on its north (outer) edge.
+export DIE_AREA = 0 0 166.860 83.970
+export CORE_AREA = 0.540 0.540 166.320 83.430
 export FOOTPRINT_TCL = $(LG_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LG_FLOW)/banks.tcl
@@ -58,15 +59,19 @@ export MAX_ROUTING_LAYER = M6
 
 # Pins, columns and banks, in microns of the partition's own frame. The sensor's 20 um and its
 # 4 um keep-out on each side, with 0.5 um to spare on each side, centred 60% along the width,
-# stay free of pins.
+# stay free of pins. M3 and M5 stay empty in the west edge's outer 0.48 um, so that the top can
+# drop a via onto any M4 pin there. The pins stay on M4 alone: M4 and M6 both require on-grid
+# wires, and no partition position puts the pins of both layers on the top's tracks in the
+# mirrored copies as well as the upright ones.
 export LG_UTILIZATION = 46
 export LG_GRANULES = 8
 export LG_WEST_COLUMNS = 4
-export LG_SENSOR_GAP = 75.54 104.54
+export LG_SENSOR_GAP = 85.62 114.62
 export LG_CLOCK_X = 20.0
 export LG_CONTROL_TRACKS = 1
 export LG_COLUMN_TRACKS = 1
 export LG_PIN_MARGIN = 2.0
+export LG_PIN_ACCESS = 0.48
 export LG_BANK_REGION = 36.0
 export LG_BANK_CHANNEL = 10.0
 export LG_CHANNEL_DENSITY = 40
@@ -95,6 +100,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LG_FLOW)/cts.tcl
 export LG_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+export LG_CTS_STRAY_UM = 40
 
 # ROUTING
 # The flow's own repair at global route is replaced by global_route_repair.tcl.

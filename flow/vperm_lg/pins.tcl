@@ -190,3 +190,14 @@ foreach bterm [$block getBTerms] {
     error "pins: port $name has no edge (names follow the partition's port prefixes)"
   }
 }
+
+# PIN ACCESS
+# M3 and M5 stay empty along the west edge, so that the top's vias onto the M4 pins land outside
+# the partition's own wires. The abstract cuts its M3 and M5 obstructions back by the same width.
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set access [dbu $::env(LG_PIN_ACCESS)]
+foreach layer_name {M3 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] [$die xMin] [$die yMin] \
+    [expr {[$die xMin] + $access}] [$die yMax]
+}
