@@ -862,6 +862,32 @@ def build_resets(case):
         for _ in range(3):
             case.random_uop(opcodes=[ref.SLIDEUP, ref.SLIDEDOWN, ref.COMPRESS, ref.REDXOR])
 
+    # The slide merge, compress packing and fold accumulator carry data from beat to beat, and no
+    # reset clears it. Resets land in the folds of a reduction or in a compress or slide, and the
+    # micro-op offered in the first cycle after each is a slide, a compress or a reduction.
+    firsts = [ref.SLIDEUP, ref.SLIDEDOWN, ref.COMPRESS] + list(ref.REDUCTIONS)
+    for step in range(20):
+        if step % 2 == 0:
+            uop = MicroOp(ref.REDUCTIONS[(step // 2) % 6], sew64=(step // 4) % 2, lmul_log2=0, vl=2047,
+                          masked=rng.randint(0, 1), unsigned=rng.randint(0, 1))
+            offset = 10 + 2 * step
+        else:
+            uop = MicroOp((ref.COMPRESS, ref.SLIDEUP, ref.SLIDEDOWN)[(step // 2) % 3], sew64=rng.randint(0, 1),
+                          lmul_log2=1, vl=2047, masked=rng.randint(0, 1))
+            uop.offset = rng.randint(1, uop.epb - 1)
+            offset = 2 + step // 2
+        case.add(uop, control=DRAIN | RESET_AFTER | offset << PARAMETER_SHIFT)
+        case.random_uop(opcodes=[ref.SLIDEUP, ref.SLIDEDOWN, ref.COMPRESS])
+        case.reset()
+
+        uop = MicroOp(firsts[step % len(firsts)], sew64=rng.randint(0, 1), lmul_log2=rng.randrange(1, 3), vl=2047,
+                      masked=rng.randint(0, 1), unsigned=rng.randint(0, 1))
+        uop.offset = rng.randint(1, uop.epb - 1)
+        mask = [int(rng.random() < 0.7) for _ in range(uop.active_vl)] if uop.opcode == ref.COMPRESS else None
+        case.add(uop, mask=mask)
+        for _ in range(2):
+            case.random_uop(opcodes=[ref.SLIDEUP, ref.SLIDEDOWN, ref.COMPRESS, ref.REDXOR])
+
 
 def build_regs(case):
     rng = case.rng
