@@ -411,7 +411,7 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
 markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
 ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
-route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop.
+route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
