@@ -1162,8 +1162,8 @@ The west pins are spread evenly over the edge, 2 um from each corner, so at this
 stand closer than four M4 tracks (0.192 um). The top reaches each one by an M4 stub from the west
 strip and a via up to M5 or M3. M3 and M5 stay empty in the partition's outer 0.48 um along that
 edge (a routing obstruction in the partition, and the abstract's M3 and M5 obstructions start
-there), so such a via may also land on the pin itself. The top keeps its cells 1.5 um away from
-each partition's west edge. The pins stay on M4 alone. M4 and M6 both allow only on-grid wires,
+there), so such a via may also land on the pin itself. The top's rows stop 1.5 um short of
+each partition's west and east edges, so no cell stands against a pin field. The pins stay on M4 alone. M4 and M6 both allow only on-grid wires,
 and since the top's M4 and M6 tracks have offsets of 12 and 16 nm at pitches of 48 and 64 nm, no
 position of a mirrored copy puts the pins of both layers on the top's tracks.
 

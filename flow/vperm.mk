@@ -113,7 +113,7 @@ top-cts: top-place
 	  $(TOP_ORFS_TREE) do-4_1_cts
 	@$(TOP_STAGE) $(TOP_STAMPS) cts-repair cts $(TOP_RESULTS)/4_cts.odb \
 	  "$(TOP_CONFIG)#REPAIR $(TOP_FLOW)/clock_tree_repair.tcl $(TOP_FLOW)/scan_regroup.tcl \
-	  $(TOP_COMMON)/supplies.tcl" "" \
+	  $(TOP_FLOW)/partition_clock_balance.tcl $(TOP_COMMON)/clock_strays.tcl $(TOP_COMMON)/supplies.tcl" "" \
 	  $(TOP_ORFS_TREE) run RUN_SCRIPT=$(TOP_FLOW)/clock_tree_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
 	@$(TOP_STAGE) $(TOP_STAMPS) cts-checks cts-repair $(TOP_LOGS)/check_cts.log \
 	  "" "" $(TOP_CHECK_TREE) RUN_LOG_NAME_STEM=check_cts FLOW_CHECK_ODB=4_cts.odb FLOW_CHECK_STAGE=cts
@@ -175,7 +175,7 @@ TOP_ECO_CLEARED := $(TOP_ECO_RESULTS)/eco_route_cleared.txt
 
 top-eco-repair: top-gds
 	@$(TOP_STAGE) $(TOP_STAMPS) eco gds $(TOP_ECO_RESULTS)/5_eco_repair.odb \
-	  "$(TOP_FLOW)/eco.tcl $(TOP_COMMON)/eco.tcl $(TOP_CONFIG)#ECO $(TOP_FLOW)/partition_clock_balance.tcl $(TOP_FLOW)/clock_strays.tcl $(TOP_COMMON)/query.tcl $(TOP_FLOW)/global_route_layers.tcl $(TOP_COMMON)/layers.tcl \
+	  "$(TOP_FLOW)/eco.tcl $(TOP_COMMON)/eco.tcl $(TOP_CONFIG)#ECO $(TOP_FLOW)/partition_clock_balance.tcl $(TOP_COMMON)/clock_strays.tcl $(TOP_COMMON)/query.tcl $(TOP_FLOW)/global_route_layers.tcl $(TOP_COMMON)/layers.tcl \
 	  $(TOP_COMMON)/rc.tcl $(TOP_COMMON)/supplies.tcl $(TOP_LG_ECO_VIEWS)/vperm_lg_slow.lib \
 	  $(TOP_LG_ECO_VIEWS)/vperm_lg_fast.lib $(CURDIR)/constraints/vperm.sdc" "$(TOP_ROUTE_THREADS)" \
 	  $(TOP_ORFS_ECO) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \

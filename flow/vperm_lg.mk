@@ -105,7 +105,7 @@ lg-abstract: lg-place
 # CLOCK TREE
 lg-cts: lg-place
 	@$(LG_STAGE) $(LG_STAMPS) cts place-checks $(LG_RESULTS)/4_cts.odb \
-	  "$(LG_CONFIG)#CLOCK $(CURDIR)/flow/vperm_lg/cts.tcl $(CURDIR)/flow/vperm_lg/clock_gate_delay.tcl \
+	  "$(LG_CONFIG)#CLOCK $(CURDIR)/flow/vperm_lg/cts.tcl $(CURDIR)/flow/vperm_lg/clock_gate_delay.tcl $(CURDIR)/flow/common/clock_strays.tcl \
 	  $(CURDIR)/flow/common/macro_clock_detach.tcl \
 	  $(CURDIR)/flow/common/macro_clock_attach.tcl $(CURDIR)/flow/common/scan_restitch.tcl \
 	  $(CURDIR)/flow/common/supplies.tcl" "" \

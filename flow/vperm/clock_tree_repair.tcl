@@ -45,6 +45,18 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PARTITION BALANCE AND STRAY SINKS
+# The four partitions' clk pins are brought to one arrival, and registers far from their leaf
+# buffer move to a nearer leaf of their own tree, before hold is repaired, so that the repair
+# sees the tree that is routed. The routed ECO runs both steps again on the extracted wires.
+set block [ord::get_db_block]
+source $::env(TOP_FLOW)/partition_clock_balance.tcl
+partition_clock_balance::run $block
+source $::env(FLOW_COMMON)/clock_strays.tcl
+clock_strays::run $block $::env(TOP_CTS_STRAY_UM)
+detailed_placement
+estimate_parasitics -placement
+
 # BALANCE
 # With the partitions' internal latency from their views, the skew between a partition's
 # registers and the spine's shows whether the tree hung the partitions where it should. Each

@@ -59,7 +59,10 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_finish.tcl
 export MACRO_PLACE_HALO = 0 0
-export MACRO_ROWS_HALO_X = 0.54
+# Rows stop 1.5 um short of the partitions' west and east edges, so that no cell stands against
+# their pin fields, where the wires and vias onto 405 M4 pins at a 0.192 um pitch need the strip's
+# M1 to M3. A placement blockage there instead would cover the rows' end caps.
+export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_finish.tcl
@@ -143,6 +146,7 @@ export HOLD_SLACK_MARGIN = 10
 # an earlier netlist it stopped at its limit of 16,732 (RSZ-0060). With the spine's own tree and
 # the chains regrouped it needs about 3,400.
 export TOP_REPAIR_MODE = func
+export TOP_CTS_STRAY_UM = 60
 export TOP_SETUP_MOVES = 100
 export TOP_HOLD_REPAIR = 1
 export TOP_GRT_SETUP_MOVES = 0

@@ -77,7 +77,7 @@ report_eco balance
 
 # Registers far from their leaf buffer move to a nearer leaf of the same tree
 # (clock_strays.tcl), ahead of repair, so that repair times them on their new leaf.
-source $::env(TOP_FLOW)/clock_strays.tcl
+source $::env(FLOW_COMMON)/clock_strays.tcl
 clock_strays::run $block $::env(TOP_ECO_STRAY_UM)
 report_eco strays
 repair_design -slew_margin 10 -cap_margin 10

@@ -18,6 +18,9 @@ source $::env(FLOW_COMMON)/query.tcl
 namespace eval partition_clock_balance {
   variable delay_cell BUFx4_ASAP7_75t_L
   variable most_cells 12
+  # A delay cell's step at the fast corner, before one has been measured: 21.5 ps on the placed
+  # top of run top-18. A pin is delayed only while it lies more than half a step early.
+  variable first_step 20.0
 }
 
 proc partition_clock_balance::fast_arrival {pin} {
@@ -81,6 +84,7 @@ proc partition_clock_balance::run {block} {
   puts [format "clock balance: partition clk pins at %s ps, spine tree at %.1f ps, fast corner, before" \
     [lmap t $before {format %.1f $t}] $spine_before]
 
+  variable first_step
   set cells 0
   foreach name $partitions {
     set buffer [$block findInst clkbuf_partition_$name]
@@ -88,7 +92,7 @@ proc partition_clock_balance::run {block} {
       error "partition_clock_balance: no clkbuf_partition_$name"
     }
     set pin [get_pins $name/clk]
-    set step 0.0
+    set step $first_step
     set arrival [fast_arrival $pin]
     while {$arrival + $step / 2.0 < $target} {
       if {[incr cells] > $most_cells} {
@@ -106,7 +110,7 @@ proc partition_clock_balance::run {block} {
   set after [lmap name $partitions {fast_arrival [get_pins $name/clk]}]
   set shift [expr {$target - [tcl::mathfunc::min {*}$before]}]
 
-  set step 0.0
+  set step $first_step
   set arrival $spine_before
   while {$arrival - $spine_before + $step / 2.0 < $shift} {
     if {[incr cells] > $most_cells} {

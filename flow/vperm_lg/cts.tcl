@@ -1,4 +1,10 @@
 source $::env(FLOW_COMMON)/macro_clock_attach.tcl
+
+# STRAY CLOCK SINKS
+# Registers far from their leaf buffer move to a nearer leaf of their own tree, ahead of the
+# chains' restitch by leaf net.
+source $::env(FLOW_COMMON)/clock_strays.tcl
+clock_strays::run [ord::get_db_block] $::env(LG_CTS_STRAY_UM)
 detailed_placement
 source $::env(FLOW_COMMON)/scan_restitch.tcl
 estimate_parasitics -placement
