@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-function ci-flow proofs model bench bench-lg xcheck mutants coverage early help
+.PHONY: all ci ci-function ci-flow proofs model bench bench-lg xcheck mutants coverage budgets budgets-check early help
 
 all: ci
 
@@ -33,6 +33,15 @@ mutants:
 coverage:
 	signoff run signoff/vperm.toml --only coverage -j 6 --out build/signoff/coverage-vperm
 
+# PARTITION BUDGETS
+# The partition's port delays, in its constraints and its sign-off configuration, are written
+# from the budget table.
+budgets:
+	tclsh scripts/budget_table.tcl
+
+budgets-check:
+	tclsh scripts/budget_table.tcl check
+
 # EARLY SIGN-OFF
 early: lg-early top-early
 
@@ -44,7 +53,7 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 ci-function:
-	$(MAKE) -j 1 proofs bench bench-lg xcheck mutants coverage
+	$(MAKE) -j 1 budgets-check proofs bench bench-lg xcheck mutants coverage
 
 ci-flow:
 	$(MAKE) -j 1 lg-place lg-check lg-early top-early top-check

@@ -58,36 +58,13 @@ set_load 4 [outputs_named scan_out*]
 
 set outside [at_mean_arrival clk]
 
-# WEST EDGE
-# The top's operand and index budgets (400 and 450 ps) plus 50 ps of west strip buffer and wire.
-# Both buses meet their first flops through an enable at most.
-set_input_delay {*}$outside -max 450 [inputs_named op_*]
-set_input_delay {*}$outside -min 0 [inputs_named op_*]
-set_input_delay {*}$outside -max 500 [inputs_named ix_*]
-set_input_delay {*}$outside -min 0 [inputs_named ix_*]
+# PORT BUDGETS
+# The budgets of the functional ports come from the top's timing through the budget table
+# (vperm_lg_budgets.csv), and scripts/budget_table.tcl writes them beside this file. The flow
+# reads a copy of this file from its results folder, where lg-synth puts the budgets too.
+source [file join [file dirname [info script]] vperm_lg_budgets.sdc]
 
-# EAST EDGE
-# The top's 400 ps result budget plus 50 ps of east strip. Results leave from flops.
-set_output_delay {*}$outside -max 450 [outputs_named res_*]
-set_output_delay {*}$outside -min 0 [outputs_named res_*]
-
-# SPINE EDGE
-# A crossing is register to register, or register to a few mux levels on the far side, and an
-# outer partition's crossing runs about 300 ps of M7 over its inner neighbour. Outbound flops sit
-# at this edge and keep 250 ps of the cycle; inbound data arrives 400 ps in (spine flop, its edge
-# buffer and the outer wire) and passes stages 6 to 8 here. Control from the sequencer and arbiter
-# starts further west in the spine and arrives 450 ps in.
-set_output_delay {*}$outside -max 750 [outputs_named xo_*]
-set_output_delay {*}$outside -min 0 [outputs_named xo_*]
-set_output_delay {*}$outside -max 750 [outputs_named st_*]
-set_output_delay {*}$outside -min 0 [outputs_named st_*]
-set_input_delay {*}$outside -max 400 [inputs_named xi_*]
-set_input_delay {*}$outside -min 0 [inputs_named xi_*]
-set_input_delay {*}$outside -max 450 [inputs_named sq_*]
-set_input_delay {*}$outside -min 0 [inputs_named sq_*]
-set_input_delay {*}$outside -max 450 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-
+# TIED PORTS
 # lg_id is tied at the top and never toggles. It gets the delay of a tie and a short wire in the
 # spine, not a crossing's budget.
 set_input_delay {*}$outside -max 200 [get_ports lg_id*]

@@ -23,6 +23,7 @@ LG_SETTINGS = $(LG_DONT_USE) $(LG_THREADS) $(LG_RTL)
 LG_RTL_FILES = $(if $(LG_RTL),$(LG_RTL),$(addprefix $(CURDIR)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(CURDIR)/designs/vperm_lg.json)))
 LG_QUERY = $(CURDIR)/flow/common/query.tcl
 LG_SDC = $(CURDIR)/constraints/vperm_lg.sdc
+LG_BUDGET_SDC = $(CURDIR)/constraints/vperm_lg_budgets.sdc
 
 LG_LOGS = $(LG_WORK)/logs/asap7/vperm_lg/base
 LG_REPORTS = $(LG_WORK)/reports/asap7/vperm_lg/base
@@ -41,8 +42,9 @@ lg-synth:
 	  $(CURDIR)/flow/common/synth.tcl" "$(LG_SETTINGS)" \
 	  $(LG_ORFS) do-yosys-canonicalize do-yosys
 	@cp $(LG_SDC) $(LG_RESULTS)/1_2_yosys.sdc
+	@cp $(LG_BUDGET_SDC) $(LG_RESULTS)/
 	@$(LG_STAGE) $(LG_STAMPS) netlist - $(LG_RESULTS)/1_synth.odb \
-	  "$(LG_RESULTS)/1_2_yosys.v $(LG_SDC) $(LG_CONFIG)#LIBRARIES" "$(LG_SETTINGS)" \
+	  "$(LG_RESULTS)/1_2_yosys.v $(LG_SDC) $(LG_BUDGET_SDC) $(LG_CONFIG)#LIBRARIES" "$(LG_SETTINGS)" \
 	  $(LG_ORFS) do-1_synth
 	@grep -E "cells|Chip area" $(LG_WORK)/reports/asap7/vperm_lg/base/synth_stat.txt | tail -3
 
@@ -95,7 +97,7 @@ lg-timing: lg-place
 lg-abstract: lg-place
 	@for corner in slow typical fast; do \
 	  $(LG_STAGE) $(LG_STAMPS) views-$$corner detail-place $(LG_VIEWS_DIR)/vperm_lg_$$corner.lib \
-	    "$(CURDIR)/flow/common/abstract.tcl $(LG_SDC)" "placed" \
+	    "$(CURDIR)/flow/common/abstract.tcl $(LG_SDC) $(LG_BUDGET_SDC)" "placed" \
 	    $(LG_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_ODB=3_place.odb ABSTRACT_CLOCK=ideal ABSTRACT_PARASITICS=placement \
 	    ABSTRACT_DIR=$(LG_VIEWS_DIR) || exit 1; \
@@ -121,7 +123,7 @@ lg-cts: lg-place
 lg-abstract-cts: lg-cts
 	@for corner in slow typical fast; do \
 	  $(LG_STAGE) $(LG_STAMPS) views-cts-$$corner cts $(LG_WORK)/abstract_cts/vperm_lg_$$corner.lib \
-	    "$(CURDIR)/flow/common/abstract.tcl $(LG_SDC)" "" \
+	    "$(CURDIR)/flow/common/abstract.tcl $(LG_SDC) $(LG_BUDGET_SDC)" "" \
 	    $(LG_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_cts_$$corner \
 	    CORNERS=$$corner ABSTRACT_ODB=4_cts.odb ABSTRACT_CLOCK=propagated ABSTRACT_PARASITICS=placement \
 	    ABSTRACT_DIR=$(LG_WORK)/abstract_cts || exit 1; \
@@ -206,7 +208,7 @@ LG_FINAL_STAMP = $(if $(filter base,$(LG_FINAL_VARIANT)),final,$(LG_FINAL_VARIAN
 lg-views: $(LG_FINAL_STAGE)
 	@for corner in slow typical fast; do \
 	  $(LG_STAGE) $(LG_STAMPS) routed-views-$$corner $(LG_FINAL_STAMP) $(LG_ROUTED_VIEWS_DIR)/vperm_lg_$$corner.lib \
-	    "$(CURDIR)/flow/common/abstract.tcl $(LG_SDC)" "routed $(LG_FINAL_VARIANT)" \
+	    "$(CURDIR)/flow/common/abstract.tcl $(LG_SDC) $(LG_BUDGET_SDC)" "routed $(LG_FINAL_VARIANT)" \
 	    $(LG_ORFS) FLOW_VARIANT=$(LG_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner ABSTRACT_ODB=6_final.odb ABSTRACT_CLOCK=propagated \
 	    ABSTRACT_PARASITICS=6_final.spef ABSTRACT_DIR=$(LG_ROUTED_VIEWS_DIR) || exit 1; \

@@ -1,4 +1,4 @@
-include = "signoff/vperm_lg.limits.toml"
+include = ["signoff/vperm_lg.limits.toml", "signoff/vperm_lg.budgets.toml"]
 design = "designs/vperm_lg.json"
 
 # The flow's variant whose layout is judged: eco, the ECO stage on the routed database, or base
@@ -36,44 +36,21 @@ model = ["views/vperm_ts_model.sv"]
 macro_mw.fakeregfile_128x64 = 3.0
 
 # PORT BUDGETS
-# Derived from the pipeline in the constraints: crossings to and from the spine are register to
-# register or register to a few mux levels, and the west and east edges add 50 ps of strip to the
-# top's budgets. Drivers and loads follow the constraints.
+# The functional ports' delays are in vperm_lg.budgets.toml, which scripts/budget_table.tcl writes
+# from the budget table beside the constraints' own. Drivers and loads follow the constraints.
 [[timing.port]]
-name = ["op_*"]
-input_ns = [0.0, 0.450]
+name = ["op_*", "ix_*", "xi_*", "sq_*", "rst_n"]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["ix_*"]
-input_ns = [0.0, 0.500]
-driver = "BUFx4_ASAP7_75t_L"
+name = ["xo_*", "st_*"]
+load_ff = 12
 
 [[timing.port]]
 name = ["res_*"]
-output_ns = [0.0, 0.450]
 load_ff = 4
 
-[[timing.port]]
-name = ["xo_*"]
-output_ns = [0.0, 0.750]
-load_ff = 12
-
-[[timing.port]]
-name = ["st_*"]
-output_ns = [0.0, 0.750]
-load_ff = 12
-
-[[timing.port]]
-name = ["xi_*"]
-input_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = ["sq_*", "rst_n"]
-input_ns = [0.0, 0.450]
-driver = "BUFx4_ASAP7_75t_L"
-
+# TIED AND TEST PORTS
 [[timing.port]]
 name = ["lg_id"]
 input_ns = [0.0, 0.200]
