@@ -49,7 +49,7 @@ TOP_TIMING_VIEWS = $(TOP_LG_VIEWS)/vperm_lg_slow.lib $(TOP_LG_VIEWS)/vperm_lg_fa
 # The partition's own flow writes its abstract, unless other views are named.
 TOP_VIEWS = $(if $(filter $(CURDIR)/build/vperm_lg/abstract,$(TOP_LG_VIEWS)),lg-abstract)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco-repair top-eco top-report top-paths top-picture top-congestion top-drc-map top-check top-early top-bumps top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco-repair top-eco top-report top-paths top-budgets top-picture top-congestion top-drc-map top-check top-early top-bumps top-clean
 
 top-synth: $(TOP_VIEWS)
 	@$(TOP_STAGE) $(TOP_STAMPS) synth - $(TOP_RESULTS)/1_2_yosys.v \
@@ -225,6 +225,20 @@ top-paths: top-grt
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(TOP_COMMON)/timing_report.tcl RUN_LOG_NAME_STEM=paths_5_1_grt \
 	  TIMING_ODB=5_1_grt.odb TIMING_SDC=5_1_grt.sdc TIMING_REPORT=paths_5_1_grt.txt TIMING_PARASITICS=global_routing
 	@head -3 $(TOP_REPORTS)/paths_4_cts.txt $(TOP_REPORTS)/paths_5_1_grt.txt
+
+# The partition's port budgets from the placed top: arrivals and required times at every copy's
+# pins, one mode and corner a session, reduced into the budget table with the run's name
+# (BUDGET_RUN) and its margin, whose reason the table gives.
+TOP_BUDGETS = $(TOP_WORK)/budgets
+BUDGET_MARGIN ?= 50
+top-budgets: top-place
+	@test -n "$(BUDGET_RUN)" || { echo "FAIL  top-budgets: name the run in BUDGET_RUN"; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+	  BUDGET_DB=$(TOP_RESULTS)/3_place.odb BUDGET_LG_VIEWS=$(TOP_LG_VIEWS) BUDGET_MODE=$$mode \
+	    BUDGET_CORNER=$$corner BUDGET_OUT=$(TOP_BUDGETS) \
+	    openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/measure_budgets.tcl || exit 1; \
+	done; done
+	tclsh scripts/budget_table.tcl measured $(TOP_BUDGETS) $(BUDGET_RUN) $(BUDGET_MARGIN)
 
 # QT_QPA_PLATFORM lets the layout viewer draw without a display.
 top-picture: top-place

@@ -71,6 +71,9 @@ foreach name $elsewhere {
     fail "port $name, budgeted in vperm_lg.sdc, is not in the RTL"
   }
 }
+if {[llength $failures]} {
+  stop
+}
 
 # TABLE
 set header {group direction mode max_ps min_ps margin_ps run}
@@ -120,9 +123,11 @@ foreach line $table_lines {
 }
 if {!$seen_header} {
   fail "$table has no header line"
+  stop
 }
 if {![dict size $rows]} {
   fail "$table has no groups"
+  stop
 }
 
 # COVERAGE
