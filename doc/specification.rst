@@ -1326,34 +1326,41 @@ not used in ``shift``.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The partition's port budgets are our own. We derive them from the pipeline, in which every
-crossing starts at a register and ends at a register or a few switch levels after one. An outer
-partition's crossing runs about 300 ps of M7 over its inner neighbour, so the same budgets hold in
-all four placements. Budgets count from the mean clock arrival at the registers, like the top's.
+The partition's port budgets are our own, and they follow the top, because the same budgets must
+hold in all four placements. Budgets count from the mean clock arrival at the registers, like the
+top's. They are measured on the placed top, with ideal clocks and placement wires, in ``func`` and
+``shift``, for each pin group (one bus or one control signal):
+
+- An input's ``-max`` budget is its latest arrival at SS over the four copies, and its ``-min``
+  budget its earliest arrival at FF.
+- An output's ``-max`` budget is the period less the top's earliest required time at SS, which is
+  the delay outside that the top leaves it. Its ``-min`` budget is the top's latest hold
+  requirement at FF with its sign turned.
+- Each figure gets 50 ps of margin, added to ``-max`` and taken from ``-min``, for the clock tree,
+  the routing and the extraction that placement does not see. Flat timing of the routed top must
+  confirm it.
+
+A group gets one budget for every mode unless ``shift`` would move its ``func`` figure by more
+than 10 ps. On the first measurement (run own-04) no group differed by more than 3 ps. The
+figures, the margin and the run they come from are kept in the budget table
+(``constraints/vperm_lg_budgets.csv``). ``make budgets`` writes the partition's port delays and
+its sign-off budgets from it, CI checks that they agree (``make budgets-check``), and ``make
+top-budgets BUDGET_RUN=name`` measures the placed top again and rewrites the table.
+
+The other ports keep budgets set by hand:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget in mode ``func``
+     - Budget
      - Reason
-   * - ``op_*``, ``ix_*``
-     - Input 450 ps and 500 ps
-     - The top's 400 ps and 450 ps and 50 ps of west strip. The buses meet their first flops
-       through an enable at most.
-   * - ``res_*``
-     - Output 450 ps
-     - The top's 400 ps and 50 ps of east strip. Results leave from flops.
-   * - ``xo_*``, ``st_*``
+   * - ``lg_id``
+     - Input 200 ps
+     - Tied at the top. It gets the delay of a tie and a short wire in the spine.
+   * - ``st_fold_half``
      - Output 750 ps
-     - Outbound flops sit at the spine-facing edge and keep 250 ps of the cycle.
-   * - ``xi_*``
-     - Input 400 ps
-     - The spine flop, its edge buffer and the outer partition's M7 wire. Stages 6 to 8 follow
-       in the partition.
-   * - ``sq_*``, ``rst_n``
-     - Input 450 ps
-     - Control starts further west in the spine.
+     - A constant (``FOLD_ALUS``), so the top times no path through it.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - Half the cycle at speed, 4.5 ns of the 10 ns cycle in ``shift``
      - The top's own scan ports take 4 ns (40%) in ``shift``, and the top's wires and port

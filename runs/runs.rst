@@ -399,6 +399,16 @@ Runs
      - not run (incremental)
      - 42,046 after pass 0, 22 at the end; sign-off routing 22, lvs 3 shorts
      - SIGNOFF OPEN, 23 checks pass, none failing; 64,768 top cells
+   * - own-04
+     - both
+     - 5229269 scripts on the placed top of 2026-12-23 23:58 UTC
+     - partition budgets measured at placement
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 57 of 58 budget groups measured
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
