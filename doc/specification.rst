@@ -1365,9 +1365,10 @@ top's. They are measured on the placed top, with ideal clocks and placement wire
 - An output's ``-max`` budget is the period less the top's earliest required time at SS, which is
   the delay outside that the top leaves it. Its ``-min`` budget is the top's latest hold
   requirement at FF with its sign turned.
-- Each figure gets 50 ps of margin, added to ``-max`` and taken from ``-min``, for the clock tree,
-  the routing and the extraction that placement does not see. Flat timing of the routed top must
-  confirm it.
+- The ``-max`` figure gets 50 ps of margin for the clock tree, the routing and the extraction that
+  placement does not see. The ``-min`` figure gets 20 ps, since routing only makes the earliest
+  arrivals later and the tree stage balances the partitions' clock pins against the spine to
+  within one delay cell. Flat timing of the routed top must confirm both.
 
 A group gets one budget for every mode unless ``shift`` would move its ``func`` figure by more
 than 10 ps. On the first measurement (run own-04) no group differed by more than 3 ps. The

@@ -228,9 +228,10 @@ top-paths: top-grt
 
 # The partition's port budgets from the placed top: arrivals and required times at every copy's
 # pins, one mode and corner a session, reduced into the budget table with the run's name
-# (BUDGET_RUN) and its margin, whose reason the table gives.
+# (BUDGET_RUN) and its margins, whose reasons the table gives.
 TOP_BUDGETS = $(TOP_WORK)/budgets
 BUDGET_MARGIN ?= 50
+BUDGET_HOLD_MARGIN ?= 20
 top-budgets: top-place
 	@test -n "$(BUDGET_RUN)" || { echo "FAIL  top-budgets: name the run in BUDGET_RUN"; exit 1; }
 	for mode in func shift; do for corner in slow fast; do \
@@ -238,7 +239,7 @@ top-budgets: top-place
 	    BUDGET_CORNER=$$corner BUDGET_OUT=$(TOP_BUDGETS) \
 	    openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/measure_budgets.tcl || exit 1; \
 	done; done
-	tclsh scripts/budget_table.tcl measured $(TOP_BUDGETS) $(BUDGET_RUN) $(BUDGET_MARGIN)
+	tclsh scripts/budget_table.tcl measured $(TOP_BUDGETS) $(BUDGET_RUN) $(BUDGET_MARGIN) $(BUDGET_HOLD_MARGIN)
 
 # QT_QPA_PLATFORM lets the layout viewer draw without a display.
 top-picture: top-place

@@ -76,7 +76,7 @@ if {[llength $failures]} {
 }
 
 # TABLE
-set header {group direction mode max_ps min_ps margin_ps run}
+set header {group direction mode max_ps min_ps margin_ps hold_margin_ps run}
 set rows {}
 set lines {}
 set preamble {}
@@ -101,10 +101,11 @@ foreach line $table_lines {
     fail "$table line $number is not parsed: $line"
     continue
   }
-  lassign $fields group direction mode max min margin run
+  lassign $fields group direction mode max min margin hold_margin run
   if {![regexp {^[a-z_][a-z0-9_*]*$} $group] || $direction ni {input output} || $mode ni {all func shift} ||
       ![string is double -strict $max] || ![string is double -strict $min] ||
-      ![string is double -strict $margin] || $margin < 0 || ![regexp {^[A-Za-z0-9_.:-]+$} $run]} {
+      ![string is double -strict $margin] || $margin < 0 || ![string is double -strict $hold_margin] ||
+      $hold_margin < 0 || ![regexp {^[A-Za-z0-9_.:-]+$} $run]} {
     fail "$table line $number is not parsed: $line"
     continue
   }
@@ -114,7 +115,7 @@ foreach line $table_lines {
   }
   # Budgets in whole ps, rounded outward, so that a measured figure stays inside its budget.
   set high [expr {int(ceil($max + $margin - 1e-6))}]
-  set low [expr {int(floor($min - $margin + 1e-6))}]
+  set low [expr {int(floor($min - $hold_margin + 1e-6))}]
   if {$high < $low} {
     fail "$table line $number: group $group has a -max budget of $high ps under its -min of $low ps"
   }
@@ -192,15 +193,15 @@ if {[llength $failures]} {
 }
 
 # MEASURED FIGURES
-# measured FOLDER RUN MARGIN takes the pin tables that scripts/measure_budgets.tcl wrote for both
+# measured FOLDER RUN MARGIN HOLD_MARGIN takes the pin tables that scripts/measure_budgets.tcl wrote for both
 # modes at both corners, keeps the worst over the four copies for each group, and writes it into
-# the table with the run's name and the margin. A group gets one row for all modes unless shift
+# the table with the run's name and the margins. A group gets one row for all modes unless shift
 # would move its func figure by more than 10 ps, and a group with no path in func keeps its row.
 if {$action eq "measured"} {
-  lassign [lrange $argv 1 end] folder run margin
-  if {[llength $argv] != 4 || ![file isdirectory $folder] || ![regexp {^[A-Za-z0-9_.:-]+$} $run] ||
-      ![string is double -strict $margin] || $margin < 0} {
-    fail "measured needs a folder of pin tables, a run name and a margin in ps"
+  lassign [lrange $argv 1 end] folder run margin hold_margin
+  if {[llength $argv] != 5 || ![file isdirectory $folder] || ![regexp {^[A-Za-z0-9_.:-]+$} $run] ||
+      ![string is double -strict $margin] || $margin < 0 || ![string is double -strict $hold_margin] || $hold_margin < 0} {
+    fail "measured needs a folder of pin tables, a run name and the setup and hold margins in ps"
     stop
   }
   set copies {u_lg0 u_lg1 u_lg2 u_lg3}
@@ -333,10 +334,10 @@ if {$action eq "measured"} {
     set all_max [expr {max($func_max, $shift_max)}]
     set all_min [expr {min($func_min, $shift_min)}]
     if {$all_max - $func_max <= 10 && $func_min - $all_min <= 10} {
-      lappend table_rows [format "%s,%s,all,%.1f,%.1f,%s,%s" $group $direction $all_max $all_min $margin $run]
+      lappend table_rows [format "%s,%s,all,%.1f,%.1f,%s,%s,%s" $group $direction $all_max $all_min $margin $hold_margin $run]
     } else {
-      lappend table_rows [format "%s,%s,func,%.1f,%.1f,%s,%s" $group $direction $func_max $func_min $margin $run]
-      lappend table_rows [format "%s,%s,shift,%.1f,%.1f,%s,%s" $group $direction $shift_max $shift_min $margin $run]
+      lappend table_rows [format "%s,%s,func,%.1f,%.1f,%s,%s,%s" $group $direction $func_max $func_min $margin $hold_margin $run]
+      lappend table_rows [format "%s,%s,shift,%.1f,%.1f,%s,%s,%s" $group $direction $shift_max $shift_min $margin $hold_margin $run]
     }
   }
   close $report
