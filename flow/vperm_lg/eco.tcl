@@ -47,7 +47,31 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 eco_restore_fill $block $fillers $before $after "$::env(FLOW_VARIANT)_fill"
 
 # ROUTE
-eco_route $::env(DETAILED_ROUTE_ARGS) 1
+# The router stops on a pin that has lost its access point (DRT-1231), in run lg-14 the scan
+# enable of a flop that repair had not touched. That pin's net loses its wires and the route
+# starts again, at most twice.
+set tries 0
+while {[catch {tee -variable route_log [list eco_route $::env(DETAILED_ROUTE_ARGS) 1]} message]} {
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$pins eq "" || [incr tries] > 2} {
+    error "eco: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: instance of pin $pin not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      error "eco: pin $pin has no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: pin $pin has no access point, the wires of [$net getName] are removed for try [expr {$tries + 1}]"
+  }
+}
 
 # RESULTS
 eco_write_results $source
