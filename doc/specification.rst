@@ -1217,7 +1217,7 @@ and the spine is now derived from that area by the floorplan script, as the tabl
        buffers take about 80 um2), under the 12 um limit.
    * - Spine
      - 40 um
-     - 170.64 um on the frozen RTL
+     - 158.232 um on the RTL of a428f8b and the new outline (run top-18)
      - The top's own cells, their synthesized area times 1.213 for placement growth, at 42% of
        the spine's rows, plus the sensor's 28 x 24 um keep-out and a 0.54 um row halo on each
        side, rounded up to whole rows. The floorplan script derives it from each synthesis. At
@@ -1229,15 +1229,15 @@ and the spine is now derived from that area by the floorplan script, as the tabl
      - Keeps the vias of the outer rails inside the die.
    * - Die
      - 152 x 330 um
-     - 169.506 x 488.70 um on the frozen RTL
+     - 186.30 x 510.84 um (run top-18)
      - The slot and two strips wide, four slots, two channels, the spine and the margins
        tall.
 
 The outer partitions cross their inner neighbour on M7, vertically, straight above their own pin
 columns. The plan counted about 700 such signals for an outer partition, and the RTL has 1,039,
 which is every spine-facing pin but ``clk``, which comes through the channel, and the tied
-``lg_id``. A 132 um partition has 2,062 M7 tracks at 64 nm pitch and a 150 um one has 2,344, so the
-crossing takes 50% or 44% of them before the power straps. The M7 pitch is wider than the M5 pin
+``lg_id``. A 132 um partition has 2,062 M7 tracks at 64 nm pitch and a 167 um one has 2,607, so the
+crossing takes 50% or 40% of them before the power straps. The M7 pitch is wider than the M5 pin
 pitch, so the 102 wires of a granule column need about 6.5 um of M7 above a 4.9 um column and spread
 to its sides. The M7 straps of the top go only in the gaps between the pin columns, one ``VDD`` and
 ``VSS`` pair in each gap of at least 5.6 um, 2 um clear of the columns. With gaps of 4 to 5 um

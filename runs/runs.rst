@@ -409,6 +409,26 @@ Runs
      - not run
      - not run
      - 57 of 58 budget groups measured
+   * - lg-14
+     - ``vperm_lg``
+     - a0b0078 with the tree changes of bc90035, budgets set by hand
+     - detailed route; the ECO's route stopped on a pin without access
+     - -20.3 ps at global route (flow's mode, ``scan_en``), +0.02 ps in ``func``
+     - -0.11 ns at global route
+     - met at global route
+     - 0
+     - 11,086 after pass 0, 0 after iteration 7
+     - 5,585 um2 cells, 44.3% beside the banks at global route
+   * - top-18
+     - ``vperm``
+     - bc90035, tree views of lg-14
+     - global route
+     - -93.5 ps at global route (-69.1 ps after the tree)
+     - -6.02 ns
+     - -14.1 ps at global route, met after the tree (5,647 hold buffers)
+     - 0
+     - not run
+     - die 186.30 x 510.84 um, 72,263 cells at synthesis
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
@@ -421,7 +441,7 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
 markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
 ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
-route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
+route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
