@@ -37,7 +37,11 @@ if {$mode eq "shift"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without the driver (env LG_VIEWS, as in the partition), because
+# write_timing_model would count it into every arc.
+if {![info exists ::env(LG_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # WEST EDGE
