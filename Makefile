@@ -10,6 +10,7 @@ all: ci
 include flow/vperm_lg.mk
 include flow/vperm.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # FUNCTION
 proofs:
