@@ -110,7 +110,7 @@ handoff-sensor:
 	@mkdir -p $(HANDOFF_OUT)/vperm_ts
 	@cp views/vperm_ts.lef views/vperm_ts_ss.lib views/vperm_ts_tt.lib views/vperm_ts_ff.lib views/vperm_ts_model.sv \
 	  $(HANDOFF_OUT)/vperm_ts/
-	@awk 'previous != "" && /^~+$$/ { if (inside) exit; inside = (previous == "Sensor") } \
+	@awk 'previous != "" && /^[-~=^]+$$/ { if (inside) exit; inside = (previous == "Sensor") } \
 	  inside { print previous } { previous = $$0 }' doc/specification.rst > $(HANDOFF_OUT)/vperm_ts/figures.rst
 	@grep -q "VDDA_TS" $(HANDOFF_OUT)/vperm_ts/figures.rst || \
 	  { echo "FAIL  handoff vperm_ts: no section Sensor in doc/specification.rst" >&2; exit 1; }

@@ -89,11 +89,12 @@ if {[llength $missing_lef]} {
 puts "$level $corner: [llength $lef_pins] signal pins in LEF and Liberty"
 
 # CONSTRAINTS
-# The block's func SDC at its ports: reference pins and commands on inner pins or cells name
-# objects that the abstract does not have.
+# The block's func SDC at its ports, one command a line: reference pins and commands on inner
+# pins or cells name objects that the abstract does not have.
 set channel [open $dir/${level}_func.sdc]
 set constraints [read $channel]
 close $channel
+regsub -all {\\\n\s*} $constraints { } constraints
 set boundary $work/${level}_boundary.sdc
 set channel [open $boundary w]
 foreach line [split $constraints \n] {

@@ -40,11 +40,10 @@ if {[llength $bare]} {
 }
 
 # CONSTRAINTS AND PARASITICS
-# The kit has one extraction model, so the one SPEF serves every corner.
+# The kit has one extraction model, so the one SPEF serves every corner and is read once for all
+# of them. Read once per corner, the top's SPEF left no setup path of clk.
 read_sdc $dir/${level}_$mode.sdc
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $dir/$level.spef
-}
+read_spef $dir/$level.spef
 
 # A driver without extracted wires passes only where nothing loads it (the tree builder's dummy
 # loads, unused inputs).
@@ -76,13 +75,18 @@ if {[llength $loaded]} {
 puts "$level $mode: $unannotated unannotated drivers, none loaded"
 
 # PATHS
+# Every clock has setup and hold paths at every corner.
 foreach corner {slow typical fast} {
-  foreach {delay check} {max setup min hold} {
-    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-    if {![llength $paths]} {
-      fail "no $check path at $corner"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach {delay check} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -path_group $name -group_path_count 1]
+      if {![llength $paths]} {
+        fail "no $check path of $name at $corner"
+      }
+      puts [format "%s %s %s: worst %s slack of %s %.1f ps" $level $mode $corner $check $name \
+        [sta::time_sta_ui [[lindex $paths 0] slack]]]
     }
-    puts [format "%s %s %s: worst %s slack %.1f ps" $level $mode $corner $check [sta::time_sta_ui [[lindex $paths 0] slack]]]
   }
 }
 report_checks -path_delay min_max -corner slow -format end
