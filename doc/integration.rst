@@ -51,9 +51,65 @@ The banks are the kit's ``fakeregfile_128x64``, which has only a typical Liberty
 timing figure that goes through a bank is therefore an estimate, and the bank instances carry a
 10% derate. The sensor's views are written from its stated figures, not from its layout.
 
-None of the block's views has been built for delivery yet. The partition's flow reaches
-placement and writes a provisional abstract from it, and the top's flow reaches placement. No
-GDS, SPEF or signed-off view exists.
+No signed-off view exists yet. ``make handoff`` builds the views below from the final databases
+of both levels.
+
+Hand-off views
+--------------
+
+``make handoff`` takes the final databases that ``make signoff`` builds, the ECO results of the
+partition and of the top, and writes the views into ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``vperm_lg``, ``vperm``
+     - ``NAME.gds``, ``NAME.lef``, ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``,
+       ``NAME.v``, ``NAME_physical.v``, ``NAME.spef``, ``NAME_func.sdc``, ``NAME_shift.sdc``
+       and ``notes.txt``, which names the database and the commit
+   * - ``vperm_ts``
+     - The sensor's LEF, its Liberty at SS, TT and FF, its behavioural model, and
+       ``figures.rst``, the specification's section Sensor, from which they are written
+   * - ``budgets``
+     - The partition's budget table
+   * - ``reports``
+     - Flat timing, the sign-off verdicts and IR reports of both levels, and the logs of our own
+       sign-off scripts, as ``make signoff`` left them in ``build/signoff``
+
+The top's GDS has the partition's GDS merged, and the banks and the sensor stay empty cells.
+
+Each Liberty view is written in a session that loads only its own corner, because with several
+corners loaded the fast view takes the slow corner's delays. The views are written without input
+drivers and in the flow's own mode, with the ``func`` clocks and ``scan_en`` not held, so the scan
+ports have arcs too. They list ``VDD`` and ``VSS`` as pins without arcs. Any arc that passes
+through a bank rests on the bank's typical-only model and is an estimate, and ``notes.txt`` says
+so. The partition's LEF and Liberty are the flow's routed views (``build/vperm_lg/views``) when
+their netlist, SPEF and GDS are those of the final database, and are written again otherwise.
+
+``NAME.v`` leaves out fill, taps, decaps and supplies, like the flow's final netlist, and
+``NAME_physical.v`` keeps every cell with its ``VDD`` and ``VSS`` connections. The SDC of each mode
+is the committed one resolved on the routed layout, so its port delays name the register nearest
+the mean clock arrival. The kit's extraction rules hold one process corner, and OpenRCX refuses a
+second one, so a single SPEF, the flow's extraction, serves the slow, typical and fast corners.
+
+Every view is read back in a fresh run of its reader, and a view that is missing or can't be read
+fails the target:
+
+- OpenSTA links each netlist, the top with the partition's and the sensor's hand-off Liberty, reads
+  its SDC of each mode and the SPEF, and finds setup and hold paths of every clock at every corner.
+- OpenROAD reads the LEF and each Liberty view around one instance of the block, checks that
+  their pins agree, and times it against the ``func`` SDC at its ports. It also links the
+  physical netlist against the LEFs.
+- KLayout opens the GDS and checks its cells: four ``vperm_lg`` and one ``vperm_ts`` in ``vperm``,
+  and four banks in ``vperm_lg``.
+
+``make handoff-broken`` breaks one view at a time in a copy (a missing file, a truncated Liberty,
+LEF, netlist, SPEF or SDC, a physical netlist without its physical cells, and a GDS without the
+partition or the banks) and shows that each reader fails on it. ``HANDOFF_LG_RESULTS``,
+``HANDOFF_TOP_RESULTS``, ``HANDOFF_SIGNOFF`` and ``HANDOFF_OUT`` point the target at other databases,
+reports or output folders.
 
 Clocks and resets
 -----------------

@@ -191,6 +191,11 @@ then counts.
 The top's floorplan check (`make top-check`, in CI) also holds every bump source point of the
 generated `signoff/vperm.bumps.toml` to a wire of its rail.
 
+`make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at three corners,
+netlists, SPEF and SDC by mode) from the final databases of `make signoff`, with the sensor's
+views, the budget table and the sign-off reports, into `build/handoff`, and reads each one back
+(integration notes, section Hand-off views).
+
 ## Required tools
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as signed off.
