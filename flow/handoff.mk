@@ -1,6 +1,4 @@
 # HAND-OFF VIEWS
-# The views for chip integration, written from the final databases of make signoff into
-# build/handoff, and each read back in a fresh session of its reader (flow/handoff/check.sh).
 # The databases, the partition's routed views and the sign-off reports may be pointed elsewhere.
 
 HANDOFF_OUT ?= $(CURDIR)/build/handoff

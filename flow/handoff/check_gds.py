@@ -17,7 +17,7 @@ layout = klayout.db.Layout()
 layout.read(path)
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [level]:
-    failures.append(f"top cells {tops}, expected {level} alone")
+    failures.append(f"{len(tops)} top cells, first {tops[:5]}, expected {level} alone")
 
 for name, children in expected.items():
     cell = layout.cell(name)
