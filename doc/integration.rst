@@ -111,6 +111,12 @@ partition or the banks) and shows that each reader fails on it. ``HANDOFF_LG_RES
 ``HANDOFF_TOP_RESULTS``, ``HANDOFF_SIGNOFF`` and ``HANDOFF_OUT`` point the target at other databases,
 reports or output folders.
 
+So far the partition's views have been built and read back from its ECO database, with the
+flow's routed views taken over, and ``make handoff-broken`` has failed every reader on them. The
+top's views have not been built from a routed top, and the reports have not been copied from a
+finished ``make signoff``. Without the top's final database or a report the target fails and
+names the missing file.
+
 Clocks and resets
 -----------------
 
