@@ -5,9 +5,8 @@ Cambrils-VPERM is the lane-crossing permute unit of a vector core, one per core 
 chip. It is a hard block in ASAP7, timed for 1.0 GHz at SS (0.63 V, 100 C). Inside it four
 hardened lane-group partitions stand in a column around a flat spine, which holds the thermal and
 droop sensor. The block routes on M1 to M7, and M8 and M9 carry its power. The plan gave it about
-152 x 330 um. The floorplan scripts now make it 169.5 x 374.2 um from the partition's first
-synthesis, and it will grow again with the spine, as the specification explains in its sections
-Floorplan and Open points.
+152 x 330 um. The floorplan scripts make it 186.30 x 510.84 um at the partition's outline of
+166.86 x 83.97 um (specification, section Floorplan; run top-18).
 
 These notes cover what the chip team needs to place and connect the block. The ports and their
 behaviour are specified in the interface document.

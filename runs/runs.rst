@@ -463,4 +463,6 @@ four partitions at their own run's 45.03 mW; the other ``vperm`` rows are still 
 --record``), after its full run had failed record on setup slack alone. The ``cell_area_um2``,
 ``setup_slack_ns``, ``hold_slack_ns``, ``power_mw`` and ``wire_length_um`` rows were written again
 from the routed ECO of run top-16 (``--only placement,slack,power,routing --record``), after its
-full run had failed record on cell area alone (the ECO's hold buffers); run top-17's full run passes record against them.
+full run had failed record on cell area alone (the ECO's hold buffers); run top-17's full run passes record against them. The ``vperm_lg`` rows for die, core and cell area, wire length, period and slack were written
+again from the routed ECO of run lg-15 (``--only placement,slack,routing --record``), after its
+full run had failed record on the figures that the new outline changed.

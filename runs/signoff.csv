@@ -24,15 +24,15 @@ vperm_lg,bench_gather_epc,16
 vperm_lg,bench_gather_transpose_epc,8.54
 vperm_lg,bench_slide_bpc,1024
 vperm_lg,bench_slide_latency,9
-vperm_lg,cell_area_um2,5699.16
-vperm_lg,core_area_um2,11062.2
-vperm_lg,die_area_um2,11304.5
+vperm_lg,cell_area_um2,5509.64
+vperm_lg,core_area_um2,13741.5
+vperm_lg,die_area_um2,14011.2
 vperm_lg,excepted_endpoints,0
 vperm_lg,exceptions,2
-vperm_lg,hold_slack_ns,0.008517
+vperm_lg,hold_slack_ns,0.00955
 vperm_lg,period_ns,1
 vperm_lg,power_mw,44.6617
-vperm_lg,setup_slack_ns,-0.11647
+vperm_lg,setup_slack_ns,-0.030115
 vperm_lg,synth_cells,30583
 vperm_lg,timed_endpoints,29780
-vperm_lg,wire_length_um,347226
+vperm_lg,wire_length_um,320197
