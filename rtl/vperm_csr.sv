@@ -2,6 +2,7 @@
 module vperm_csr (
   input  logic        clk,
   input  logic        rst_n,            // synchronized
+  input  logic        rp_rst_n,         // rp_rst_n port, synchronized to clk
   input  logic        csr_req,          // from rp_clk
   input  logic        csr_we,           // held while csr_req is high
   input  logic [1:0]  csr_addr,         // held while csr_req is high
@@ -46,7 +47,9 @@ module vperm_csr (
     .q   (req_sync)
   );
 
-  assign take = req_sync && !taken && !csr_ack;
+  // No request is taken while the rp_clk side is in reset, since its request and held fields
+  // are not reset until its synchronizer has seen the reset.
+  assign take = req_sync && rp_rst_n && !taken && !csr_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

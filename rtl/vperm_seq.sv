@@ -762,10 +762,29 @@ module vperm_seq
   end
 
   assign drain_due = late_q & first_q & cur_drains;
+
+  // Writes that the offered slot itself leaves behind: the owed write that the last source
+  // slot sets, and the drain slot in front of a next micro-op that drains while a late write
+  // is still held.
+  logic owes_soon;
+  logic drain_soon;
+
+  assign owes_soon = sq_in_valid & (phase_q == P_SRC) & last_src_q
+                   & (((cur_kind == K_SDN) & cur_owes)
+                      | ((cur_kind == K_SUP) & cur_owes & ~cur_tail_flush)
+                      | ((cur_kind == K_COMP) & sel_over[sel_pick_q]));
+  assign drain_soon = (late_q | o_late_fused) & nx_drains & (rem_q <= 6'd1);
   assign slots_ahead = (phase_q == P_WAITG) ? 7'd127
                      : (cur_kind == K_RED)
                        ? {1'b0, red_ahead} + 7'(owed_q) + 7'(drain_due) + {1'b0, nx_lead}
-                       : {1'b0, rem_q} + 7'(owed_q) + 7'(drain_due) + {1'b0, nx_lead};
+                       : {1'b0, rem_q} + 7'(owed_q | owes_soon) + 7'(drain_due | drain_soon)
+                         + {1'b0, nx_lead};
+
+  // The count takes the offered slot as going in this cycle. While it waits for its operand
+  // beat, the next micro-op's beats would queue behind that beat and every slot after it.
+  logic op_waits;
+
+  assign op_waits = sq_in_valid & sq_in_pop_op & ~opq_present;
 
   always_comb begin
     near_end = 1'b0;
@@ -775,7 +794,7 @@ module vperm_seq
       case (cur_kind)
         K_GATH: near_end = (phase_q == P_GATH) & (left_q <= 6'd2);
         K_NOP: near_end = 1'b1;
-        default: near_end = slots_ahead <= ((nx_kind == K_COMP) ? 7'd3 : 7'd2);
+        default: near_end = ~op_waits & (slots_ahead <= ((nx_kind == K_COMP) ? 7'd3 : 7'd2));
       endcase
     end
   end

@@ -115,6 +115,15 @@ module vperm_spine
     .rst_out_n (rp_rst_s_n)
   );
 
+  // The rp_clk reset as the clk side sees it, which holds off the register port's requests
+  logic rp_rst_clk_n;
+
+  vperm_rst_sync u_rst_rp_clk (
+    .clk       (clk),
+    .rst_in_n  (rp_rst_n),
+    .rst_out_n (rp_rst_clk_n)
+  );
+
   assign lg_rst_n = rst_s_n;
 
   // SEQUENCER
@@ -535,6 +544,7 @@ module vperm_spine
   vperm_csr u_csr (
     .clk           (clk),
     .rst_n         (rst_s_n),
+    .rp_rst_n      (rp_rst_clk_n),
     .csr_req       (csr_req),
     .csr_we        (csr_we),
     .csr_addr      (csr_addr),
