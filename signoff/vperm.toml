@@ -80,7 +80,7 @@ reason = "The sensor's droop alarm goes to the block pin without a register, for
 scheme = "reset"
 from = ["rst_n", "rp_rst_n"]
 modes = ["func"]
-reason = "Outside pins, each synchronized by two flops in its own domain at the west end of the spine."
+reason = "Outside pins, each synchronized by two flops in its own domain at the west end of the spine; rp_rst_n also by two flops on clk, which hold off the register port's requests while rp_clk is in reset."
 
 [[crossing]]
 scheme = "synchroniser"
