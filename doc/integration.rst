@@ -122,6 +122,8 @@ Clocks and resets
 ``clk`` enters at the west edge, at the west end of the spine, and ``rp_clk`` enters beside it.
 The block builds its own trees from there, so the chip delivers each clock to its pin and nothing
 more. ``rp_clk`` is asynchronous to ``clk``, and the block synchronizes every crossing itself.
+The register crossing needs ``rp_clk`` slower than half the ``clk`` frequency in ``func``, which
+the rated 250 MHz meets by a factor of 2.
 If the chip divides ``rp_clk`` from another clock, the divided clock itself, and not its source,
 goes to the ``rp_clk`` pin.
 

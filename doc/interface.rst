@@ -33,7 +33,8 @@ Clocks, resets and test
    * - ``rp_clk``
      - in
      - 1
-     - 250 MHz register-port clock, asynchronous to ``clk``.
+     - 250 MHz register-port clock, asynchronous to ``clk``. It must be slower than half the
+       ``clk`` frequency, which the crossing to the ``clk`` registers needs.
    * - ``rp_rst_n``
      - in
      - 1

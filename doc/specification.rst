@@ -1325,12 +1325,19 @@ qualified data without synchronizers.
      - ``vperm_rst_sync``
      - Reset synchronizer.
 
-The ``clk`` side captures the held fields on the third ``clk`` edge after the request rises at
-the earliest, which leaves them at least two ``clk`` periods and one ``rp_clk`` period. The
-constraints bound every path between the two clocks to 1.0 ns without clock latency and check
-no hold on them. The crossing relies on the minimum reset length of four cycles and on ``clk`` being
-faster than about 0.8 times ``rp_clk``, which holds in ``func`` by a factor of 4. The crossing is
-not used in ``shift``.
+The held fields are loaded at least one ``rp_clk`` period before ``csr_req`` rises. The ``clk``
+side captures them on the third ``clk`` edge after ``csr_req`` rises, or on the fourth when its
+synchronizer resolves late, so they settle for at least two ``clk`` periods and one ``rp_clk``
+period. The constraints bound every path between the two clocks to 1.0 ns without clock
+latency and check no hold on them.
+
+The fields must also stay held until that capture. An ``rp_clk`` reset can act on the first
+``rp_clk`` edge after ``csr_req`` rises, while the master, reset with the port, drives other
+values. The port then returns to idle, and its held fields load the bus again on the next edge,
+two ``rp_clk`` edges after ``csr_req`` rose. Four ``clk`` periods must therefore be shorter than
+two ``rp_clk`` periods, so the crossing needs ``rp_clk`` slower than half the ``clk`` frequency.
+The rated pair, 1.0 GHz and 250 MHz, meets this by a factor of 2. The crossing also relies on
+the minimum reset length of four cycles. It is not used in ``shift``.
 
 .. list-table::
    :header-rows: 1
