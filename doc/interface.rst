@@ -504,8 +504,9 @@ Where requests meet
        of a write returns the written value or 0.
    * - ``clk`` register
      - ``rp_rst_n`` asserted while an access is pending.
-     - The access is lost. A write may or may not have been performed, and it is not
-       acknowledged.
+     - A master that drops ``rp_req`` at the reset loses the access. A write may or may not have
+       been performed, and it is not acknowledged. A master that still holds ``rp_req`` after
+       the reset has the access performed then and acknowledged once.
    * - Register port
      - A request raised while the ``rp_clk`` domain is in reset or in the three ``rp_clk``
        cycles after.
@@ -517,26 +518,29 @@ Resets
 
 Each domain can be reset while the other runs. A reset takes effect two cycles of its own clock
 after the port falls, because it passes a two-flop synchronizer, and it ends two cycles after
-the port rises.
+the port rises. Cycle counts start at the first clock edge after the port changes.
 
 - From the third ``clk`` cycle after ``rst_n`` falls until three ``clk`` cycles after it rises,
   ``op_ready``, ``ix_ready``, ``uop_ready``, ``res_valid`` and ``red_valid`` are low. A transfer
   taken in the first cycles after ``rst_n`` falls is dropped with the other work in flight.
-  Micro-ops and beats in flight are dropped and give no result and no ``res_last``. Bank
-  contents are kept, but they are undefined for a gather until the next ``LOAD``. The ``clk``
-  registers return to 0.
+  Micro-ops and beats in flight are dropped and give no result and no ``res_last``. After a
+  ``clk`` reset a bank row is undefined for a gather until a ``LOAD`` has written it again. The
+  ``clk`` registers return to 0.
 - A register-port access to a ``clk`` register during a ``clk`` reset is held, not
   acknowledged, and performed once the ``clk`` side is out of reset. The master sees a longer
   wait. The ``rp_clk`` registers keep working.
 - From the third ``rp_clk`` cycle after ``rp_rst_n`` falls until three ``rp_clk`` cycles after it
-  rises, ``rp_ack`` is low. An access pending at that reset is lost. A write to a ``clk`` register
-  may or may not have been performed, and it is not acknowledged. The ``clk`` side keeps running,
-  and the crossing returns to idle. The ``rp_clk`` registers return to their reset values.
+  rises, ``rp_ack`` is low. An access that the master drops at that reset is lost. A write to a
+  ``clk`` register may or may not have been performed, and it is not acknowledged. A master that
+  still holds ``rp_req`` after the reset has the access performed then and acknowledged once.
+  The ``clk`` side keeps running, and the crossing returns to idle. The ``rp_clk`` registers
+  return to their reset values.
 
-At power-up both resets must be held low for at least three cycles of their clocks. A reset
-held low from power-up counts as falling at the first clock edge, so the outputs above are
-defined from the third edge, and no output is defined before it. While its valid is low, a data
-output (``res_*`` other than ``res_valid``, and ``red_data``) carries no defined value.
+At power-up both resets must be held low for at least four cycles of their clocks, as at any
+other time. A reset held low from power-up counts as falling just before the first clock edge,
+so the outputs above are defined from the third edge, and no output is defined before it. While
+its valid is low, a data output (``res_*`` other than ``res_valid``, and ``red_data``) carries
+no defined value.
 
 The first transfer offered after a reset ends is taken as soon as ready rises, and it is
 performed like any other.

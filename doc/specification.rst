@@ -1422,16 +1422,18 @@ interface document, section Resets.
   ``clk``-side registers return to their reset values. Micro-ops and beats in flight are dropped
   and give no result. ``op_ready``, ``ix_ready`` and ``uop_ready`` stay low while the reset is
   asserted and for three ``clk`` cycles after ``rst_n`` rises, and ``res_valid`` and
-  ``red_valid`` stay low. The banks keep their contents, but a gather must follow a new
-  ``LOAD``. A register-port access to a ``clk`` register waits until the ``clk`` side is out of
-  reset, and the ``rp_clk`` registers keep working.
+  ``red_valid`` stay low. The banks are not reset, but a ``LOAD`` in flight can leave its rows
+  part-written, so a bank row is undefined for a gather until a ``LOAD`` has written it again.
+  A register-port access to a ``clk`` register waits until the ``clk`` side is out of reset, and
+  the ``rp_clk`` registers keep working.
 
 ``rp_rst_n`` alone
   The register port, its crossing and the sensor interface return to idle, and ``TS_CTRL``
   returns to 0, which disables the sensor. ``rp_ack`` stays low while the reset is asserted and
-  for three ``rp_clk`` cycles after it rises. An access pending at the reset is lost, and a
-  write to a ``clk`` register may or may not have been performed. The ``clk`` side keeps
-  running.
+  for three ``rp_clk`` cycles after it rises. An access that the master drops at the reset is
+  lost, and a write to a ``clk`` register may or may not have been performed. An access that
+  the master still holds after the reset is performed then and acknowledged once. The ``clk``
+  side keeps running.
 
 The ``clk`` reset reaches each partition as ``rst_n`` on its spine-facing edge, already
 synchronized in the spine.
