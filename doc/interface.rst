@@ -181,9 +181,10 @@ then lowers ``rp_req`` for at least one cycle before the next request. ``rp_ack`
 ``rp_rdata`` are driven by flops. ``rp_rdata`` is zero in every cycle but the acknowledge of a
 read, and a write's acknowledge carries zero.
 
-An ``rp_clk`` register acknowledges on the second ``rp_clk`` edge after it sees the request. A
-``clk`` register takes 6 to 8 ``rp_clk`` cycles, because the request and the acknowledge each
-pass a synchronizer. The master must not rely on either figure.
+Counted from the ``rp_clk`` edge after which ``rp_req`` rises to the edge at which the master
+samples ``rp_ack``, an ``rp_clk`` register takes 3 cycles and a ``clk`` register 6 to 8 at the
+rated clocks. A ``clk`` register takes longer because the request and the acknowledge each pass
+a synchronizer. The master must not rely on either figure.
 
 Micro-op format
 ---------------
@@ -227,6 +228,8 @@ Micro-op format
    * - 63:48
      - reserved
      - Must be zero, ignored.
+
+Fields that an opcode does not use are ignored, ``masked`` and ``vl`` of a ``LOAD`` among them.
 
 EPB (elements per beat) is 32 for 32-bit and 16 for 64-bit elements. VLMAX is ``LMUL * 128``
 for 32-bit and ``LMUL * 64`` for 64-bit elements. Element ``e`` of a group lies in beat
@@ -351,8 +354,9 @@ ends with one empty write, with ``res_beat`` 0, all ``res_we`` low, ``res_data``
 last result beat is only partly filled, carries ``res_last`` on that beat and has no empty write.
 
 A slide or compress result beat leaves at most 9 cycles after the last beat that it needs was
-taken, counting the operand beat and, where the micro-op uses the mask, the mask beat of the
-same data beat, whichever is later. The empty closing write of a compress needs its last source
+taken, counting the operand beat and, where the micro-op uses the mask, its mask beat, whichever
+is later. A slide uses the mask beat of the result beat, and a compress the mask beat of the
+same number as its operand beat. The empty closing write of a compress needs its last source
 beat and its mask beat, and the same bound holds for it. Beats that need no source beat, such as
 the zero beats of a slide-down beyond VLMAX, have no such bound.
 
@@ -400,13 +404,15 @@ Registers
      - ``REPLAY_COUNT``
      - ``clk``
      - RW
-     - Gather elements replayed after losing a switch, wraps. A write sets it.
+     - Gather elements replayed after losing a switch, wraps. A write sets it. Every loss
+       counts, so an element that loses twice counts twice.
    * - 0x12
      - ``STATUS``
      - ``clk``
      - RO
-     - Bit 0 busy (a micro-op is in progress), bit 1 a gather is in flight. Sampled in the
-       ``clk`` cycle that performs the read.
+     - Bit 0 busy: a micro-op has been taken and has not completed. Bit 1: a gather may read
+       the banks (after the last write of every earlier ``LOAD``) and has not retired its last
+       beat. Both are sampled in the ``clk`` cycle that performs the read.
    * - others
      - reserved
      - ``rp_clk``
@@ -449,10 +455,13 @@ micro-op before its beats.
      - The unit finishes the micro-ops it holds and then idles.
    * - ``op``
      - The next beat belongs to a micro-op that the unit has not started. An operation that uses the
-       mask waits for the mask beat of the same number. Any micro-op after a gather, a ``LOAD``
-       included, waits for the gather to retire. A slide or compress waits for its result slots, so
-       that its results still leave within 9 cycles. A reduction takes one beat every other cycle
-       when the partitions have fewer than eight fold ALUs. Reset and the three cycles after.
+       mask waits for the mask beat of its operand beat. A slide uses the mask beat of the result
+       beat that the operand beat completes, once a slide-up has discarded the mask beats below
+       ``offset / EPB``. A compress or reduction uses the mask beat of the same number as its
+       operand beat. Any micro-op after a gather, a ``LOAD`` included, waits for the gather to
+       retire. A slide or compress waits for its result slots, so that its results still leave
+       within 9 cycles. A reduction takes one beat every other cycle when the partitions have
+       fewer than eight fold ALUs. Reset and the three cycles after.
      - The micro-op waits. Results already owed keep leaving, and the latency bound counts from
        the transfer.
    * - ``ix``
