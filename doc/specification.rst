@@ -171,10 +171,10 @@ back-to-back slide-downs and compresses keep one operand beat a cycle.
 
 This matters after a far slide-down. Take a 32-bit slide-down of LMUL 8, ``vl`` 1,024, by 512
 elements. The sender sends only source beats 16 to 31, taken in cycles 0 to 15. Result beats 0
-to 15 leave in cycles 6 to 21, and zero beats 16 to 31 leave in cycles 22 to 37. A slide-up by
-one that follows has its first source beat taken no earlier than cycle 29, so its first result
-still leaves within 9 cycles of that beat. Without the booking the beat would be taken in cycle
-16 and its result would leave 22 cycles later.
+to 15 leave in cycles 7 to 22, and zero beats 16 to 31 leave in cycles 23 to 38. A slide-up by
+one that follows has its first source beat taken in cycle 32 at the earliest, and its first
+result leaves in cycle 39, 7 cycles later. Without the booking the beat would be taken in cycle
+16 and its result would leave 23 cycles later.
 
 The last write of a micro-op, the owed write, can also leave with the first slot of a slide that
 writes nothing after its last source beat, although that slot writes a beat of its own. The slot's
@@ -393,10 +393,11 @@ in cycle ``t`` goes at the earliest in cycle ``c = t + 1`` and reaches the ports
 Inner and outer partitions keep the same depth. Every crossing starts and ends at a register,
 and only the crossing into the spine has logic on its far side (stage 3 and the compares). The
 crossing register ahead of stage 6 is the first of the two spare cycles that the plan keeps for
-crossing registers. The east-edge controls of a slot (``sq_out_*``) leave spine flops and pass
-two registers in the partition, so they meet their beat at the stage-8 register. Between those
-two registers the partition decodes the source of every result granule, so the result registers
-take a single AND-OR of registers.
+crossing registers. The east-edge controls of a slot (``sq_out_*``) leave spine flops in the
+cycle in which their beat is on ``xi_`` and pass two registers in the partition, so they meet
+their beat at the stage-8 register. ``sq_out_stage`` leaves the spine a cycle later and passes
+only the second register. Between those two registers the partition decodes the source of every
+result granule, so the result registers take a single AND-OR of registers.
 
 Stages 0 to 2 do not depend on a late control. For rotations they are straight, so the rotated
 destination tag is formed at the ``xo_`` register. For a compress, each queue entry keeps its
@@ -948,7 +949,8 @@ eight fields of 32 bits, local granule ``k`` in bits ``[32k +: 32]``.
      - in
      - 32
      - spine
-     - East-edge slot, registered in the partition and acted on one cycle later.
+     - East-edge slot. It comes in the cycle in which its beat is on ``xi_`` and passes two
+       registers. ``sq_out_stage`` comes a cycle later and passes one.
    * - ``sq_gnt_*``
      - in
      - 89
@@ -1037,8 +1039,9 @@ For a compress slot the mask head must also have been present in the cycle befor
        (compress).
    * - ``sq_out_we``
      - 8
-     - Granule enables of the write, also the active lanes of a reduction beat. The spine
-       drives 32 bits, and partition ``p`` takes bits ``8p + 7`` to ``8p``.
+     - Granule enables of the write, also the active lanes of a reduction beat. A fold step
+       enables every lane. The spine drives 32 bits, and partition ``p`` takes bits ``8p + 7``
+       to ``8p``.
    * - ``sq_out_ret``, ``sq_out_entry``
      - 1, 4
      - Gather retire. The result is this staging entry, with zero in granules never written.
