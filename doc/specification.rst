@@ -171,10 +171,10 @@ back-to-back slide-downs and compresses keep one operand beat a cycle.
 
 This matters after a far slide-down. Take a 32-bit slide-down of LMUL 8, ``vl`` 1,024, by 512
 elements. The sender sends only source beats 16 to 31, taken in cycles 0 to 15. Result beats 0
-to 15 leave in cycles 6 to 21, and zero beats 16 to 31 leave in cycles 22 to 37. A slide-up by
-one that follows has its first source beat taken no earlier than cycle 29, so its first result
-still leaves within 9 cycles of that beat. Without the booking the beat would be taken in cycle
-16 and its result would leave 22 cycles later.
+to 15 leave in cycles 7 to 22, and zero beats 16 to 31 leave in cycles 23 to 38. A slide-up by
+one that follows has its first source beat taken in cycle 32 at the earliest, and its first
+result leaves in cycle 39, 7 cycles later. Without the booking the beat would be taken in cycle
+16 and its result would leave 23 cycles later.
 
 The last write of a micro-op, the owed write, can also leave with the first slot of a slide that
 writes nothing after its last source beat, although that slot writes a beat of its own. The slot's
@@ -393,10 +393,11 @@ in cycle ``t`` goes at the earliest in cycle ``c = t + 1`` and reaches the ports
 Inner and outer partitions keep the same depth. Every crossing starts and ends at a register,
 and only the crossing into the spine has logic on its far side (stage 3 and the compares). The
 crossing register ahead of stage 6 is the first of the two spare cycles that the plan keeps for
-crossing registers. The east-edge controls of a slot (``sq_out_*``) leave spine flops and pass
-two registers in the partition, so they meet their beat at the stage-8 register. Between those
-two registers the partition decodes the source of every result granule, so the result registers
-take a single AND-OR of registers.
+crossing registers. The east-edge controls of a slot (``sq_out_*``) leave spine flops in the
+cycle in which their beat is on ``xi_`` and pass two registers in the partition, so they meet
+their beat at the stage-8 register. ``sq_out_stage`` leaves the spine a cycle later and passes
+only the second register. Between those two registers the partition decodes the source of every
+result granule, so the result registers take a single AND-OR of registers.
 
 Stages 0 to 2 do not depend on a late control. For rotations they are straight, so the rotated
 destination tag is formed at the ``xo_`` register. For a compress, each queue entry keeps its
@@ -948,7 +949,8 @@ eight fields of 32 bits, local granule ``k`` in bits ``[32k +: 32]``.
      - in
      - 32
      - spine
-     - East-edge slot, registered in the partition and acted on one cycle later.
+     - East-edge slot. It comes in the cycle in which its beat is on ``xi_`` and passes two
+       registers. ``sq_out_stage`` comes a cycle later and passes one.
    * - ``sq_gnt_*``
      - in
      - 89
@@ -1037,8 +1039,9 @@ For a compress slot the mask head must also have been present in the cycle befor
        (compress).
    * - ``sq_out_we``
      - 8
-     - Granule enables of the write, also the active lanes of a reduction beat. The spine
-       drives 32 bits, and partition ``p`` takes bits ``8p + 7`` to ``8p``.
+     - Granule enables of the write, also the active lanes of a reduction beat. A fold step
+       enables every lane. The spine drives 32 bits, and partition ``p`` takes bits ``8p + 7``
+       to ``8p``.
    * - ``sq_out_ret``, ``sq_out_entry``
      - 1, 4
      - Gather retire. The result is this staging entry, with zero in granules never written.
@@ -1325,12 +1328,19 @@ qualified data without synchronizers.
      - ``vperm_rst_sync``
      - Reset synchronizer.
 
-The ``clk`` side captures the held fields on the third ``clk`` edge after the request rises at
-the earliest, which leaves them at least two ``clk`` periods and one ``rp_clk`` period. The
-constraints bound every path between the two clocks to 1.0 ns without clock latency and check
-no hold on them. The crossing relies on the minimum reset length of four cycles and on ``clk`` being
-faster than about 0.8 times ``rp_clk``, which holds in ``func`` by a factor of 4. The crossing is
-not used in ``shift``.
+The held fields are loaded at least one ``rp_clk`` period before ``csr_req`` rises. The ``clk``
+side captures them on the third ``clk`` edge after ``csr_req`` rises, or on the fourth when its
+synchronizer resolves late, so they settle for at least two ``clk`` periods and one ``rp_clk``
+period. The constraints bound every path between the two clocks to 1.0 ns without clock
+latency and check no hold on them.
+
+The fields must also stay held until that capture. An ``rp_clk`` reset can act on the first
+``rp_clk`` edge after ``csr_req`` rises, while the master, reset with the port, drives other
+values. The port then returns to idle, and its held fields load the bus again on the next edge,
+two ``rp_clk`` edges after ``csr_req`` rose. Four ``clk`` periods must therefore be shorter than
+two ``rp_clk`` periods, so the crossing needs ``rp_clk`` slower than half the ``clk`` frequency.
+The rated pair, 1.0 GHz and 250 MHz, meets this by a factor of 2. The crossing also relies on
+the minimum reset length of four cycles. It is not used in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -1415,16 +1425,18 @@ interface document, section Resets.
   ``clk``-side registers return to their reset values. Micro-ops and beats in flight are dropped
   and give no result. ``op_ready``, ``ix_ready`` and ``uop_ready`` stay low while the reset is
   asserted and for three ``clk`` cycles after ``rst_n`` rises, and ``res_valid`` and
-  ``red_valid`` stay low. The banks keep their contents, but a gather must follow a new
-  ``LOAD``. A register-port access to a ``clk`` register waits until the ``clk`` side is out of
-  reset, and the ``rp_clk`` registers keep working.
+  ``red_valid`` stay low. The banks are not reset, but a ``LOAD`` in flight can leave its rows
+  part-written, so a bank row is undefined for a gather until a ``LOAD`` has written it again.
+  A register-port access to a ``clk`` register waits until the ``clk`` side is out of reset, and
+  the ``rp_clk`` registers keep working.
 
 ``rp_rst_n`` alone
   The register port, its crossing and the sensor interface return to idle, and ``TS_CTRL``
   returns to 0, which disables the sensor. ``rp_ack`` stays low while the reset is asserted and
-  for three ``rp_clk`` cycles after it rises. An access pending at the reset is lost, and a
-  write to a ``clk`` register may or may not have been performed. The ``clk`` side keeps
-  running.
+  for three ``rp_clk`` cycles after it rises. An access that the master drops at the reset is
+  lost, and a write to a ``clk`` register may or may not have been performed. An access that
+  the master still holds after the reset is performed then and acknowledged once. The ``clk``
+  side keeps running.
 
 The ``clk`` reset reaches each partition as ``rst_n`` on its spine-facing edge, already
 synchronized in the spine.
