@@ -161,8 +161,11 @@ beats that this source beat completes leave within the bound of 9 cycles. While 
 hold the bus, ``op_ready`` is low.
 
 The sequencer does this with credit counters behind ``op_ready`` and ``ix_ready``. It admits the
-beats of the next micro-op only when the current one has at most two slots left, or three after
-a compress, so no beat waits in a queue long enough to break the bound. Slots that take no source
+beats of the next micro-op only when the current one has at most two slots left, or three before
+a compress, so no beat waits in a queue long enough to break the bound. The count includes the
+owed write and the drain slot that the offered slot will leave behind, and the sequencer admits
+nothing while the offered slot waits for its own operand beat, because the next micro-op's beats
+would then queue behind that late beat and every slot after it. Slots that take no source
 beat have slots of their own: the extra result beat that a slide-up writes after its last source
 beat, the zero beats of a far slide-down, and the empty write. The last write of a micro-op can
 share a cycle with the first slot of the next one when that slot writes nothing (a slide-down
@@ -1327,6 +1330,9 @@ qualified data without synchronizers.
    * - ``rst_n``, ``rp_rst_n`` ports
      - ``vperm_rst_sync``
      - Reset synchronizer.
+   * - ``rp_rst_n`` port
+     - ``u_rst_rp_clk``
+     - Reset synchronizer on ``clk``. The ``clk`` side takes no register request while it is low.
 
 The held fields are loaded at least one ``rp_clk`` period before ``csr_req`` rises. The ``clk``
 side captures them on the third ``clk`` edge after ``csr_req`` rises, or on the fourth when its
@@ -1436,7 +1442,8 @@ interface document, section Resets.
   for three ``rp_clk`` cycles after it rises. An access that the master drops at the reset is
   lost, and a write to a ``clk`` register may or may not have been performed. An access that
   the master still holds after the reset is performed then and acknowledged once. The ``clk``
-  side keeps running.
+  side keeps running, but takes no register request from two ``clk`` edges after ``rp_rst_n``
+  falls until two after it rises. A request that powers up high is therefore never performed.
 
 The ``clk`` reset reaches each partition as ``rst_n`` on its spine-facing edge, already
 synchronized in the spine.
