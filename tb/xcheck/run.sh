@@ -40,11 +40,23 @@ if ! iverilog -g2012 -s vperm_xcheck_tb -y rtl -Y .sv -o "$out/xcheck.vvp" "$ben
   exit 1
 fi
 
-status=0
-timeout 600 vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1 || status=$?
-tail -n 5 "$out/run.log"
-if [ "$status" -ne 0 ] || grep -q "XCHECK FAIL" "$out/run.log" || ! grep -q "^XCHECK PASS" "$out/run.log"; then
-  echo "xcheck: FAIL (see $out/run.log)" >&2
+run_bench() {
+  local log=$1
+  shift
+  local status=0
+  timeout 600 vvp -n "$out/xcheck.vvp" "$@" > "$log" 2>&1 || status=$?
+  tail -n 5 "$log"
+  if [ "$status" -ne 0 ] || grep -q "XCHECK FAIL" "$log" || ! grep -q "^XCHECK PASS" "$log"; then
+    echo "xcheck: FAIL (see $log)" >&2
+    return 1
+  fi
+}
+
+# Every flop unknown at power-up, then a register port that powers up holding a clk-side write
+failed=0
+run_bench "$out/run.log" || failed=1
+run_bench "$out/run_pending_write.log" +pending_write || failed=1
+if [ "$failed" -ne 0 ]; then
   exit 1
 fi
 echo "xcheck: PASS"

@@ -1,4 +1,4 @@
-// Four-state check that no control output of vperm is unknown after both resets.
+// Four-state check of vperm after both resets: no unknown control output, and counters at 0.
 `timescale 1ns / 1ps
 
 module vperm_xcheck_tb;
@@ -209,16 +209,44 @@ module vperm_xcheck_tb;
     end
   endtask
 
-  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data);
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
     @(negedge rp_clk);
     rp_req = 1'b1;
     rp_we = write;
     rp_addr = address;
     rp_wdata = data;
     do @(posedge rp_clk); while (rp_ack !== 1'b1 && cycle < TIMEOUT_CYCLES);
+    read_data = rp_rdata;
     @(negedge rp_clk);
     rp_req = 1'b0;
   endtask
+
+  task automatic expect_zero(input logic [7:0] address, input string name);
+    logic [31:0] data;
+    register_access(1'b0, address, 32'd0, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("%s reads %h after power-up with no micro-op sent, expected 0", name, data));
+    end
+  endtask
+
+  // POWER-UP STATE
+  // This simulator takes the else branch of an if on an unknown condition, so from unknown flops
+  // the clk side never performs a request. A register port that powers up in the middle of an
+  // access is set up here instead: a write to UOP_COUNT crossing to the clk side, no
+  // acknowledge, and the clk reset synchronizer already low. Any power-up may leave these values.
+  task automatic pending_write_state;
+    dut.u_spine.u_regport.csr_req = 1'b1;
+    dut.u_spine.u_regport.state = dut.u_spine.u_regport.CROSS;
+    dut.u_spine.u_regport.we_q = 1'b1;
+    dut.u_spine.u_regport.addr_q = 8'h10;
+    dut.u_spine.u_regport.wdata_q = 32'hE446_AAE2;
+    dut.u_spine.u_csr.csr_ack = 1'b0;
+    dut.u_spine.u_rst_clk.stage1 = 1'b0;
+    dut.u_spine.u_rst_clk.stage2 = 1'b0;
+  endtask
+
+  logic [31:0] unused;
 
   initial begin
     cycle = 0;
@@ -241,27 +269,45 @@ module vperm_xcheck_tb;
     rp_addr = '0;
     rp_wdata = '0;
 
-    repeat (8) @(negedge rp_clk);
-    rst_n = 1'b1;
-    rp_rst_n = 1'b1;
+    if ($test$plusargs("pending_write")) begin
+      pending_write_state();
+    end
+
+    // Both resets from power-up: rst_n rises after four clk cycles and rp_rst_n after five
+    // rp_clk cycles, so the clk side runs while the register port is still in reset.
+    fork
+      begin
+        repeat (5) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (5) @(posedge rp_clk);
+        @(negedge rp_clk);
+        rp_rst_n = 1'b1;
+      end
+    join
     @(negedge clk);
     checking = 1'b1;
+
+    // Counters before any micro-op
+    expect_zero(8'h10, "UOP_COUNT");
+    expect_zero(8'h11, "REPLAY_COUNT");
 
     fork
       send_uops();
       send_operands();
       send_indices();
       begin
-        register_access(1'b0, 8'h00, 32'd0);
-        register_access(1'b1, 8'h01, 32'h1234_5678);
-        register_access(1'b1, 8'h02, 32'h0000_0110);
-        register_access(1'b0, 8'h10, 32'd0);
-        register_access(1'b0, 8'h12, 32'd0);
+        register_access(1'b0, 8'h00, 32'd0, unused);
+        register_access(1'b1, 8'h01, 32'h1234_5678, unused);
+        register_access(1'b1, 8'h02, 32'h0000_0110, unused);
+        register_access(1'b0, 8'h10, 32'd0, unused);
+        register_access(1'b0, 8'h12, 32'd0, unused);
       end
     join
 
     wait (last_count == VECTOR_WRITES && red_count == REDUCTIONS);
-    register_access(1'b0, 8'h10, 32'd0);
+    register_access(1'b0, 8'h10, 32'd0, unused);
     repeat (20) @(posedge clk);
     $display("XCHECK PASS after %0d cycles", cycle);
     $finish;
