@@ -136,7 +136,7 @@ module vperm_tb;
 
   // CLK RESETS
   int clk_reset_request = 0;
-  int reset_cycles_left = 10;
+  int reset_cycles_left = 5;                  // rst_n rises at the fifth edge after power-up
   bit reset_level = 1'b0;
   int low_edges = 0;
   int high_edges = 0;
@@ -814,10 +814,18 @@ module vperm_tb;
   endtask
 
   // REGISTER-PORT DOMAIN
+  // Both resets rise as early as a power-up allows, rst_n after four clk cycles and rp_rst_n
+  // after five rp_clk cycles, so the clk side runs for about 14 ns while the register port is
+  // still in reset. No micro-op completes before the bench has sent it.
   initial begin
-    repeat (6) @(negedge rp_clk);
+    logic [31:0] count;
+    repeat (5) @(negedge rp_clk);
     rp_rst_n = 1'b1;
     repeat (4) @(negedge rp_clk);
+    rp_read(REG_UOP_COUNT, count);
+    if (count > 32'(uop_next)) begin
+      fail($sformatf("UOP_COUNT reads %h after power-up, with %0d micro-ops sent", count, uop_next));
+    end
 
     if (test_name == "regs") begin
       register_sequence();
