@@ -735,6 +735,7 @@ module vperm_tb;
 
   task automatic offer_operand;
     int owner;
+    int gap;
     if (operand_offered || !reset_level) begin
       return;
     end
@@ -744,6 +745,11 @@ module vperm_tb;
     end
     owner = operand_owner[operand_next];
     if ((uop_control[owner] & LATE_OPERANDS) != 0 && cycle < uop_sent_cycle[owner] + late_cycles) begin
+      return;
+    end
+    gap = int'((uop_control[owner] & LAST_BEAT_GAP) >> LAST_BEAT_GAP_SHIFT);
+    if (gap != 0 && operand_next == first_operand[owner + 1] - 1 && operand_next > 0
+        && cycle < operand_cycle[operand_next - 1] + gap) begin
       return;
     end
     if (!chance(gap_percent)) begin

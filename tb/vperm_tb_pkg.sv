@@ -19,6 +19,8 @@ package vperm_tb_pkg;
   localparam logic [31:0] EVEN_WRITES = 32'h0000_0200;
   localparam logic [31:0] RESET_AFTER = 32'h0000_0400;
   localparam logic [31:0] COUNT_REPLAYS = 32'h0000_0800;
+  localparam logic [31:0] LAST_BEAT_GAP = 32'h0000_F000;     // cycles op_valid stays low before the last beat
+  localparam int LAST_BEAT_GAP_SHIFT = 12;
   localparam int PARAMETER_SHIFT = 16;
 
   // WORKLOAD PHASES

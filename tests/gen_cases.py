@@ -31,6 +31,7 @@ LATE_INDICES = 1 << 8
 EVEN_WRITES = 1 << 9   # from the third write on, writes are PARAMETER cycles apart
 RESET_AFTER = 1 << 10  # a clk reset PARAMETER cycles after the micro-op's first beat
 COUNT_REPLAYS = 1 << 11  # held; REPLAY_COUNT then grows by PARAMETER
+LAST_BEAT_GAP_SHIFT = 12  # 4 bits: cycles that op_valid stays low before the last operand beat
 PARAMETER_SHIFT = 16
 
 # Workload phases, each measured from its first to its last transfer or write
@@ -622,6 +623,23 @@ def add_late_writes(case, count):
             add_short_slide(case, ref.SLIDEUP, sew64, True)
 
 
+def lane_mask(uop, words):
+    # Element mask bits from the ix_mask words of the micro-op's index beats
+    return [(words[i // uop.epb] >> ref.element_lane(uop, i)) & 1 for i in range(uop.active_vl)]
+
+
+def add_late_last_beats(case):
+    # op_valid low for a few cycles before the last source beat of a slide or compress, with the
+    # next micro-op's beats offered right behind it. The slots that the late beat still brings go
+    # before the next micro-op's first slot.
+    gap = 2 << LAST_BEAT_GAP_SHIFT
+    case.add(MicroOp(ref.SLIDEDOWN, lmul_log2=1, vl=237, offset=63), control=DRAIN | gap)
+    uop = MicroOp(ref.COMPRESS, sew64=1, vl=37)
+    case.add(uop, mask=lane_mask(uop, (0x75BD55FF, 0x765F777F, 0x0C895177)))
+    case.add(MicroOp(ref.SLIDEDOWN, lmul_log2=1, vl=86, offset=33), control=DRAIN | gap)
+    case.add(MicroOp(ref.SLIDEUP, lmul_log2=1, vl=86, offset=63, masked=1), mask=[1] * 86)
+
+
 def build_ops(case, sew64):
     case.load_all()
     for _ in range(110):
@@ -724,6 +742,9 @@ def build_corner(case):
     add_compress_ends(case)
     case.add(MicroOp(ref.COMPRESS, lmul_log2=1, vl=256), mask=[int(i < 32) for i in range(256)], control=DRAIN)
     case.add(MicroOp(ref.COMPRESS, sew64=1, lmul_log2=1, vl=128), mask=[int(i < 16) for i in range(128)], control=DRAIN)
+
+    # Late last source beats
+    add_late_last_beats(case)
 
 
 def build_gather(case):
