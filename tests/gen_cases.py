@@ -572,7 +572,7 @@ def add_slide_pairs(case, count):
             case.random_uop(opcodes=[ref.SLIDEDOWN, ref.SLIDEUP, ref.COMPRESS])
 
 
-def add_short_slide(case, opcode, sew64, past):
+def add_short_slide(case, opcode, sew64, past, control=0):
     # A slide of one to three source beats with a rotation. A slide-up with `past` set writes a
     # result beat after its last source beat, because vl ends in the low part of that beat.
     rng = case.rng
@@ -589,7 +589,7 @@ def add_short_slide(case, opcode, sew64, past):
         uop.vl = uop.offset + (beats - 1) * epb + tail + 1
     else:
         uop.vl = rng.randint(1, beats * epb)
-    case.add(uop)
+    case.add(uop, control=control)
 
 
 def add_late_writes(case, count):
@@ -628,16 +628,73 @@ def lane_mask(uop, words):
     return [(words[i // uop.epb] >> ref.element_lane(uop, i)) & 1 for i in range(uop.active_vl)]
 
 
-def add_late_last_beats(case):
+def add_owing_leader(case, sew64, control):
+    # A slide or compress with slots after its last source beat: zero beats of a far slide-down,
+    # a second result beat from the last source beat, a slide-up's write past its last source
+    # beat, or the empty write that closes a compress
+    rng = case.rng
+    epb = 16 if sew64 else 32
+    kind = rng.randrange(4)
+    if kind == 2:
+        add_short_slide(case, ref.SLIDEUP, sew64, True, control)
+        return
+    uop = MicroOp(ref.COMPRESS if kind == 3 else ref.SLIDEDOWN, sew64=sew64, lmul_log2=rng.randrange(3),
+                  masked=rng.randint(0, 1))
+    mask = None
+    if kind == 0:
+        uop.offset = rng.randint(epb, uop.vlmax - 1)
+        uop.vl = rng.randint(uop.vlmax - uop.offset + 1, uop.vlmax)
+    elif kind == 1:
+        uop.offset = rng.randint(0, 2) * epb + rng.randint(1, epb - 1)
+        uop.vl = uop.vlmax - rng.randrange(uop.offset + 1)
+    else:
+        beats = rng.randint(2, uop.vlmax // epb)
+        uop.vl = beats * epb
+        mask = spread_mask(rng, uop.vl, epb * rng.randint(1, beats - 1), (beats - 1) * epb)
+    case.add(uop, mask=mask, control=control)
+
+
+def add_tight_follower(case, sew64):
+    # A slide or compress whose last source beat completes two result beats, so that the second
+    # of them has no cycle of latency to spare
+    rng = case.rng
+    epb = 16 if sew64 else 32
+    kind = rng.randrange(3)
+    if kind == 0:
+        beats = rng.randint(2, 4)
+        open_count = rng.randint(1, epb - 1)
+        before = epb * rng.randint(0, beats - 2) + open_count
+        last = rng.randint(epb - open_count + 1, epb)
+        tail = rng.randint(last, epb)
+        head = epb * (beats - 1)
+        uop = MicroOp(ref.COMPRESS, sew64=sew64, vl=head + tail, masked=rng.randint(0, 1))
+        case.add(uop, mask=spread_mask(rng, head, before, head) + spread_mask(rng, tail, last, tail))
+    elif kind == 1:
+        add_short_slide(case, ref.SLIDEUP, sew64, True)
+    else:
+        uop = MicroOp(ref.SLIDEDOWN, sew64=sew64, lmul_log2=rng.randrange(2), masked=rng.randint(0, 1))
+        uop.offset = rng.randint(0, 1) * epb + rng.randint(1, epb - 1)
+        uop.vl = uop.vlmax
+        case.add(uop)
+
+
+def add_late_last_beats(case, count):
     # op_valid low for a few cycles before the last source beat of a slide or compress, with the
     # next micro-op's beats offered right behind it. The slots that the late beat still brings go
     # before the next micro-op's first slot.
+    rng = case.rng
     gap = 2 << LAST_BEAT_GAP_SHIFT
     case.add(MicroOp(ref.SLIDEDOWN, lmul_log2=1, vl=237, offset=63), control=DRAIN | gap)
     uop = MicroOp(ref.COMPRESS, sew64=1, vl=37)
     case.add(uop, mask=lane_mask(uop, (0x75BD55FF, 0x765F777F, 0x0C895177)))
     case.add(MicroOp(ref.SLIDEDOWN, lmul_log2=1, vl=86, offset=33), control=DRAIN | gap)
     case.add(MicroOp(ref.SLIDEUP, lmul_log2=1, vl=86, offset=63, masked=1), mask=[1] * 86)
+
+    # Random pairs, every fourth from an idle unit
+    for k in range(count):
+        control = rng.randint(0, 6) << LAST_BEAT_GAP_SHIFT
+        add_owing_leader(case, rng.randint(0, 1), control | (DRAIN if k % 4 == 0 else 0))
+        add_tight_follower(case, rng.randint(0, 1))
 
 
 def build_ops(case, sew64):
@@ -744,7 +801,7 @@ def build_corner(case):
     case.add(MicroOp(ref.COMPRESS, sew64=1, lmul_log2=1, vl=128), mask=[int(i < 16) for i in range(128)], control=DRAIN)
 
     # Late last source beats
-    add_late_last_beats(case)
+    add_late_last_beats(case, 100)
 
 
 def build_gather(case):
