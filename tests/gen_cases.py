@@ -803,6 +803,15 @@ def build_corner(case):
     # Late last source beats
     add_late_last_beats(case, 100)
 
+    # Back to back from an idle unit: a compress that ends with an owed write, a slide-up that
+    # writes past its last source beat, and a compress whose last source beat completes two
+    # result beats
+    uop = MicroOp(ref.COMPRESS, sew64=1, vl=46, masked=1)
+    case.add(uop, mask=lane_mask(uop, (0x0080A10C, 0xA02AE528, 0x15FDFDB4)), control=DRAIN)
+    case.add(MicroOp(ref.SLIDEUP, lmul_log2=3, vl=65, offset=5))
+    uop = MicroOp(ref.COMPRESS, sew64=1, vl=40, masked=1)
+    case.add(uop, mask=lane_mask(uop, (0x5FD57557, 0x5D5FF1D5, 0xE44DF7F7)))
+
 
 def build_gather(case):
     rng = case.rng
