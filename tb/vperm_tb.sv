@@ -136,7 +136,7 @@ module vperm_tb;
 
   // CLK RESETS
   int clk_reset_request = 0;
-  int reset_cycles_left = 10;
+  int reset_cycles_left = 5;                  // rst_n rises at the fifth edge after power-up
   bit reset_level = 1'b0;
   int low_edges = 0;
   int high_edges = 0;
@@ -735,6 +735,7 @@ module vperm_tb;
 
   task automatic offer_operand;
     int owner;
+    int gap;
     if (operand_offered || !reset_level) begin
       return;
     end
@@ -744,6 +745,11 @@ module vperm_tb;
     end
     owner = operand_owner[operand_next];
     if ((uop_control[owner] & LATE_OPERANDS) != 0 && cycle < uop_sent_cycle[owner] + late_cycles) begin
+      return;
+    end
+    gap = int'((uop_control[owner] & LAST_BEAT_GAP) >> LAST_BEAT_GAP_SHIFT);
+    if (gap != 0 && operand_next == first_operand[owner + 1] - 1 && operand_next > 0
+        && cycle < operand_cycle[operand_next - 1] + gap) begin
       return;
     end
     if (!chance(gap_percent)) begin
@@ -814,10 +820,18 @@ module vperm_tb;
   endtask
 
   // REGISTER-PORT DOMAIN
+  // Both resets rise as early as a power-up allows, rst_n after four clk cycles and rp_rst_n
+  // after five rp_clk cycles, so the clk side runs for about 14 ns while the register port is
+  // still in reset. No micro-op completes before the bench has sent it.
   initial begin
-    repeat (6) @(negedge rp_clk);
+    logic [31:0] count;
+    repeat (5) @(negedge rp_clk);
     rp_rst_n = 1'b1;
     repeat (4) @(negedge rp_clk);
+    rp_read(REG_UOP_COUNT, count);
+    if (count > 32'(uop_next)) begin
+      fail($sformatf("UOP_COUNT reads %h after power-up, with %0d micro-ops sent", count, uop_next));
+    end
 
     if (test_name == "regs") begin
       register_sequence();
