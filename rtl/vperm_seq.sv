@@ -763,21 +763,23 @@ module vperm_seq
 
   assign drain_due = late_q & first_q & cur_drains;
 
-  // Writes that the offered slot itself leaves behind: the owed write that the last source
-  // slot sets, and the drain slot in front of a next micro-op that drains while a late write
-  // is still held.
-  logic owes_soon;
-  logic drain_soon;
+  // Slots that the current micro-op still leaves behind: its owed write, unless the next
+  // micro-op's first slide slot takes it along, and the drain slot in front of a next
+  // micro-op that drains while a late write is still held. A compress's owed write is known
+  // only at its last source slot.
+  logic nx_takes_owed;
+  logic owes_ahead;
+  logic drain_ahead;
 
-  assign owes_soon = sq_in_valid & (phase_q == P_SRC) & last_src_q
-                   & (((cur_kind == K_SDN) & cur_owes)
-                      | ((cur_kind == K_SUP) & cur_owes & ~cur_tail_flush)
-                      | ((cur_kind == K_COMP) & sel_over[sel_pick_q]));
-  assign drain_soon = (late_q | o_late_fused) & nx_drains & (rem_q <= 6'd1);
+  assign nx_takes_owed = (nx_phase == P_SRC) & ((nx_kind == K_SDN) | ((nx_kind == K_SUP) & ~nx_drains));
+  assign owes_ahead = (phase_q == P_SRC)
+                    & ((((cur_kind == K_SDN) | (cur_kind == K_SUP)) & cur_owes & ~nx_takes_owed)
+                       | ((cur_kind == K_COMP) & sq_in_valid & last_src_q & sel_over[sel_pick_q]));
+  assign drain_ahead = (late_q | o_late_fused) & nx_drains & (rem_q <= 6'd1);
   assign slots_ahead = (phase_q == P_WAITG) ? 7'd127
                      : (cur_kind == K_RED)
                        ? {1'b0, red_ahead} + 7'(owed_q) + 7'(drain_due) + {1'b0, nx_lead}
-                       : {1'b0, rem_q} + 7'(owed_q | owes_soon) + 7'(drain_due | drain_soon)
+                       : {1'b0, rem_q} + 7'(owed_q) + 7'(owes_ahead) + 7'(drain_due | drain_ahead)
                          + {1'b0, nx_lead};
 
   // The count takes the offered slot as going in this cycle. While it waits for its operand
@@ -1191,6 +1193,9 @@ module vperm_seq
   logic [7:0] op_after;
   logic [7:0] ix_after;
 
+  logic       ready_hold;                    // owed write foreseen ahead of a short compress
+  logic [1:0] ready_held_q;
+
   assign op_room = (3'(opq_count) + 3'(op_ready) - 3'(op_pop)) <= 3'd2;
   assign ix_room = (3'(ixq_count) + 3'(ix_ready) - 3'(ix_pop)) <= 3'd2;
   assign op_after = op_credit_q + {1'b0, op_add_q} - 8'(op_take_q) - 8'(op_ready);
@@ -1208,6 +1213,7 @@ module vperm_seq
       ix_add_q <= '0;
       op_take_q <= 1'b0;
       ix_take_q <= 1'b0;
+      ready_held_q <= '0;
       op_ready <= 1'b0;
       ix_ready <= 1'b0;
     end else begin
@@ -1218,9 +1224,11 @@ module vperm_seq
       op_credit_q <= op_credit_q + {1'b0, op_add_q} - 8'(op_take_q);
       ix_credit_q <= ix_credit_q + {1'b0, ix_add_q} - 8'(ix_take_q);
       // An owed write or a drain slot in front of a compress drops op_ready for a cycle, because
-      // the beats of a compress have no cycle to spare at its end.
-      op_ready <= awake & ~((o_owed_alone | o_drain) & (cur_kind == K_COMP)) & op_room
-                & (op_left | op_gain);
+      // the beats of a compress have no cycle to spare at its end. Ahead of a short compress
+      // the drop comes a slot earlier, when the owed write is foreseen.
+      ready_held_q <= {ready_held_q[0], ready_hold};
+      op_ready <= awake & ~ready_hold & ~((o_owed_alone | o_drain) & (cur_kind == K_COMP) & ~ready_held_q[1])
+                & op_room & (op_left | op_gain);
       ix_ready <= awake & ix_room & (ix_left | ix_gain);
     end
   end
@@ -1473,6 +1481,20 @@ module vperm_seq
   assign sel_new_stay = count_ones_tree(ix_count_head & lanes_new);
   assign sel_new_move = count_ones_tree(ix_behind_mask & lanes_new);
   assign sel_q = sel_count_q[sel_pick_q];
+
+  // Owed write of a compress, foreseen at its second-to-last source slot from the mask behind
+  // the head, or assumed while that mask has not arrived. A next compress of up to three beats
+  // would otherwise have every beat taken before the drop that follows the owed write, and its
+  // own owed write would leave a cycle late.
+  logic [5:0] fill_after;
+  logic [5:0] fill_left;
+  logic       owes_next;
+
+  assign fill_after = 6'(fill_q) + sel_q;
+  assign fill_left = (fill_after >= epb) ? fill_after - epb : fill_after;
+  assign owes_next = ~ixq_second | ((7'(fill_left) + 7'(sel_move)) > 7'(epb));
+  assign ready_hold = go & (cur_kind == K_COMP) & (phase_q == P_SRC) & (src_left_q == 6'd2) & owes_next
+                    & nx_valid & (nx_kind == K_COMP) & (nx_n <= 6'd3);
 
   // A last compress beat that completes one result beat and starts another, for each candidate
   // count, so that the owed write does not wait for the count's selection.
