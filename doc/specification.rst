@@ -162,10 +162,14 @@ hold the bus, ``op_ready`` is low.
 
 The sequencer does this with credit counters behind ``op_ready`` and ``ix_ready``. It admits the
 beats of the next micro-op only when the current one has at most two slots left, or three before
-a compress, so no beat waits in a queue long enough to break the bound. The count includes the
-owed write and the drain slot that the offered slot will leave behind, and the sequencer admits
-nothing while the offered slot waits for its own operand beat, because the next micro-op's beats
-would then queue behind that late beat and every slot after it. Slots that take no source
+a compress, so no beat waits in a queue long enough to break the bound. The count includes a
+slide's owed write from its first source slot on, unless the next micro-op's first slide slot
+takes it along, a compress's owed write once its last source slot shows it, and a drain slot that
+a held late write will need. The sequencer admits nothing while the offered slot waits for its
+own operand beat, because the next micro-op's beats would then queue behind that late beat and
+every slot after it. A compress's owed write is foreseen one slot earlier from the mask behind
+the queue head, and ahead of a compress of up to three source beats ``op_ready`` then drops a
+cycle early, before that compress's last beat is taken. Slots that take no source
 beat have slots of their own: the extra result beat that a slide-up writes after its last source
 beat, the zero beats of a far slide-down, and the empty write. The last write of a micro-op can
 share a cycle with the first slot of the next one when that slot writes nothing (a slide-down
