@@ -812,6 +812,13 @@ def build_corner(case):
     uop = MicroOp(ref.COMPRESS, sew64=1, vl=40, masked=1)
     case.add(uop, mask=lane_mask(uop, (0x5FD57557, 0x5D5FF1D5, 0xE44DF7F7)))
 
+    # Back to back from an idle unit: a compress whose last source beat completes one result beat
+    # and starts another, then a compress of three source beats that ends the same way
+    uop = MicroOp(ref.COMPRESS, sew64=1, vl=64, masked=1)
+    case.add(uop, mask=lane_mask(uop, (0x5F66EC95, 0x4457F44F, 0x579DFFB0, 0xF7FDD7D7)), control=DRAIN)
+    uop = MicroOp(ref.COMPRESS, sew64=1, lmul_log2=2, vl=37, masked=1)
+    case.add(uop, mask=lane_mask(uop, (0x75DFFD75, 0x57ECC77D, 0x4DCE57F7)))
+
 
 def build_gather(case):
     rng = case.rng
