@@ -654,6 +654,24 @@ def add_owing_leader(case, sew64, control):
     case.add(uop, mask=mask, control=control)
 
 
+def add_owed_compress(case, sew64, beats, lmul_log2=0, full_first=False, control=0):
+    # A compress whose last source beat completes the open result beat and starts another, which
+    # it then owes as a write of its own. With full_first its first source beat selects every
+    # element and fills result beat 0 alone.
+    rng = case.rng
+    epb = 16 if sew64 else 32
+    filled = int(full_first)
+    open_count = rng.randint(1, epb - 1)
+    before = epb * rng.randint(filled, beats - 2) + open_count
+    last = rng.randint(epb - open_count + 1, epb)
+    tail = rng.randint(last, epb)
+    head = epb * (beats - 1)
+    uop = MicroOp(ref.COMPRESS, sew64=sew64, lmul_log2=lmul_log2, vl=head + tail, masked=rng.randint(0, 1))
+    rest = head - epb * filled
+    bits = [1] * (epb * filled) + spread_mask(rng, rest, before - epb * filled, rest)
+    case.add(uop, mask=bits + spread_mask(rng, tail, last, tail), control=control)
+
+
 def add_tight_follower(case, sew64):
     # A slide or compress whose last source beat completes two result beats, so that the second
     # of them has no cycle of latency to spare
@@ -661,14 +679,7 @@ def add_tight_follower(case, sew64):
     epb = 16 if sew64 else 32
     kind = rng.randrange(3)
     if kind == 0:
-        beats = rng.randint(2, 4)
-        open_count = rng.randint(1, epb - 1)
-        before = epb * rng.randint(0, beats - 2) + open_count
-        last = rng.randint(epb - open_count + 1, epb)
-        tail = rng.randint(last, epb)
-        head = epb * (beats - 1)
-        uop = MicroOp(ref.COMPRESS, sew64=sew64, vl=head + tail, masked=rng.randint(0, 1))
-        case.add(uop, mask=spread_mask(rng, head, before, head) + spread_mask(rng, tail, last, tail))
+        add_owed_compress(case, sew64, rng.randint(2, 4))
     elif kind == 1:
         add_short_slide(case, ref.SLIDEUP, sew64, True)
     else:
