@@ -708,6 +708,21 @@ def add_late_last_beats(case, count):
         add_tight_follower(case, rng.randint(0, 1))
 
 
+def add_owed_write_pairs(case, count):
+    # A compress that owes its last write, then at once a compress of two or three source beats
+    # that owes one too. A second compress whose first source beat fills a result beat has no
+    # slot to spare, so its beats must wait for the first one's owed write. Every other pair
+    # starts from an idle unit.
+    rng = case.rng
+    for k in range(count):
+        beats = rng.randint(2, 8)
+        add_owed_compress(case, rng.randint(0, 1), beats, lmul_log2=rng.randint(int(beats > 4), 2),
+                          control=DRAIN if k % 2 == 0 else 0)
+        shape = rng.randrange(4)
+        add_owed_compress(case, rng.randint(0, 1), 2 if shape == 3 else 3, lmul_log2=rng.randrange(3),
+                          full_first=shape < 2)
+
+
 def build_ops(case, sew64):
     case.load_all()
     for _ in range(110):
@@ -829,6 +844,9 @@ def build_corner(case):
     case.add(uop, mask=lane_mask(uop, (0x5F66EC95, 0x4457F44F, 0x579DFFB0, 0xF7FDD7D7)), control=DRAIN)
     uop = MicroOp(ref.COMPRESS, sew64=1, lmul_log2=2, vl=37, masked=1)
     case.add(uop, mask=lane_mask(uop, (0x75DFFD75, 0x57ECC77D, 0x4DCE57F7)))
+
+    # Random pairs of that kind
+    add_owed_write_pairs(case, 24)
 
 
 def build_gather(case):
