@@ -1583,6 +1583,18 @@ top of this RTL has since been placed, routed to a GDS and run through the sign-
 setup paths are the grant loop's own, from the slots' ages into the slots' entries (section Open
 points).
 
+The second change after the freeze, in commits 3700c91 and a49728b, mends two defects that the
+bench's ``corner`` run and the four-state run show on the frozen RTL. The sequencer undercounted
+the slots ahead of the next micro-op's first source slot: after a late last source beat, a
+slide's owed write, and a compress's owed write ahead of a short compress, a result beat could
+leave 10 cycles after its source beat (section Ordering and result slots). At power-up the
+``clk`` side of the register port could take a request that ``rp_clk`` had not yet cleared and
+write power-up data into a counter (section Resets). The change touches ``vperm_seq``,
+``vperm_csr`` and ``vperm_spine`` only. All twelve bench runs pass at both levels with
+``slide_latency`` 9 and ``slide_bpc`` and ``compress_bpc`` 1,024, both four-state runs pass,
+coverage reads 99.6% of lines and 98.8% of branches, and the mutants stay at 26 of 30 and 19
+of 20 with the same five survivors (run ci-09).
+
 Open points
 -----------
 
