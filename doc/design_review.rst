@@ -53,10 +53,12 @@ moderate when it breaks a stated figure or rule but leaves a margin or a workaro
        and 7. A compress with 31, then 32, 32 and 32 selected elements does the same.
      - moderate
      - The latency budget is 7 cycles against the bound of 9, with two cycles kept for
-       crossing registers. As built, a compress waits one cycle more for its prefix counts, so
-       its worst case is 8 and it keeps one spare cycle.
-     - Both cases in bench run ``corner``, which prints ``slide_latency``, and back-to-back
-       slides and compresses in run ``workload``. Goal ``bench_max_slide_latency`` at most 9.
+       crossing registers. As built, a compress waits one cycle more for its prefix counts, and
+       a second write of one source beat leaves a cycle after the first, so slides and compresses
+       both reach 9 and keep no spare cycle (specification, section Pipeline).
+     - Both cases in bench run ``corner``, which prints ``slide_latency``, with late last source
+       beats and owed writes ahead of the next slide or compress, and back-to-back slides and
+       compresses in run ``workload``. Goal ``bench_max_slide_latency`` at most 9.
    * - R4
      - A micro-op that writes nothing never gives ``res_last``. A compress with an all-zero
        mask, a slide-up past ``vl`` or ``vl`` = 0 makes no result write, so a consumer that
