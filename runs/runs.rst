@@ -439,6 +439,16 @@ Runs
      - 0
      - 11,785 after pass 0, 0 after iteration 7; ECO route 2,619 to 0
      - 5,510 um2 cells, 43.7% beside the banks, 38,172 cells; SIGNOFF FAIL only on record (written again) and on two pending rows now met
+   * - lg-16
+     - ``vperm_lg``
+     - 8e1cf21, from an empty folder
+     - ECO, GDS, routed views; sign-off command's full run and our scripts
+     - -30.1 ps in sign-off (``op_valid``), as run lg-15
+     - -0.10 ns in sign-off (13 endpoints)
+     - met at every corner
+     - 0
+     - 11,785 after pass 0, 0 at the end
+     - as run lg-15; SIGNOFF OPEN on slack alone
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
 ``vperm_lg_congestion.png`` (run lg-08),
