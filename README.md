@@ -23,21 +23,21 @@ empty build folder has not been run in one call at the current outline.
 | Partition budgets in all four placements | met | measured on the placed top (table `constraints/vperm_lg_budgets.csv`); the routed check missed in all four placements at the old outline | top-18, top-17 | 3dbba2a, 15d3e07 |
 | Clock | 1.0 GHz at SS | see the two slack rows | | |
 | SLVT share | at most 32% | 1.6% (partition); 3.9% (top, old outline) | lg-15, top-17 | 3dbba2a, 15d3e07 |
-| Partition utilization | 46% | 43.7% routed | lg-15 | 3dbba2a |
+| Partition utilization | 46% | 43.7% routed | lg-15, lg-16 | 3dbba2a, 8e1cf21 |
 | Partition die area | at most 14,200 um2 | 14,011 um2 (166.86 x 83.97 um) | lg-14 | a0b0078 |
 | Top channels and strips | at most 12 um | channels 8.046 and 7.806 um, strips 9.744 and 9.696 um | top-18 | bc90035 |
 | Static IR drop | 1% in the partition, 2% at the top (3% per rail in all) | partition: sign-off's ir passes, our estimate 0.85% and 0.87%; top: 1.31% in sign-off, our own estimate 3.65% and 2.41% (old outline) | lg-15, top-14, top-17 | 3dbba2a, db7ca94, 15d3e07 |
 | VDDA_TS drop | 2% | 0.05% (own estimate), passes in sign-off's ir | top-14 | db7ca94 |
 | Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply or signal wires on M1 to M3 inside | top-14 | db7ca94 |
 | Alarm path | under 200 ps | 42.5 ps at SS, extracted | top-17 | 15d3e07 |
-| DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15 | 3dbba2a |
+| DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-16 | 3dbba2a, 8e1cf21 |
 | DRC and LVS, top | clean | 22 routing violations and 3 LVS shorts at the partitions' west edges (old outline) | top-17 | 15d3e07 |
-| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024 | ci-06 | 2d55d8b |
-| `gather_epc` | at least 16 | 16 | ci-06 | 2d55d8b |
-| `slide_latency` | at most 9 cycles | 9 | ci-06 | 2d55d8b |
+| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024 | ci-09 | 180207c |
+| `gather_epc` | at least 16 | 16 | ci-09 | 180207c |
+| `slide_latency` | at most 9 cycles | 9, with late last source beats and owed writes ahead of the next slide or compress in run `corner` | ci-09 | 180207c |
 | `gather_transpose_epc` | stated 16, none locked | 8.54 (bound 8 per beat, design review row R1) | lg-11 | a428f8b |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-08 | c842499 |
-| Coverage | 90% of lines and branches | 99.6% and 98.8% | ci-06 | 2d55d8b |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-09 | 180207c |
+| Coverage | 90% of lines and branches | 99.6% and 98.8% | ci-09 | 180207c |
 | Partition cells | limit 44,000 | 30,587 at synthesis, 38,172 routed | ci-06, lg-15 | 2d55d8b, 3dbba2a |
 | Top's own cells | limit 130,000 | 72,263 at synthesis; 64,768 routed, buffers and ties aside | top-18, top-17 | bc90035, 15d3e07 |
 | Scan shift through every chain | passes | passes (partition); every chain of the routed top (old outline) | lg-15, top-17 | 3dbba2a, 15d3e07 |
@@ -48,9 +48,12 @@ Closed:
 - The specification, the interface document, the design review table and the integration notes
   in `doc/`, the reference model with the routing proofs, and two Murphi models of the gather
   replay rules.
-- The RTL of every unit at full size, frozen at cd8c4ea, with one change since (a428f8b, the
-  registered grant select). A self-checking testbench of twelve runs at both levels, coverage and
-  mutants in CI; the five surviving mutants change no port in any cycle (record ci-08).
+- The RTL of every unit at full size, frozen at cd8c4ea, with two changes since: a428f8b, the
+  registered grant select, and 3700c91 with a49728b, which mend the sequencer's count of the
+  slots ahead of the next micro-op (a result beat could leave 10 cycles after its source beat)
+  and a power-up write into a counter by the register port (record ci-09). A self-checking
+  testbench of twelve runs at both levels and a four-state run, coverage and mutants in CI; the
+  five surviving mutants change no port in any cycle (record ci-08).
 - The limits of the lock: the top's cell limit of 130,000 and the partition's die of at most
   14,200 um2. The partition's outline is derived again from the routed cells of run lg-13
   (specification, section Floorplan): 166.86 x 83.97 um.
@@ -59,7 +62,7 @@ Closed:
   that they agree.
 
 Open, each with its figure in `signoff/pending`:
-- Partition setup -30.1 ps at SS (run lg-15): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
+- Partition setup -30.1 ps at SS (runs lg-15 and lg-16): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
 - The top has not been routed at the new outline. Its figures in `signoff/pending` are those of
   run top-17 at the old outline: setup -68.7 ps at SS, 97 slew pins, 9 clock pins, 22 routing
   violations and 3 LVS shorts at the partitions' west edges, flat setup -125.0 ps, budgets missed
