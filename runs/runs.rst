@@ -439,6 +439,16 @@ Runs
      - 0
      - 11,785 after pass 0, 0 after iteration 7; ECO route 2,619 to 0
      - 5,510 um2 cells, 43.7% beside the banks, 38,172 cells; SIGNOFF FAIL only on record (written again) and on two pending rows now met
+   * - top-19
+     - ``vperm``
+     - a49728b (mended sequencer and register port), sign-off on 403f2d1
+     - routed base, GDS; sign-off command's full run and our scripts, without the ECO stage
+     - -109.4 ps in sign-off (grant loop)
+     - -11.14 ns in sign-off (371 endpoints)
+     - -14.6 ps at FF (283 endpoints)
+     - 0
+     - 42,234 after pass 0, 2 at the end (M6, east of the sensor)
+     - die 95,019 um2, 71,767 cells at synthesis; SIGNOFF FAIL on lvs (a stale pending row) and record
    * - lg-16
      - ``vperm_lg``
      - 8e1cf21, from an empty folder
@@ -460,7 +470,7 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
 markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
 ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
-route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
+route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline), ``vperm_routed_top19.png`` (run top-19, the routed base of the mended RTL). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
