@@ -91,3 +91,6 @@ the committed bump plan no longer lay on its M9 wire. The plan was written again
 floorplan (``make top-bumps``, commit cf46ef5).
 
 Not run here: gate-level runs and the rest of sign-off, which run with the layout.
+
+The whole CI run (``.ci/run`` in a clean checkout with an empty ``HOME``) then passed on commit
+cf46ef5 and on commit 28fde02, which adds only records and documents to it.
