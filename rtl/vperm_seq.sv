@@ -1193,8 +1193,8 @@ module vperm_seq
   logic [7:0] op_after;
   logic [7:0] ix_after;
 
-  logic       ready_hold;                    // owed write foreseen ahead of a short compress
-  logic [1:0] ready_held_q;
+  logic       ready_hold;                    // owed write going alone ahead of a short compress
+  logic       ready_held_q;
 
   assign op_room = (3'(opq_count) + 3'(op_ready) - 3'(op_pop)) <= 3'd2;
   assign ix_room = (3'(ixq_count) + 3'(ix_ready) - 3'(ix_pop)) <= 3'd2;
@@ -1225,9 +1225,10 @@ module vperm_seq
       ix_credit_q <= ix_credit_q + {1'b0, ix_add_q} - 8'(ix_take_q);
       // An owed write or a drain slot in front of a compress drops op_ready for a cycle, because
       // the beats of a compress have no cycle to spare at its end. Ahead of a short compress
-      // the drop comes a slot earlier, when the owed write is foreseen.
-      ready_held_q <= {ready_held_q[0], ready_hold};
-      op_ready <= awake & ~ready_hold & ~((o_owed_alone | o_drain) & (cur_kind == K_COMP) & ~ready_held_q[1])
+      // the drop comes a cycle earlier, decided at the last source slot of the compress that
+      // owes the write, and the owed slot itself then drops nothing more.
+      ready_held_q <= ready_hold;
+      op_ready <= awake & ~ready_hold & ~((o_owed_alone | o_drain) & (cur_kind == K_COMP) & ~ready_held_q)
                 & op_room & (op_left | op_gain);
       ix_ready <= awake & ix_room & (ix_left | ix_gain);
     end
@@ -1482,18 +1483,17 @@ module vperm_seq
   assign sel_new_move = count_ones_tree(ix_behind_mask & lanes_new);
   assign sel_q = sel_count_q[sel_pick_q];
 
-  // Owed write of a compress, foreseen at its second-to-last source slot from the mask behind
-  // the head, or assumed while that mask has not arrived. A next compress of up to three beats
-  // would otherwise have every beat taken before the drop that follows the owed write, and its
-  // own owed write would leave a cycle late.
-  logic [5:0] fill_after;
-  logic [5:0] fill_left;
-  logic       owes_next;
+  // Owed write of a compress that must go alone, known at its last source slot: the slot owes
+  // a write, and the next compress's first slot writes a beat of its own, because its first
+  // mask beat is full or not yet seen, or it has a single source beat. A next compress of up
+  // to three beats would otherwise have every beat taken before the drop that follows the owed
+  // write, and its own owed write would leave a cycle late. Where that first slot writes
+  // nothing, the owed write leaves with it and op_ready stays up.
+  logic nx_first_quiet;
 
-  assign fill_after = 6'(fill_q) + sel_q;
-  assign fill_left = (fill_after >= epb) ? fill_after - epb : fill_after;
-  assign owes_next = ~ixq_second | ((7'(fill_left) + 7'(sel_move)) > 7'(epb));
-  assign ready_hold = go & (cur_kind == K_COMP) & (phase_q == P_SRC) & (src_left_q == 6'd2) & owes_next
+  assign nx_first_quiet = ix_next_seen & ~full_new & ~nx_one_src;
+  assign ready_hold = go & (cur_kind == K_COMP) & (phase_q == P_SRC) & last_src_q
+                    & sel_over[sel_pick_q] & ~nx_first_quiet
                     & nx_valid & (nx_kind == K_COMP) & (nx_n <= 6'd3);
 
   // A last compress beat that completes one result beat and starts another, for each candidate
