@@ -4,8 +4,8 @@ Cambrils-VPERM specification
 Cambrils-VPERM is the lane-crossing permute unit of a long-vector coprocessor. Every vector core
 of the target server processor has one, and the chip has 16 cores. The unit runs slides, gather
 by index, compress and integer reductions on 32-bit and 64-bit elements of 4,096-bit vector
-registers. A register is four beats of 1,024 bits, and the unit takes and writes one beat per
-cycle. Every operation moves its data through one nine-stage Benes network of 32-bit granules.
+registers. A register is four beats of 1,024 bits, and the unit takes and writes up to one beat
+per cycle. Every operation moves its data through one nine-stage Benes network of 32-bit granules.
 
 We build it in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C). The plan counts about 105,000
 placed cells, 16 SRAM macros and one sensor black box. What is seen at the ports and registers is
@@ -103,10 +103,12 @@ interface document. Here we describe how each operation uses the network and the
    * - ``SLIDEUP``, ``SLIDEDOWN``
      - Rotation by the slide amount modulo a beat. Input half straight, output half routed by
        destination.
-     - One source beat a cycle.
+     - One source beat a cycle, with idle cycles between some back-to-back micro-ops (section
+       Ordering and result slots).
    * - ``COMPRESS``
      - Routing by rank through the input half, output half straight.
-     - One source beat a cycle.
+     - One source beat a cycle, with idle cycles between short back-to-back micro-ops (section
+       Ordering and result slots).
    * - ``GATHER``
      - Bank words enter stage 4 and route by destination lane. The older element wins a switch.
      - 16 elements a cycle without bank or switch conflicts.
@@ -167,14 +169,7 @@ slide's owed write from its first source slot on, unless the next micro-op's fir
 takes it along, a compress's owed write once its last source slot shows it, and a drain slot that
 a held late write will need. The sequencer admits nothing while the offered slot waits for its
 own operand beat, because the next micro-op's beats would then queue behind that late beat and
-every slot after it. A compress's owed write is foreseen one slot earlier from the mask behind
-the queue head, and ahead of a compress of up to three source beats ``op_ready`` then drops a
-cycle early, before that compress's last beat is taken. Slots that take no source
-beat have slots of their own: the extra result beat that a slide-up writes after its last source
-beat, the zero beats of a far slide-down, and the empty write. The last write of a micro-op can
-share a cycle with the first slot of the next one when that slot writes nothing (a slide-down
-with ``r`` other than 0, a compress whose first beat fills no result beat, or a reduction), so
-back-to-back slide-downs and compresses keep one operand beat a cycle.
+every slot after it.
 
 This matters after a far slide-down. Take a 32-bit slide-down of LMUL 8, ``vl`` 1,024, by 512
 elements. The sender sends only source beats 16 to 31, taken in cycles 0 to 15. Result beats 0
@@ -183,14 +178,35 @@ one that follows has its first source beat taken in cycle 32 at the earliest, an
 result leaves in cycle 39, 7 cycles later. Without the booking the beat would be taken in cycle
 16 and its result would leave 23 cycles later.
 
-The last write of a micro-op, the owed write, can also leave with the first slot of a slide that
-writes nothing after its last source beat, although that slot writes a beat of its own. The slot's
-write is then late. It leaves one cycle after its slot, and so does every later write, until a
-cycle brings no write. A following slide-down with ``r`` other than 0 ends the delay at its first
-slot, and so does any cycle in which no slot goes. By the time a late write leaves, its slot has
-moved the two rotated beats that it needs into the older-beat and previous-beat registers, and the
-write reads them there. A slide-up after a slide-down whose last source beat completes two result
-beats therefore no longer holds the operand bus for a cycle.
+Slots that take no source beat have slots of their own: the zero beats of a far slide-down, the
+empty write, and a result beat that a slide writes after its last source beat when the slide is
+masked or zero beats follow. In a masked slide that slot takes the beat's mask beat. Any other
+write after the last source slot is the micro-op's owed write: the beat that an unmasked slide
+writes after its last source beat, or the last beat of a compress whose last source beat completes
+one result beat and starts another. The owed write leaves with the first slot of the next micro-op
+when that slot writes nothing (a slide-down with ``r`` other than 0, a compress whose first beat
+fills no result beat, or a reduction), or with the first slot of some slides that do write (late
+writes, below). Otherwise it goes alone in a slot of its own.
+
+An owed write that goes alone, or a drain slot, in front of a compress holds ``op_ready`` low for
+one cycle, because the beats of a compress have no cycle to spare at its end. When a compress owes
+the write and the next compress has up to three source beats, that cycle comes one cycle earlier,
+or every beat of the next compress would be taken before it and that compress's own owed write
+would leave a cycle late. The sequencer decides this at the last source slot of the compress that
+owes the write, where the owed write is known. It holds ``op_ready`` low in the next cycle only
+when the next compress's first slot writes a beat of its own, which is when that compress's first
+mask beat selects every element or has not arrived yet, or when it has a single source beat. The
+owed write then goes alone, and its slot lowers ``op_ready`` no further. When that first slot
+writes nothing, the owed write leaves with it and ``op_ready`` stays high.
+
+The owed write can also leave with the first slot of a slide that writes nothing after its last
+source beat, although that slot writes a beat of its own. The slot's write is then late. It leaves
+one cycle after its slot, and so does every later write, until a cycle brings no write. A following
+slide-down with ``r`` other than 0 ends the delay at its first slot, and so does any cycle in which
+no slot goes. By the time a late write leaves, its slot has moved the two rotated beats that it
+needs into the older-beat and previous-beat registers, and the write reads them there. A slide-up
+after a slide-down whose last source beat completes two result beats therefore no longer holds the
+operand bus for a cycle.
 
 A late write never meets an owed write, because only slides that write nothing after their last
 source beat run late. It also never leaves with a reduction slot, which uses the write enables
@@ -200,6 +216,19 @@ slot in front of them instead, in which only the late write leaves. A drain slot
 counts like a pending owed write when the sequencer admits the next micro-op's beats. Late
 writes leave 8 cycles after their source beat instead of 7, and no write that can run late has
 a second write after it, so the bound holds.
+
+With every beat offered as soon as its micro-op has been sent, back-to-back slides and compresses
+of one kind take operand beats at the rates below once the stream runs. Slide-ups and masked
+slide-downs that write a result beat after their last source beat lose one cycle after every
+micro-op, whatever their length, because that write goes alone or in a slot of its own. The others
+depend on the number of source beats:
+
+- Three or more: one beat a cycle, apart from one cycle wherever an owed write goes alone in front
+  of a compress.
+- Two: one beat a cycle for slides that write nothing after their last source beat. Compresses, and
+  slide-downs that end with an owed write, leave about one idle cycle for every two micro-ops, so
+  four beats take five cycles.
+- One: one beat every second cycle.
 
 A ``LOAD`` and a ``GATHER`` share the banks, and the interface document, section Ordering between
 micro-ops, fixes their order. The sequencer holds ``op_ready`` low for the beats of a ``LOAD`` until
