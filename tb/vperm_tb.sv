@@ -3,9 +3,10 @@ module vperm_tb;
   import vperm_tb_pkg::*;
 
   localparam int VECTOR_WORDS = 1 << 17;
-  localparam int MAX_UOPS = 1024;
+  localparam int MAX_UOPS = 2048;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_SEGMENTS = 64;
+  localparam int MAX_STREAMS = 64;
   localparam int LATENCY_LIMIT = 9;
   localparam int STALL_LIMIT = 6000;
   localparam int IDLE_CYCLES = 32;
@@ -103,6 +104,7 @@ module vperm_tb;
 
   logic [63:0] uop_word [0:MAX_UOPS-1] = '{default: '0};
   logic [31:0] uop_control [0:MAX_UOPS-1] = '{default: '0};
+  logic [31:0] uop_pace [0:MAX_UOPS-1] = '{default: '0};
   int first_operand [0:MAX_UOPS] = '{default: 0};
   int first_index [0:MAX_UOPS] = '{default: 0};
   int first_write [0:MAX_UOPS] = '{default: 0};
@@ -113,6 +115,9 @@ module vperm_tb;
   int segment_count = 0;
   int operand_owner [0:MAX_BEATS-1] = '{default: 0};
   int index_owner [0:MAX_BEATS-1] = '{default: 0};
+  int stream_of [0:MAX_UOPS-1] = '{default: -1};
+  int stream_first [0:MAX_STREAMS-1] = '{default: 0};
+  int stream_count = 0;
 
   // CLK-SIDE STATE
   int cycle = 0;
@@ -166,6 +171,12 @@ module vperm_tb;
   int phase_first_operand [PHASES] = '{default: 0};
   int phase_last_operand [PHASES] = '{default: 0};
   int phase_operands [PHASES] = '{default: 0};
+  int stream_beats [0:MAX_STREAMS-1] = '{default: 0};
+  int stream_idle [0:MAX_STREAMS-1] = '{default: 0};
+  int stream_unoffered [0:MAX_STREAMS-1] = '{default: 0};
+  int stream_missed_writes [0:MAX_STREAMS-1] = '{default: 0};
+  string stream_writes [0:MAX_STREAMS-1];
+  string stream_expected [0:MAX_STREAMS-1];
 
   // REGISTER PORT STATE
   int holds_released = 0;
@@ -277,6 +288,21 @@ module vperm_tb;
       record = uop_base + UOP_WORDS * u;
       uop_word[u] = {vectors[record + 1], vectors[record]};
       uop_control[u] = vectors[record + 6];
+      uop_pace[u] = vectors[record + 7];
+      if ((uop_pace[u] & FULL_RATE) != 0) begin
+        if (u == 0 || stream_of[u - 1] < 0) begin
+          if (stream_count >= MAX_STREAMS) begin
+            fail($sformatf("%s has more than %0d full-rate streams", case_path, MAX_STREAMS));
+          end
+          stream_first[stream_count] = u;
+          stream_count++;
+        end
+        stream_of[u] = stream_count - 1;
+      end
+      if ((uop_pace[u] >> WRITE_CYCLE_SHIFT) != 0
+          && (stream_of[u] < 0 || u == 0 || stream_of[u - 1] != stream_of[u])) begin
+        fail($sformatf("%s times the writes of micro-op %0d outside a full-rate stream", case_path, u));
+      end
       if (u > 0 && (uop_control[u] & SEGMENT) != 0) begin
         if (segment + 1 >= MAX_SEGMENTS) begin
           fail($sformatf("%s has more than %0d segments", case_path, MAX_SEGMENTS));
@@ -345,6 +371,7 @@ module vperm_tb;
     end
     $display("bench: %0d cycles, %0d register accesses, %0d STATUS reads with a known value", cycle,
              rp_accesses, status_checks);
+    report_streams();
     report_figures();
     if (!failed) begin
       $display("BENCH PASS");
@@ -368,6 +395,34 @@ module vperm_tb;
     return 1024.0 * real'(phase_operands[phase] - 1)
            / real'(phase_last_operand[phase] - phase_first_operand[phase]);
   endfunction
+
+  // A full-rate stream is judged once it has run, so that every stream's count is printed
+  task automatic report_streams;
+    int idle;
+    int unoffered;
+    int idle_streams;
+    int missed;
+    idle = 0;
+    unoffered = 0;
+    idle_streams = 0;
+    missed = 0;
+    for (int s = 0; s < stream_count; s++) begin
+      $display("bench: full-rate stream %0d from %0s: %0d operand beats, %0d idle cycles (%0d with op_valid low)%0s",
+               s, uop_name(stream_first[s]), stream_beats[s], stream_idle[s], stream_unoffered[s],
+               stream_writes[s] == "" ? "" : {", timed writes at", stream_writes[s], ", expected", stream_expected[s]});
+      idle += stream_idle[s];
+      unoffered += stream_unoffered[s];
+      idle_streams += int'(stream_idle[s] != 0);
+      missed += stream_missed_writes[s];
+    end
+    if (idle != 0) begin
+      fail($sformatf("%0d of %0d full-rate streams left %0d operand cycles idle, with op_valid high in %0d of them",
+                     idle_streams, stream_count, idle, idle - unoffered));
+    end
+    if (missed != 0) begin
+      fail($sformatf("%0d writes in full-rate streams left off their cycle", missed));
+    end
+  endtask
 
   task automatic report_figures;
     real gather32;
@@ -420,6 +475,7 @@ module vperm_tb;
     watch_reset();
     check_results();
     check_reductions();
+    watch_pace();
     book_transfers();
     trigger_reset();
     step_reset();
@@ -602,11 +658,30 @@ module vperm_tb;
     phase_elements[phase] += elements;
     phase_writes[phase]++;
 
+    if ((uop_pace[owner] >> WRITE_CYCLE_SHIFT) != 0) begin
+      time_write(owner);
+    end
+
     if (last) begin
       last_marks++;
     end
     write_next++;
     last_progress = cycle;
+  endtask
+
+  // Writes timed from t, the first operand beat of the micro-op before, one a cycle
+  task automatic time_write(input int owner);
+    int stream;
+    int start;
+    int expected;
+    stream = stream_of[owner];
+    start = operand_cycle[first_operand[owner - 1]];
+    expected = int'(uop_pace[owner] >> WRITE_CYCLE_SHIFT) + write_next - first_write[owner];
+    stream_writes[stream] = {stream_writes[stream], $sformatf(" t+%0d", cycle - start)};
+    stream_expected[stream] = {stream_expected[stream], $sformatf(" t+%0d", expected)};
+    if (cycle - start != expected) begin
+      stream_missed_writes[stream]++;
+    end
   endtask
 
   task automatic check_reductions;
@@ -631,6 +706,24 @@ module vperm_tb;
     end
     red_next++;
     last_progress = cycle;
+  endtask
+
+  // While the next operand beat belongs to a full-rate stream, every cycle must take one.
+  task automatic watch_pace;
+    int stream;
+    if (!clk_reset_seen || reset_window || operand_next >= operand_count) begin
+      return;
+    end
+    stream = stream_of[operand_owner[operand_next]];
+    if (stream < 0) begin
+      return;
+    end
+    if (op_valid && op_ready) begin
+      stream_beats[stream]++;
+    end else begin
+      stream_idle[stream]++;
+      stream_unoffered[stream] += int'(!op_valid);
+    end
   endtask
 
   // Transfers happen at this edge when valid and ready were both high before it.

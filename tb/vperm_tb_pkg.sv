@@ -23,6 +23,10 @@ package vperm_tb_pkg;
   localparam int LAST_BEAT_GAP_SHIFT = 12;
   localparam int PARAMETER_SHIFT = 16;
 
+  // PACE WORD OF A MICRO-OP
+  localparam logic [31:0] FULL_RATE = 32'h0000_0001;     // every operand beat taken the cycle after the one before
+  localparam int WRITE_CYCLE_SHIFT = 16;                 // first write, from the previous micro-op's first beat
+
   // WORKLOAD PHASES
   localparam int PHASES = 8;
   localparam int PHASE_GATHER32 = 1;

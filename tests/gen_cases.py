@@ -34,6 +34,10 @@ COUNT_REPLAYS = 1 << 11  # held; REPLAY_COUNT then grows by PARAMETER
 LAST_BEAT_GAP_SHIFT = 12  # 4 bits: cycles that op_valid stays low before the last operand beat
 PARAMETER_SHIFT = 16
 
+# PACE WORD OF A MICRO-OP
+FULL_RATE = 1 << 0     # every operand beat taken in the cycle after the beat before it
+WRITE_CYCLE_SHIFT = 16  # writes one a cycle, the first this many cycles after the previous micro-op's first beat
+
 # Workload phases, each measured from its first to its last transfer or write
 PHASE_GATHER32 = 1
 PHASE_GATHER64 = 2
@@ -391,7 +395,7 @@ class Case:
             beats.append(ref.IndexBeat(lanes, bits))
         return beats
 
-    def add(self, uop, indices=None, mask=None, control=0):
+    def add(self, uop, indices=None, mask=None, control=0, pace=0):
         if MicroOp.decode(uop.encode()) != uop:
             raise ValueError("a field of %s does not fit the micro-op format" % uop)
         number = len(self.uops)
@@ -416,7 +420,7 @@ class Case:
             self.reductions.append((number, outcome.reduction))
 
         self.uops.append((uop, len(taken), len(index_beats), len(outcome.writes),
-                          int(outcome.reduction is not None), control))
+                          int(outcome.reduction is not None), control, pace))
         self.index_beats.extend(index_beats)
         self.operand_count += len(taken)
         return number
@@ -463,10 +467,10 @@ class Case:
         header += [0] * (HEADER_WORDS - len(header))
         lines = [FIRST_LINE, "// header"] + ["%08x" % word for word in header]
 
-        lines.append("// micro-ops: data low, data high, operand beats, index beats, writes, reductions, control")
-        for number, (uop, operands, indices, writes, reductions, control) in enumerate(self.uops):
+        lines.append("// micro-ops: data low, data high, operand beats, index beats, writes, reductions, control, pace")
+        for number, (uop, operands, indices, writes, reductions, control, pace) in enumerate(self.uops):
             word = uop.encode()
-            record = [word & WORD_MASK, word >> 32, operands, indices, writes, reductions, control, 0]
+            record = [word & WORD_MASK, word >> 32, operands, indices, writes, reductions, control, pace]
             lines.append(" ".join("%08x" % value for value in record) + "  // %d %s" % (number, uop))
 
         lines.append("// index and mask beats: indices (12 words), mask")
@@ -723,6 +727,45 @@ def add_owed_write_pairs(case, count):
                           full_first=shape < 2)
 
 
+def add_full_rate_streams(case, count, short=40, paced=20):
+    # A long compress, then compresses of three source beats offered back to back. No first
+    # source beat fills a result beat, so the write that a compress owes after its last source
+    # beat leaves with the next compress's first slot, and the last `paced` compresses must take
+    # an operand beat every cycle. Each stream holds one fixed pair among them: the first owes a
+    # write that the second's first slot carries, and the second's two writes leave 12 and 13
+    # cycles after the first one's first operand beat.
+    rng = case.rng
+    owing = 0
+    for _ in range(count):
+        uop = MicroOp(ref.COMPRESS, lmul_log2=3, vl=1024, masked=rng.randint(0, 1))
+        case.add(uop, mask=[int(rng.random() < 0.5) for _ in range(uop.active_vl)], control=DRAIN)
+        pair = rng.randrange(short - paced, short - 1)
+        k = 0
+        while k < short:
+            pace = FULL_RATE if k >= short - paced else 0
+            if k == pair:
+                first = MicroOp(ref.COMPRESS, lmul_log2=1, vl=86)
+                case.add(first, mask=lane_mask(first, (0x2097C44F, 0x882596AE, 0xDA5B7F6A)), pace=pace)
+                second = MicroOp(ref.COMPRESS, lmul_log2=1, vl=91)
+                case.add(second, mask=lane_mask(second, (0x92146965, 0xA5C0F05B, 0x20088D9A)),
+                         pace=pace | 12 << WRITE_CYCLE_SHIFT)
+                k += 2
+                continue
+            sew64 = rng.randint(0, 1)
+            epb = 16 if sew64 else 32
+            uop = MicroOp(ref.COMPRESS, sew64=sew64, lmul_log2=1, vl=rng.randint(2 * epb + 1, 3 * epb),
+                          masked=rng.randint(0, 1))
+            bits = [int(rng.random() < 0.5) for _ in range(uop.active_vl)]
+            if all(bits[:epb]):
+                bits[rng.randrange(epb)] = 0
+            number = case.add(uop, mask=bits, pace=pace)
+            last = case.operand_count - 1
+            owing += int(sum(write[2] == last + 1 for write in case.writes if write[0] == number) > 1)
+            k += 1
+    print("full-rate streams: %d, %d of %d random short compresses owe a write after their last source beat"
+          % (count, owing, count * (short - 2)))
+
+
 def build_ops(case, sew64):
     case.load_all()
     for _ in range(110):
@@ -847,6 +890,9 @@ def build_corner(case):
 
     # Random pairs of that kind
     add_owed_write_pairs(case, 24)
+
+    # Streams of short compresses at full rate
+    add_full_rate_streams(case, 12)
 
 
 def build_gather(case):
