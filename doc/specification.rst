@@ -1624,6 +1624,15 @@ write power-up data into a counter (section Resets). The change touches ``vperm_
 coverage reads 99.6% of lines and 98.8% of branches, and the mutants stay at 26 of 30 and 19
 of 20 with the same five survivors (run ci-09).
 
+The third change, in commit 25b66eb, touches ``vperm_seq`` alone. Ahead of a compress of up to
+three source beats, ``op_ready`` now drops only where a compress's owed write must go alone
+(section Ordering and result slots). The earlier rule dropped it whenever such a write was
+foreseen, which left up to 11 idle operand cycles over the last 20 compresses of a full-rate
+stream of three-beat compresses. The bench's ``corner`` run now holds twelve such streams and
+fails on the RTL before this change. All twelve bench runs pass at both levels with the same
+figures, coverage reads 99.6% of lines and 98.8% of branches, and the mutants stay at 26 of 30
+and 19 of 20 with the same five survivors (run ci-10).
+
 Open points
 -----------
 
