@@ -34,12 +34,12 @@ off at 403f2d1 without its ECO stage) and ci-09 (function, 180207c), unless a ro
 | Alarm path | under 200 ps | 24.0 ps at SS, extracted | top-19 | 403f2d1 |
 | DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-16 | 3dbba2a, 8e1cf21 |
 | DRC and LVS, top | clean | 2 routing violations (M6, east of the sensor), none at the partitions' west edges; sign-off drc and lvs pass | top-19 | 403f2d1 |
-| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024 | ci-09 | 180207c |
-| `gather_epc` | at least 16 | 16 | ci-09 | 180207c |
-| `slide_latency` | at most 9 cycles | 9, with late last source beats and owed writes ahead of the next slide or compress in run `corner` | ci-09 | 180207c |
+| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024 | ci-10 | 24ba608 |
+| `gather_epc` | at least 16 | 16 | ci-10 | 24ba608 |
+| `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, and full-rate streams of three-beat compresses in run `corner` | ci-10 | 24ba608 |
 | `gather_transpose_epc` | stated 16, none locked | 8.54 (bound 8 per beat, design review row R1) | lg-11 | a428f8b |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-09 | 180207c |
-| Coverage | 90% of lines and branches | 99.6% and 98.8% | ci-09 | 180207c |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-10 | 24ba608 |
+| Coverage | 90% of lines and branches | 99.6% and 98.8% | ci-10 | 24ba608 |
 | Partition cells | limit 44,000 | 30,587 at synthesis, 38,172 routed | ci-06, lg-15 | 2d55d8b, 3dbba2a |
 | Top's own cells | limit 130,000 | 71,772 at synthesis; 64,768 routed, buffers and ties aside (old outline) | top-19, top-17 | a49728b, 15d3e07 |
 | Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-16, top-19 | 8e1cf21, 403f2d1 |
@@ -50,10 +50,12 @@ Closed:
 - The specification, the interface document, the design review table and the integration notes
   in `doc/`, the reference model with the routing proofs, and two Murphi models of the gather
   replay rules.
-- The RTL of every unit at full size, frozen at cd8c4ea, with two changes since: a428f8b, the
-  registered grant select, and 3700c91 with a49728b, which mend the sequencer's count of the
-  slots ahead of the next micro-op (a result beat could leave 10 cycles after its source beat)
-  and a power-up write into a counter by the register port (record ci-09). A self-checking
+- The RTL of every unit at full size, frozen at cd8c4ea, with three changes since: a428f8b, the
+  registered grant select; 3700c91 with a49728b, which mend the sequencer's count of the slots
+  ahead of the next micro-op (a result beat could leave 10 cycles after its source beat) and a
+  power-up write into a counter by the register port (record ci-09); and 25b66eb, which drops
+  `op_ready` ahead of a short compress only where an owed write must go alone, so full-rate
+  streams of three-beat compresses keep one operand beat a cycle (record ci-10). A self-checking
   testbench of twelve runs at both levels and a four-state run, coverage and mutants in CI; the
   five surviving mutants change no port in any cycle (record ci-08).
 - The limits of the lock: the top's cell limit of 130,000 and the partition's die of at most
@@ -77,6 +79,13 @@ Open, each with its figure in `signoff/pending`:
   (record top-18).
 - `make signoff` from an empty build folder in one call, and its run time against 5 hours.
 - The transpose gather (8.54 against 16).
+- Back-to-back slide-ups, and masked slide-downs that write a result beat after their last source
+  beat, take one operand cycle more per micro-op, because that beat needs a result-bus cycle of
+  its own: 32 beats in 33 cycles at LMUL 8, about 993 bits a cycle, against the 1,024 that the
+  requirements ask of slides. Micro-ops of one or two source beats leave idle cycles too. The
+  specification (section Ordering and result slots) gives the rates, measured with a scratch
+  bench that is not kept; the bench's `slide_bpc` figure comes from streams that do not include
+  these cases.
 
 ## Test command
 
