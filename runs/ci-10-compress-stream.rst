@@ -1,5 +1,5 @@
 Short compresses at full rate, checks of the function
-====================================================
+=====================================================
 
 In a full-rate stream of compresses of three source beats, the sequencer of commit a49728b left
 an operand cycle idle in front of nearly every compress that followed one owing a write. The

@@ -459,6 +459,27 @@ Runs
      - 0
      - 11,785 after pass 0, 0 at the end
      - as run lg-15; SIGNOFF OPEN on slack alone
+   * - lg-17
+     - ``vperm_lg``
+     - run lg-16's layout, sign-off at 4a2e5ce (the corner run's full-rate compress streams)
+     - sign-off command's full run and our scripts
+     - -30.1 ps in sign-off (``op_valid``), as run lg-16
+     - -0.10 ns in sign-off (13 endpoints)
+     - met at every corner
+     - 0
+     - 0
+     - as run lg-16; SIGNOFF OPEN on slack alone
+   * - top-20
+     - ``vperm``
+     - 25b66eb (``op_ready`` drop ahead of a short compress), sign-off on 57cff9e
+     - routed ECO, GDS; sign-off command's full run with ``--record`` and our scripts
+     - -48.2 ps in sign-off (``u_seq.net_compress``)
+     - -0.94 ns in sign-off (64 endpoints)
+     - -6.5 ps at FF (6 endpoints)
+     - 0
+     - 41,693 after pass 0, 0 at the end; ECO route 40,107, then 0
+     - die 95,069 um2, 71,852 cells at synthesis, 84,423 routed; SIGNOFF FAIL on two stale pending rows (removed), OPEN on slack, electrical, levels
+
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
 ``vperm_lg_congestion.png`` (run lg-08),
@@ -470,7 +491,7 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
 markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
 ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
-route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline), ``vperm_routed_top19.png`` (run top-19, the routed base of the mended RTL). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
+route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline), ``vperm_routed_top19.png`` (run top-19, the routed base of the mended RTL), ``vperm_routed_top20.png`` (run top-20, the routed ECO). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of

@@ -8,32 +8,33 @@ own Tcl hooks: four hardened lane-group partitions (`vperm_lg`, each with four 1
 file banks) and a flat spine with the gather arbiter, the sequencer, the register port and the
 droop sensor.
 
-![The routed top at the 166.86 x 83.97 um partition outline: four partitions in a column around the spine (run top-19)](runs/vperm_routed_top19.png)
+![The routed top at the 166.86 x 83.97 um partition outline: four partitions in a column around the spine (run top-20, after its ECO stage)](runs/vperm_routed_top20.png)
 
 The design is not signed off. Neither level has given SIGNOFF PASS, and `make signoff` from an
 empty build folder has not been run in one call at the current outline. The figures below come
-from runs lg-16 (partition, commit 8e1cf21), top-19 (the top of the mended RTL of a49728b, signed
-off at 403f2d1 without its ECO stage) and ci-09 (function, 180207c), unless a row names another.
+from runs lg-17 (partition, the layout of run lg-16 signed off again at commit 4a2e5ce), top-20
+(the top of the RTL of 25b66eb with its ECO stage, signed off at 57cff9e) and ci-10 (function,
+24ba608), unless a row names another.
 
 ## Targets
 
 | Target | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold, routed partition, sign-off | met at SS and FF | setup -30.1 ps at SS (13 endpoints, `op_valid` into a clock gate's enable), hold met at every corner; output setup met | lg-15 | 3dbba2a |
-| Setup and hold, routed top, sign-off | met at SS and FF | new outline, mended RTL, routed base without the ECO stage: setup -109.4 ps at SS (371 endpoints, grant loop), hold -14.6 ps at FF (283 endpoints); with the ECO at the old outline: setup -68.7 ps, hold met | top-19, top-17 | 403f2d1, 15d3e07 |
-| Flat timing across both levels, extracted | met at SS and FF, both modes | func setup -109.4 ps at SS, hold -22.0 ps at FF (431 endpoints), routed base without the ECO; with the ECO at the old outline: setup -125.0 ps, hold met | top-19, top-17 | 403f2d1, 15d3e07 |
-| Partition budgets in all four placements | met | measured on the placed top (table `constraints/vperm_lg_budgets.csv`); the routed check misses in all four placements (1,488 to 2,063 port checks on the routed base) | top-18, top-19 | 3dbba2a, 403f2d1 |
+| Setup and hold, routed partition, sign-off | met at SS and FF | setup -30.1 ps at SS (13 endpoints, `op_valid` into a clock gate's enable), hold met at every corner; output setup met | lg-15, lg-17 | 3dbba2a, 4a2e5ce |
+| Setup and hold, routed top, sign-off | met at SS and FF | routed ECO: setup -48.2 ps at SS (64 endpoints, `u_seq.net_compress` into the network's first stage), hold -6.5 ps at FF (6 endpoints) | top-20 | 57cff9e |
+| Flat timing across both levels, extracted | met at SS and FF, both modes | func setup -119.0 ps at SS (198 endpoints, `ix_valid` into `u_lg3`'s index queue clock gates), hold -6.5 ps at FF (6 endpoints, the top's own); shift slow passes | top-20 | 57cff9e |
+| Partition budgets in all four placements | met | measured on the placed top (table `constraints/vperm_lg_budgets.csv`); the routed check misses in all four placements (609 to 1,166 port checks on the routed ECO) | top-18, top-20 | 3dbba2a, 57cff9e |
 | Clock | 1.0 GHz at SS | see the two slack rows | | |
-| SLVT share | at most 32% | 1.6% (partition); 3.9% (top, old outline) | lg-15, top-17 | 3dbba2a, 15d3e07 |
+| SLVT share | at most 32% | 1.6% (partition); 3.5% (top) | lg-15, top-20 | 3dbba2a, 57cff9e |
 | Partition utilization | 46% | 43.7% routed | lg-15, lg-16 | 3dbba2a, 8e1cf21 |
 | Partition die area | at most 14,200 um2 | 14,011 um2 (166.86 x 83.97 um) | lg-14 | a0b0078 |
-| Top channels and strips | at most 12 um | channels 8.094 and 7.806 um, strips 9.744 and 9.696 um | top-19 | a49728b |
-| Static IR drop | 1% in the partition, 2% at the top (3% per rail in all) | partition: sign-off's ir passes, our estimate 0.85% and 0.87%; top: sign-off's ir passes every rail, our own estimate 3.84% and 2.79% | lg-16, top-19 | 8e1cf21, 403f2d1 |
+| Top channels and strips | at most 12 um | channels 8.046 and 7.806 um, strips 9.744 and 9.696 um | top-20 | 57cff9e |
+| Static IR drop | 1% in the partition, 2% at the top (3% per rail in all) | partition: sign-off's ir passes, our estimate 0.85% and 0.87%; top: sign-off's ir passes every rail, our own estimate 2.84% on VDD and 1.90% on VSS | lg-17, top-20 | 4a2e5ce, 57cff9e |
 | VDDA_TS drop | 2% | 0.05% (own estimate), passes in sign-off's ir | top-14 | db7ca94 |
 | Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply or signal wires on M1 to M3 inside | top-14 | db7ca94 |
-| Alarm path | under 200 ps | 24.0 ps at SS, extracted | top-19 | 403f2d1 |
-| DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-16 | 3dbba2a, 8e1cf21 |
-| DRC and LVS, top | clean | 2 routing violations (M6, east of the sensor), none at the partitions' west edges; sign-off drc and lvs pass | top-19 | 403f2d1 |
+| Alarm path | under 200 ps | 27.0 ps at SS, extracted | top-20 | 57cff9e |
+| DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-17 | 3dbba2a, 4a2e5ce |
+| DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-20 | 57cff9e |
 | `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024 | ci-10 | 24ba608 |
 | `gather_epc` | at least 16 | 16 | ci-10 | 24ba608 |
 | `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, and full-rate streams of three-beat compresses in run `corner` | ci-10 | 24ba608 |
@@ -41,8 +42,8 @@ off at 403f2d1 without its ECO stage) and ci-09 (function, 180207c), unless a ro
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-10 | 24ba608 |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | ci-10 | 24ba608 |
 | Partition cells | limit 44,000 | 30,587 at synthesis, 38,172 routed | ci-06, lg-15 | 2d55d8b, 3dbba2a |
-| Top's own cells | limit 130,000 | 71,772 at synthesis; 64,768 routed, buffers and ties aside (old outline) | top-19, top-17 | a49728b, 15d3e07 |
-| Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-16, top-19 | 8e1cf21, 403f2d1 |
+| Top's own cells | limit 130,000 | 71,852 at synthesis; 84,423 routed, 18,959 of them buffers | top-20 | 25b66eb, 57cff9e |
+| Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-17, top-20 | 4a2e5ce, 57cff9e |
 
 ## Status
 
@@ -66,14 +67,15 @@ Closed:
   that they agree.
 
 Open, each with its figure in `signoff/pending`:
-- Partition setup -30.1 ps at SS (runs lg-15 and lg-16): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
-- The top of the mended RTL is routed at the new outline (run top-19), but its ECO stage was not
-  run, so setup (-109.4 ps), hold (-14.6 ps at FF), 2,354 slew pins and two clock pins miss in
-  sign-off on the routed base, with 2 M6 markers east of the sensor; sign-off's record check fails
-  on the figures that the outline changed, which were not written again from this database.
-  Flat timing and the routed budget check miss, and our own IR estimate reads 3.84% and 2.79%.
-- The top's tree stage needed 6,886 hold buffers in run top-19 (5,647 in run top-18, 2,429 in run
-  top-14), for a reason not yet found.
+- Partition setup -30.1 ps at SS (runs lg-15 to lg-17): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
+- The top of the RTL's third change, routed with its ECO stage at the new outline (run top-20):
+  setup -48.2 ps at SS (64 endpoints) and hold -6.5 ps at FF (6 endpoints) in sign-off, and 106
+  slew pins at SS (worst 0.426 ns). Routing, DRC, LVS and clocks pass. Flat timing misses by
+  -119.0 ps at SS on `ix_valid` into `u_lg3`, the routed budget check misses in all four
+  placements, and our own IR estimate reads 2.84% on VDD against 2%.
+- The top's tree stage needed 4,872 hold buffers in run top-20, timed with the partition's routed
+  views (6,886 in run top-19 with the views of the partition's tree, 2,429 in run top-14); the
+  cause of the rise since run top-14 is not found.
 - The spine takes up to 798 ps after the partitions' `xo_tag` and `xo_age` outputs at placement,
   so the measured output budgets leave the partition about 120 ps for its output flop and buffers
   (record top-18).
