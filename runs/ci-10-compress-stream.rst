@@ -86,3 +86,6 @@ the script of ``make top-bumps`` (``flow/vperm/bump_sources.tcl``, run on the fl
 top-20, which equals that of the CI run), and the check then passes on the CI run's database.
 
 Not run here: gate-level runs and the rest of sign-off, which run with the layout (run top-20).
+
+The whole CI run (``.ci/run`` in a clean checkout with an empty ``HOME``) then passed on commit
+c8518a1 in 1,111 s, the top's floorplan check included.
