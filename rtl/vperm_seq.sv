@@ -408,7 +408,7 @@ module vperm_seq
   logic [5:0]  d_rem;                        // slots issued by the op, empty write included
   logic        d_flush;                      // slide-up writes one beat after its last source
   logic        d_owes;                       // last source slot leaves an owed write
-  logic        d_tail_flush;                 // slide-down flush slot after the last source slot
+  logic        d_tail_flush;                 // flush slot ahead of zero beats, or of a masked slide-up
   logic        d_zeros;                      // slide-down zero beats after the source beats
   logic [3:0]  d_phase;                      // first phase
   logic [5:0]  d_left;                       // first value of left_q
@@ -467,7 +467,7 @@ module vperm_seq
           if (d_n <= {1'b0, b_last}) begin
             d_rem = {1'b0, b_last} + 6'd1 + 6'((b_r != 5'd0) && (d_n != 6'd0));
           end else begin
-            d_rem = d_n + 6'((b_r != 5'd0) && b_masked && (d_n == {1'b0, b_last} + 6'd1));
+            d_rem = d_n;
           end
         end else begin
           d_rem = 6'd1;
@@ -490,9 +490,9 @@ module vperm_seq
       end
     endcase
 
-    d_owes = ((b_kind == K_SDN) & (b_r != 5'd0) & ((d_n - 6'd1) == {1'b0, b_last}) & ~b_masked)
+    d_owes = ((b_kind == K_SDN) & (b_r != 5'd0) & ((d_n - 6'd1) == {1'b0, b_last}))
            | ((b_kind == K_SUP) & d_flush & ~b_masked);
-    d_tail_flush = ((b_kind == K_SDN) & (b_r != 5'd0) & ((d_n - 6'd1) <= {1'b0, b_last}))
+    d_tail_flush = ((b_kind == K_SDN) & (b_r != 5'd0) & ((d_n - 6'd1) < {1'b0, b_last}))
                  | ((b_kind == K_SUP) & d_flush & b_masked);
     d_zeros = d_n <= {1'b0, b_last};
     d_phase = first_phase(b_kind, b_empty, b_masked, b_j0, d_n, d_nix);
@@ -649,8 +649,7 @@ module vperm_seq
   logic [4:0]  owed_beat;
   logic [5:0]  owed_split;
   logic [5:0]  owed_count;
-  logic        owed_use_mask;
-  logic [31:0] owed_mask;
+  logic        owed_use_mask;                // masked slide-down: the owed slot takes the mask beat
   logic        owed_sew64;
 
   // Second ALU pass repeats the first pass's lane enables.
@@ -674,6 +673,7 @@ module vperm_seq
   logic        o_fused;
   logic        o_late_fused;                 // owed write with a first slide slot that writes
   logic        o_drain;
+  logic        owed_goes;                    // the owed write leaves in this cycle
   logic        late_q;                       // a late write is held and leaves in this cycle
   logic        n_late;
 
@@ -688,6 +688,7 @@ module vperm_seq
   logic        n_ph1_fold;
   logic [5:0]  n_rem;
   logic        n_owed;
+  logic        n_owed_pops;                  // the pending owed write takes its mask beat
   logic        n_cmd_pend;
   logic        count_up;
   logic        c_active;                     // next slot's state if the current micro-op goes on
@@ -705,7 +706,6 @@ module vperm_seq
   logic [5:0]  set_owed_split;
   logic [5:0]  set_owed_count;
   logic        set_owed_use_mask;
-  logic [31:0] set_owed_mask;
   logic        op_finish;
   logic        gather_clear;
   logic [5:0]  ixb_room;
@@ -718,6 +718,9 @@ module vperm_seq
   logic [1:0] cmd_recent_q;
 
   assign adv = go & ~o_owed_alone & ~o_drain;
+
+  // An owed write that takes its mask beat leaves only with its slot.
+  assign owed_goes = (o_owed_alone | o_fused | o_late_fused) & (go | ~owed_use_mask);
 
   // The arbiter raises busy a cycle after it takes a command, so the command handshake
   // itself holds the gather stream open for two more cycles.
@@ -765,13 +768,16 @@ module vperm_seq
 
   // Slots that the current micro-op still leaves behind: its owed write, unless the next
   // micro-op's first slide slot takes it along, and the drain slot in front of a next
-  // micro-op that drains while a late write is still held. A compress's owed write is known
-  // only at its last source slot.
+  // micro-op that drains while a late write is still held. A masked slide-down's owed write
+  // joins only a slide-down that starts without a write. A compress's owed write is known only
+  // at its last source slot.
   logic nx_takes_owed;
   logic owes_ahead;
   logic drain_ahead;
 
-  assign nx_takes_owed = (nx_phase == P_SRC) & ((nx_kind == K_SDN) | ((nx_kind == K_SUP) & ~nx_drains));
+  assign nx_takes_owed = (nx_phase == P_SRC)
+                       & (cur_masked ? ((nx_kind == K_SDN) & (nx_r != 5'd0))
+                                     : ((nx_kind == K_SDN) | ((nx_kind == K_SUP) & ~nx_drains)));
   assign owes_ahead = (phase_q == P_SRC)
                     & ((((cur_kind == K_SDN) | (cur_kind == K_SUP)) & cur_owes & ~nx_takes_owed)
                        | ((cur_kind == K_COMP) & sq_in_valid & last_src_q & sel_over[sel_pick_q]));
@@ -830,14 +836,13 @@ module vperm_seq
     set_owed_split = 6'd32;
     set_owed_count = '0;
     set_owed_use_mask = 1'b0;
-    set_owed_mask = '0;
     op_finish = 1'b0;
     count_up = 1'b0;
     total = {1'b0, fill_q} + sel_q;
     completes = total >= epb;
 
     // owed write leaves with this slot, or alone when a fused slot waits
-    if (o_owed_alone || o_fused || o_late_fused) begin
+    if (owed_goes) begin
       n_owed = 1'b0;
     end
 
@@ -901,6 +906,7 @@ module vperm_seq
                     set_owed_beat = cur_last;
                     set_owed_split = 6'd32 - ({1'b0, cur_r} << cur_sew64);
                     set_owed_count = cur_last_count;
+                    set_owed_use_mask = cur_masked;
                   end else if (cur_tail_flush) begin
                     n_phase = P_FLUSH;
                   end else if (cur_zeros) begin
@@ -1135,7 +1141,6 @@ module vperm_seq
       owed_split <= set_owed_split;
       owed_count <= set_owed_count;
       owed_use_mask <= set_owed_use_mask;
-      owed_mask <= set_owed_mask;
       owed_sew64 <= cur_sew64;
     end
     if (nx_take) begin
@@ -1265,7 +1270,7 @@ module vperm_seq
                                         input logic ix_admitted, input logic left_some,
                                         input logic [2:0] fold, input logic full,
                                         input logic visible, input logic ixb_free,
-                                        input logic drains);
+                                        input logic drains, input logic young);
     slot_t f;
     f = '0;
     f.bound = 6'd32;
@@ -1307,7 +1312,8 @@ module vperm_seq
               f.bound = last_src ? last_granules : 6'd32;
               f.valid = admitted & visible;
               f.writes = full | ~visible | last_src;
-              f.drains = f.writes;
+              f.lags = young;
+              f.drains = f.writes & ~young;
             end
             K_RED: begin
               f.pop_ix = masked;
@@ -1462,16 +1468,19 @@ module vperm_seq
 
   assign lanes_full_cur = cur_sew64 ? EVEN_LANES : '1;
   assign lanes_full_new = nx_sew64 ? EVEN_LANES : '1;
-  // The lane sets are registered a cycle ahead, for the micro-op that will own them.
+  // The lane sets are registered a cycle ahead, for the micro-op that will own them. An owed
+  // slot that takes a mask beat moves the head mask on but not the count.
   always_ff @(posedge clk) begin
     logic next_two;
+    logic count_stays;
     next_two = count_up ? (src_left_q == 6'd3) : (src_left_q == 6'd2);
+    count_stays = n_owed & n_owed_pops;
     if (nx_take) begin
       lanes_stay <= nx_one_src ? nx_last_lanes : lanes_full_new;
-      lanes_move <= nx_two_src ? nx_last_lanes : lanes_full_new;
+      lanes_move <= (count_stays ? nx_one_src : nx_two_src) ? nx_last_lanes : lanes_full_new;
     end else begin
       lanes_stay <= n_last_src ? cur_last_lanes : lanes_full_cur;
-      lanes_move <= next_two ? cur_last_lanes : lanes_full_cur;
+      lanes_move <= (count_stays ? n_last_src : next_two) ? cur_last_lanes : lanes_full_cur;
     end
     if (b_move) begin
       lanes_new <= (d_n == 6'd1) ? d_last_lanes : (b_sew64 ? EVEN_LANES : '1);
@@ -1483,17 +1492,30 @@ module vperm_seq
   assign sel_new_move = count_ones_tree(ix_behind_mask & lanes_new);
   assign sel_q = sel_count_q[sel_pick_q];
 
-  // Owed write of a compress that must go alone, known at its last source slot: the slot owes
-  // a write, and the next compress's first slot writes a beat of its own, because its first
-  // mask beat is full or not yet seen, or it has a single source beat. A next compress of up
-  // to three beats would otherwise have every beat taken before the drop that follows the owed
-  // write, and its own owed write would leave a cycle late. Where that first slot writes
-  // nothing, the owed write leaves with it and op_ready stays up.
-  logic nx_first_quiet;
+  // A compress write can leave a cycle late only from a slot that goes at most two cycles after
+  // its operand beat was taken, which is when the write still meets the bound. The operand beat
+  // of the next slot is young when it is the last beat left in the queue and came in the cycle
+  // before, or when it is not in the queue yet.
+  logic       op_young;
+  logic       op_head_next;                  // an operand beat heads the queue in the next cycle
+  logic [1:0] op_stay;                       // beats left after this cycle's pop
 
-  assign nx_first_quiet = ix_next_seen & ~full_new & ~nx_one_src;
+  assign op_stay = opq_count - 2'(op_pop);
+  assign op_young = (op_stay == 2'd0) | ((op_stay == 2'd1) & op_take_q);
+  assign op_head_next = op_take | (opq_count >= 2'd2) | (opq_present & ~op_pop);
+  assign n_owed_pops = set_owed ? set_owed_use_mask : owed_use_mask;
+
+  // Owed write of a compress that must go alone, known at its last source slot: the slot owes a
+  // write, and the next compress's first mask beat is not yet seen, or its first slot writes a
+  // beat of its own while its operand beat already waits. A next compress of up to three beats
+  // would otherwise have every beat taken before the drop that follows the owed write, and its
+  // own owed write would leave a cycle late. Where that first slot writes nothing, or its write
+  // can run late, the owed write leaves with it and op_ready stays up.
+  logic nx_first_alone;
+
+  assign nx_first_alone = ~ix_next_seen | ((full_new | nx_one_src) & ~op_young);
   assign ready_hold = go & (cur_kind == K_COMP) & (phase_q == P_SRC) & last_src_q
-                    & sel_over[sel_pick_q] & ~nx_first_quiet
+                    & sel_over[sel_pick_q] & nx_first_alone
                     & nx_valid & (nx_kind == K_COMP) & (nx_n <= 6'd3);
 
   // A last compress beat that completes one result beat and starts another, for each candidate
@@ -1511,19 +1533,22 @@ module vperm_seq
                                c_last_src, c_count, cur_group, cur_rot,
                                cur_last_count << cur_sew64, cur_admitted | admit_cur,
                                cur_ix_admitted | admit_ix_cur, c_left != 6'd0, c_fold, full_on,
-                               ix_next_seen, ixb_free, cur_drains);
+                               ix_next_seen, ixb_free, cur_drains, op_young);
   assign slot_new = slot_fields(1'b1, start_ready ? nx_phase : P_WAITG, nx_kind, nx_masked,
                                 nx_r == 5'd0, 1'b1, nx_one_src, 5'd0, nx_group, nx_rot,
                                 nx_last_count << nx_sew64, nx_admitted | admit_nx,
                                 nx_ix_admitted | admit_ix_nx, nx_left != 6'd0, 3'd0, full_new,
-                                ix_next_seen, ixb_free, nx_drains);
+                                ix_next_seen, ixb_free, nx_drains, op_young);
   assign slot = nx_take ? slot_new : slot_on;
 
   // Owed write: with the first slot when that slot writes nothing, or with the first slot of a
-  // slide that may run late, whose own write then leaves a cycle later. Otherwise it goes alone.
+  // slide or compress that may run late, whose own write then leaves a cycle later. Otherwise it
+  // goes alone. The owed write of a masked slide-down takes its mask beat, so it joins only a
+  // first slot that takes none and whose operand beat is there, and never runs a write late.
   // A late write never leaves with a reduction slot, which uses the write enables as lane
-  // enables, nor with the first write of a compress or of a slide-up that writes after its last
-  // source beat, which have no cycle of latency to spare. A drain slot goes first instead.
+  // enables, nor with the first write of a slide-up that writes after its last source beat, nor
+  // with a compress write whose operand beat waited, which have no cycle of latency to spare. A
+  // drain slot goes first instead.
   always_comb begin
     s_valid = slot.valid;
     s_pop_op = slot.pop_op;
@@ -1541,7 +1566,7 @@ module vperm_seq
     s_fused = 1'b0;
     s_late_fused = 1'b0;
     s_drain = 1'b0;
-    if (n_owed) begin
+    if (n_owed && !n_owed_pops) begin
       if (!slot.writes && slot.opens && slot.valid) begin
         s_fused = 1'b1;
       end else if (slot.lags && slot.opens && slot.valid) begin
@@ -1549,13 +1574,20 @@ module vperm_seq
       end else begin
         s_owed_alone = 1'b1;
       end
+    end else if (n_owed) begin
+      if (!slot.writes && slot.opens && slot.valid && !slot.pop_ix && op_head_next) begin
+        s_fused = 1'b1;
+      end else begin
+        s_owed_alone = 1'b1;
+      end
+      s_pop_ix = 1'b1;
     end else if (n_late && slot.drains && slot.valid) begin
       s_drain = 1'b1;
     end
     if (s_owed_alone || s_drain) begin
       s_valid = 1'b1;
       s_pop_op = 1'b0;
-      s_pop_ix = 1'b0;
+      s_pop_ix = s_owed_alone & n_owed_pops;
       s_net = 1'b0;
       s_fold = 1'b0;
       s_compress = 1'b0;
@@ -1682,7 +1714,9 @@ module vperm_seq
               e_beat = (total == 6'd0) ? 5'd0 : beat_q;
               e_split = {1'b0, fill_q} << cur_sew64;
               e_hi_cur = 1'b1;
-              e_store = STORE_VALID;
+              // A late write reads its held elements from the older beat, so its slot stores
+              // every granule and moves the previous beat on.
+              e_store = ((late_q | o_late_fused) & e_write) ? STORE_ALL : STORE_VALID;
               e_high = (total >= epb) ? epb : total;
               e_last = last_comp & (total <= epb);
             end
@@ -1766,7 +1800,6 @@ module vperm_seq
   // owed write. A slot that stored its beat has moved its sources on by then, into the older
   // and the previous-beat register, so its late write carries the split plus 32. A write of a
   // slot without a beat reads the same registers a cycle later.
-  logic        owed_leaves;
   logic        slot_write;
   logic [4:0]  late_beat;
   logic [5:0]  late_split;
@@ -1788,7 +1821,6 @@ module vperm_seq
   logic        w_last;
   logic        w_we_sew64;
 
-  assign owed_leaves = o_owed_alone | o_fused | o_late_fused;
   assign slot_write = slot_go & e_write;
   assign n_late = (late_q | o_late_fused) & slot_write;
 
@@ -1837,7 +1869,7 @@ module vperm_seq
       w_mask = late_mask;
       w_last = late_last;
       w_we_sew64 = late_we_sew64;
-    end else if (owed_leaves) begin
+    end else if (owed_goes) begin
       w_write = 1'b1;
       w_beat = owed_beat;
       w_split = owed_split;
@@ -1845,7 +1877,7 @@ module vperm_seq
       w_low = '0;
       w_high = owed_count;
       w_use_mask = owed_use_mask;
-      w_mask = owed_mask;
+      w_mask = ix_head_mask;
       w_last = 1'b1;
       w_we_sew64 = owed_sew64;
     end
@@ -1897,7 +1929,7 @@ module vperm_seq
       p1_valid <= 1'b0;
       net_compress <= 1'b0;
     end else begin
-      p0_valid <= go | o_fused | o_late_fused | late_q;
+      p0_valid <= go | owed_goes | late_q;
       p1_valid <= p0_valid;
       net_compress <= go & sq_in_net & sq_in_compress;
     end
