@@ -2,9 +2,9 @@
 module vperm_tb;
   import vperm_tb_pkg::*;
 
-  localparam int VECTOR_WORDS = 1 << 17;
-  localparam int MAX_UOPS = 2048;
-  localparam int MAX_BEATS = 8192;
+  localparam int VECTOR_WORDS = 1 << 19;
+  localparam int MAX_UOPS = 4096;
+  localparam int MAX_BEATS = 16384;
   localparam int MAX_SEGMENTS = 64;
   localparam int MAX_STREAMS = 64;
   localparam int LATENCY_LIMIT = 9;

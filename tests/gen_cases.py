@@ -766,6 +766,72 @@ def add_full_rate_streams(case, count, short=40, paced=20):
           % (count, owing, count * (short - 2)))
 
 
+def add_group_stream(case, kind, uops, lead=4):
+    # The first `lead` micro-ops start the stream from an idle unit, and every later one must
+    # take an operand beat every cycle.
+    paced = [record[6] & FULL_RATE for record in case.uops]
+    stream = sum(1 for u, pace in enumerate(paced) if pace and (u == 0 or not paced[u - 1]))
+    for k, (uop, mask) in enumerate(uops):
+        case.add(uop, mask=mask, control=DRAIN if k == 0 else 0, pace=FULL_RATE if k >= lead else 0)
+    print("full-rate stream %d: %s, %d micro-ops, the last %d paced" % (stream, kind, len(uops), len(uops) - lead))
+
+
+def density_mask(rng, count, density):
+    return [int(rng.random() < density) for _ in range(count)]
+
+
+def add_slide_down_streams(case, length=20):
+    # Masked slide-downs of a whole group by less than a beat. Each takes operand beats 0 to
+    # 4 * LMUL - 1 and as many mask beats, and writes as many result beats, so every bus can
+    # carry a beat every cycle. Offsets 1 and EPB - 1 recur in every stream.
+    rng = case.rng
+    for sew64 in (0, 1):
+        epb = 16 if sew64 else 32
+        for lmul_log2, densities in ((0, (1.0, 0.5, 0.9)), (1, (1.0, 0.5, 0.9)), (3, (1.0, 0.9 if sew64 else 0.5))):
+            for density in densities:
+                uops = []
+                for k in range(length):
+                    uop = MicroOp(ref.SLIDEDOWN, sew64=sew64, lmul_log2=lmul_log2, masked=1)
+                    uop.vl = uop.vlmax
+                    uop.offset = (1, epb - 1, rng.randint(2, epb - 2), rng.randint(2, epb - 2))[k % 4]
+                    uops.append((uop, density_mask(rng, uop.vl, density)))
+                kind = "masked slide-downs e%d m%d, offsets 1 to %d, mask %s" % (
+                    64 if sew64 else 32, 1 << lmul_log2, epb - 1,
+                    "all ones" if density == 1.0 else "density %.1f" % density)
+                add_group_stream(case, kind, uops)
+
+
+def add_owing_compress_streams(case, length=20):
+    # Compresses of whole groups back to back. In the fixed streams the first source beat fills
+    # result beat 0, and the last completes beat 1 and starts beat 2, which the compress then
+    # owes as a write after its last source beat.
+    rng = case.rng
+    for sew64, words in ((0, (0xFFFFFFFF, 0x0000FFFF, 0x000000FF, 0x00FFFFFF)),
+                         (1, (0x55555555, 0x00005555, 0x00000055, 0x00555555))):
+        uops = []
+        for _ in range(length):
+            uop = MicroOp(ref.COMPRESS, sew64=sew64, vl=64 if sew64 else 128)
+            uops.append((uop, lane_mask(uop, words)))
+        add_group_stream(case, "compresses e%d m1, mask words %s" % (64 if sew64 else 32,
+                         " ".join("%08x" % word for word in words)), uops)
+
+    # Random masks: a full first beat, or every beat nearly full
+    for lmul_log2, first, density in ((0, 1.0, 0.5), (3, 1.0, 0.9), (0, 0.98, 0.98), (1, 0.98, 0.98)):
+        for sew64 in (0, 1):
+            uops = []
+            for _ in range(length):
+                uop = MicroOp(ref.COMPRESS, sew64=sew64, lmul_log2=lmul_log2, masked=rng.randint(0, 1))
+                uop.vl = uop.vlmax
+                bits = density_mask(rng, uop.epb, first) + density_mask(rng, uop.vl - uop.epb, density)
+                uops.append((uop, bits))
+            if first == 1.0:
+                masks = "first mask beat all ones, the others at density %.1f" % density
+            else:
+                masks = "every mask beat at density %.2f" % density
+            kind = "compresses e%d m%d, %s" % (64 if sew64 else 32, 1 << lmul_log2, masks)
+            add_group_stream(case, kind, uops)
+
+
 def build_ops(case, sew64):
     case.load_all()
     for _ in range(110):
@@ -893,6 +959,10 @@ def build_corner(case):
 
     # Streams of short compresses at full rate
     add_full_rate_streams(case, 12)
+
+    # Streams of whole groups at full rate: masked slide-downs, and compresses that owe a write
+    add_slide_down_streams(case)
+    add_owing_compress_streams(case)
 
 
 def build_gather(case):
