@@ -103,7 +103,7 @@ interface document. Here we describe how each operation uses the network and the
    * - ``SLIDEUP``, ``SLIDEDOWN``
      - Rotation by the slide amount modulo a beat. Input half straight, output half routed by
        destination.
-     - One source beat a cycle, with idle cycles between some back-to-back micro-ops (section
+     - One source beat a cycle, with idle cycles between short back-to-back micro-ops (section
        Ordering and result slots).
    * - ``COMPRESS``
      - Routing by rank through the input half, output half straight.
@@ -179,56 +179,72 @@ result leaves in cycle 39, 7 cycles later. Without the booking the beat would be
 16 and its result would leave 23 cycles later.
 
 Slots that take no source beat have slots of their own: the zero beats of a far slide-down, the
-empty write, and a result beat that a slide writes after its last source beat when the slide is
-masked or zero beats follow. In a masked slide that slot takes the beat's mask beat. Any other
-write after the last source slot is the micro-op's owed write: the beat that an unmasked slide
-writes after its last source beat, or the last beat of a compress whose last source beat completes
-one result beat and starts another. The owed write leaves with the first slot of the next micro-op
-when that slot writes nothing (a slide-down with ``r`` other than 0, a compress whose first beat
-fills no result beat, or a reduction), or with the first slot of some slides that do write (late
-writes, below). Otherwise it goes alone in a slot of its own.
+empty write, and a result beat that a slide writes after its last source beat when zero beats
+follow or the slide is a masked slide-up. In a masked slide that slot takes the beat's mask beat.
+Any other write after the last source slot is the micro-op's owed write: the beat that a
+slide-down, or an unmasked slide-up, writes after its last source beat, or the last beat of a
+compress whose last source beat completes one result beat and starts another. The owed write
+leaves with the first slot of the next micro-op when that slot writes nothing (a slide-down with
+``r`` other than 0, a compress whose first beat fills no result beat, or a reduction), or with the
+first slot of a slide or compress that does write (late writes, below). Otherwise it goes alone in
+a slot of its own.
+
+The owed write of a masked slide-down takes the mask beat of its result beat in its own slot. It
+therefore joins only a first slot that takes no mask beat and writes nothing, which is the first
+slot of a slide-down with ``r`` other than 0, and only when that slot's operand beat is at the head
+of the queue, so that the write never waits for the next micro-op's beat. It never makes a write
+late. Otherwise it goes alone and leaves once its mask beat is there.
 
 An owed write that goes alone, or a drain slot, in front of a compress holds ``op_ready`` low for
-one cycle, because the beats of a compress have no cycle to spare at its end. When a compress owes
-the write and the next compress has up to three source beats, that cycle comes one cycle earlier,
-or every beat of the next compress would be taken before it and that compress's own owed write
-would leave a cycle late. The sequencer decides this at the last source slot of the compress that
-owes the write, where the owed write is known. It holds ``op_ready`` low in the next cycle only
-when the next compress's first slot writes a beat of its own, which is when that compress's first
-mask beat selects every element or has not arrived yet, or when it has a single source beat. The
-owed write then goes alone, and its slot lowers ``op_ready`` no further. When that first slot
-writes nothing, the owed write leaves with it and ``op_ready`` stays high.
+one cycle, because the compress's beats would otherwise wait a cycle in the queue. When a compress
+owes the write and the next compress has up to three source beats, that cycle comes one cycle
+earlier, or every beat of the next compress would be taken before it and that compress's own owed
+write would leave a cycle late. The sequencer decides this at the last source slot of the compress
+that owes the write, where the owed write is known. It holds ``op_ready`` low in the next cycle
+only when the owed write will go alone, which is when the next compress's first mask beat has not
+arrived yet, or when its first slot writes a beat of its own and its operand beat is already
+waiting in the queue. The owed write then goes alone, and its slot lowers ``op_ready`` no further.
 
-The owed write can also leave with the first slot of a slide that writes nothing after its last
-source beat, although that slot writes a beat of its own. The slot's write is then late. It leaves
-one cycle after its slot, and so does every later write, until a cycle brings no write. A following
-slide-down with ``r`` other than 0 ends the delay at its first slot, and so does any cycle in which
-no slot goes. By the time a late write leaves, its slot has moved the two rotated beats that it
-needs into the older-beat and previous-beat registers, and the write reads them there. A slide-up
-after a slide-down whose last source beat completes two result beats therefore no longer holds the
-operand bus for a cycle.
+The owed write can also leave with the first slot of a slide or compress that writes a beat of its
+own. That slot's write is then late. It leaves one cycle after its slot, and so does every later
+write, until a cycle brings no write. A slot that writes nothing ends the delay, such as the first
+slot of a slide-down with ``r`` other than 0 or a compress slot that completes no result beat, and
+so does any cycle in which no slot goes. By the time a late write leaves, its slot has moved the
+beats that it needs into the older-beat and previous-beat registers, and the write reads them
+there. A compress slot whose write is late therefore stores every granule, so that the elements
+held from earlier beats move to the older-beat register and its own beat to the previous-beat
+register. A slide-up after a slide-down whose last source beat completes two result beats no
+longer holds the operand bus for a cycle, and neither does a compress whose first beat fills a
+result beat after a compress that owes a write.
 
-A late write never meets an owed write, because only slides that write nothing after their last
-source beat run late. It also never leaves with a reduction slot, which uses the write enables
-as lane enables, nor with the first write of a compress or of a slide-up that writes after its
-last source beat, because these have no cycle of latency to spare. The sequencer puts a drain
-slot in front of them instead, in which only the late write leaves. A drain slot still to come
-counts like a pending owed write when the sequencer admits the next micro-op's beats. Late
-writes leave 8 cycles after their source beat instead of 7, and no write that can run late has
-a second write after it, so the bound holds.
+A slide write that runs late leaves 8 cycles after its source beat instead of 7. A compress write
+runs late only from a slot that goes at most two cycles after its operand beat was taken, so it
+leaves at most 9 cycles after that beat. The sequencer sees this when it builds the slot: the
+slot's operand beat is either not in the queue yet, or is the only beat left in it and was taken
+in the cycle before. A late write never meets an owed write. Only slides that write nothing after
+their last source beat run late, and a compress that owes a write has a source beat between its
+first and its last that completes no result beat and so ends the delay, because each source beat
+completes at most one result beat and the compress's elements do not fill its last beat. A late
+write also never leaves with a reduction slot, which uses the write enables as lane enables, nor
+with the first write of a slide-up that writes after its last source beat, nor with a compress
+write whose operand beat has waited longer, because these have no cycle of latency to spare. The
+sequencer puts a drain slot in front of them instead, in which only the late write leaves. A drain
+slot still to come counts like a pending owed write when the sequencer admits the next micro-op's
+beats.
 
 With every beat offered as soon as its micro-op has been sent, back-to-back slides and compresses
-of one kind take operand beats at the rates below once the stream runs. Slide-ups and masked
-slide-downs that write a result beat after their last source beat lose one cycle after every
-micro-op, whatever their length, because that write goes alone or in a slot of its own. The others
-depend on the number of source beats:
+of one kind take operand beats at the rates below once the stream runs. Whole register groups
+(``vl`` = VLMAX) have four or more source beats, so slides and compresses of whole groups take one
+operand beat a cycle. The rates depend on the number of source beats:
 
-- Three or more: one beat a cycle, apart from one cycle wherever an owed write goes alone in front
-  of a compress.
-- Two: one beat a cycle for slides that write nothing after their last source beat. Compresses, and
-  slide-downs that end with an owed write, leave about one idle cycle for every two micro-ops, so
-  four beats take five cycles.
-- One: one beat every second cycle.
+- Three or more: one beat a cycle. A slide-up whose last source beat completes two result beats
+  (``vl`` below VLMAX) writes one beat more than it takes, so it takes one idle operand cycle per
+  micro-op while the result bus carries a write in every cycle.
+- Two: one beat a cycle for slides, apart from slide-downs that end with an owed write.
+  Compresses, and those slide-downs, leave about one idle cycle for every two micro-ops, so four
+  beats take five cycles.
+- One: one beat every second cycle. Masked slide-downs that end with an owed write take two beats
+  in three cycles.
 
 A ``LOAD`` and a ``GATHER`` share the banks, and the interface document, section Ordering between
 micro-ops, fixes their order. The sequencer holds ``op_ready`` low for the beats of a ``LOAD`` until
@@ -461,7 +477,7 @@ the second of them leaves a cycle after the first. Two cases reach it:
      - 9 cycles
      - 9 cycles
    * - Compress
-     - 8 cycles
+     - 8 cycles, 9 when late
      - 9 cycles
      - 9 cycles
 
@@ -1632,6 +1648,18 @@ stream of three-beat compresses. The bench's ``corner`` run now holds twelve suc
 fails on the RTL before this change. All twelve bench runs pass at both levels with the same
 figures, coverage reads 99.6% of lines and 98.8% of branches, and the mutants stay at 26 of 30
 and 19 of 20 with the same five survivors (run ci-10).
+
+The fourth change, in commit 12d036d, also touches ``vperm_seq`` alone. Back-to-back masked
+slide-downs lost an operand cycle per micro-op, because the write after their last source beat
+took a slot of its own, and so did compresses behind a compress that owes a write, because that
+write went alone and ``op_ready`` dropped for it. The masked slide-down's last write is now an
+owed write that takes its mask beat, and a compress write may run a cycle late (section Ordering
+and result slots). The ``corner`` run now holds 26 more full-rate streams of both kinds and fails
+with 349 idle operand cycles on the RTL before this change. All twelve bench runs pass at both
+levels with ``slide_latency`` 9 and ``slide_bpc`` and ``compress_bpc`` 1,024, both four-state
+runs pass, coverage reads 99.6% of lines and 98.7% of branches, and the mutants stay at 26 of 30
+and 19 of 20 with the same five survivors (run ci-11). The new uncovered branch is the last-beat
+case of a slide-down's flush slot, which now comes only ahead of zero beats.
 
 Open points
 -----------

@@ -13,8 +13,9 @@ droop sensor.
 The design is not signed off. Neither level has given SIGNOFF PASS, and `make signoff` from an
 empty build folder has not been run in one call at the current outline. The figures below come
 from runs lg-17 (partition, the layout of run lg-16 signed off again at commit 4a2e5ce), top-20
-(the top of the RTL of 25b66eb with its ECO stage, signed off at 57cff9e) and ci-10 (function,
-24ba608), unless a row names another.
+(the top of the RTL of 25b66eb with its ECO stage, signed off at 57cff9e) and ci-11 (function,
+on the RTL of 12d036d), unless a row names another. The top of 12d036d (run top-21) is not laid
+out yet, so the top's layout rows are those of the RTL before that change.
 
 ## Targets
 
@@ -35,12 +36,12 @@ from runs lg-17 (partition, the layout of run lg-16 signed off again at commit 4
 | Alarm path | under 200 ps | 27.0 ps at SS, extracted | top-20 | 57cff9e |
 | DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-17 | 3dbba2a, 4a2e5ce |
 | DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-20 | 57cff9e |
-| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024 | ci-10 | 24ba608 |
-| `gather_epc` | at least 16 | 16 | ci-10 | 24ba608 |
-| `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, and full-rate streams of three-beat compresses in run `corner` | ci-10 | 24ba608 |
+| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024; the 38 full-rate streams of run `corner` (three-beat compresses, masked slide-downs and compresses of whole register groups) leave no operand cycle idle | ci-11 | CI11 |
+| `gather_epc` | at least 16 | 16 | ci-11 | CI11 |
+| `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, and the full-rate streams in run `corner` | ci-11 | CI11 |
 | `gather_transpose_epc` | stated 16, none locked | 8.54 (bound 8 per beat, design review row R1) | lg-11 | a428f8b |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-10 | 24ba608 |
-| Coverage | 90% of lines and branches | 99.6% and 98.8% | ci-10 | 24ba608 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-11 | CI11 |
+| Coverage | 90% of lines and branches | 99.6% and 98.7% | ci-11 | CI11 |
 | Partition cells | limit 44,000 | 30,587 at synthesis, 38,172 routed | ci-06, lg-15 | 2d55d8b, 3dbba2a |
 | Top's own cells | limit 130,000 | 71,852 at synthesis; 84,423 routed, 18,959 of them buffers | top-20 | 25b66eb, 57cff9e |
 | Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-17, top-20 | 4a2e5ce, 57cff9e |
@@ -56,7 +57,10 @@ Closed:
   ahead of the next micro-op (a result beat could leave 10 cycles after its source beat) and a
   power-up write into a counter by the register port (record ci-09); and 25b66eb, which drops
   `op_ready` ahead of a short compress only where an owed write must go alone, so full-rate
-  streams of three-beat compresses keep one operand beat a cycle (record ci-10). A self-checking
+  streams of three-beat compresses keep one operand beat a cycle (record ci-10); and 12d036d,
+  which makes the last write of a masked slide-down an owed write and lets a compress write run a
+  cycle late, so back-to-back masked slide-downs, and compresses behind a compress that owes a
+  write, keep one operand beat a cycle (record ci-11). A self-checking
   testbench of twelve runs at both levels and a four-state run, coverage and mutants in CI; the
   five surviving mutants change no port in any cycle (record ci-08).
 - The limits of the lock: the top's cell limit of 130,000 and the partition's die of at most
@@ -81,13 +85,14 @@ Open, each with its figure in `signoff/pending`:
   (record top-18).
 - `make signoff` from an empty build folder in one call, and its run time against 5 hours.
 - The transpose gather (8.54 against 16).
-- Back-to-back slide-ups, and masked slide-downs that write a result beat after their last source
-  beat, take one operand cycle more per micro-op, because that beat needs a result-bus cycle of
-  its own: 32 beats in 33 cycles at LMUL 8, about 993 bits a cycle, against the 1,024 that the
-  requirements ask of slides. Micro-ops of one or two source beats leave idle cycles too. The
-  specification (section Ordering and result slots) gives the rates, measured with a scratch
-  bench that is not kept; the bench's `slide_bpc` figure comes from streams that do not include
-  these cases.
+- The layout of the RTL's fourth change (12d036d): run top-21, the whole top with its ECO stage,
+  and sign-off at both levels again. The partition's RTL is unchanged.
+- Back-to-back slides and compresses of whole register groups take one operand beat a cycle.
+  Shorter micro-ops do not: compresses and owing slide-downs of two source beats leave one idle
+  cycle per two micro-ops, micro-ops of one source beat take a beat every second cycle, and a
+  slide-up whose last source beat completes two result beats (`vl` below VLMAX) leaves one idle
+  operand cycle per micro-op while its writes fill the result bus. The specification (section
+  Ordering and result slots) gives these rates, measured with a scratch bench that is not kept.
 
 ## Test command
 
