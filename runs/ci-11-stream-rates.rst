@@ -5,7 +5,7 @@ Two kinds of stream of whole register groups lost one operand cycle per micro-op
 since the freeze: back-to-back masked slide-downs with ``r`` other than 0, and compresses behind
 a compress that owes a write. The requirements ask that slides and compress sustain 1,024 bits a
 cycle. The mend is commit 12d036d, in ``vperm_seq`` alone. The checks below ran in a clean
-checkout of commit CI11 with an empty ``HOME`` (``.ci/run``), as run ci-11.
+checkout of commit ef75e7e with an empty ``HOME`` (``.ci/run``), as run ci-11.
 
 Cause
 -----
@@ -71,8 +71,8 @@ one idle cycle per two micro-ops. Micro-ops of one source beat take a beat every
 result beats leaves one idle operand cycle per micro-op while its writes fill the result bus. A
 stream of three-beat compresses with full first mask beats left one idle cycle near its start.
 
-Results on CI11
-----------------
+Results on ef75e7e
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +101,6 @@ follows the synthesized area. The plan was written again from the floorplan of r
 script of ``make top-bumps`` (commit cd02677).
 
 Not run here: gate-level runs and the rest of sign-off, which run with the layout (run top-21).
+
+The whole CI run (``.ci/run`` in a clean clone with an empty ``HOME``) passed on ef75e7e in about
+1,000 s, the top's floorplan check with the new bump plan included.

@@ -36,12 +36,12 @@ out yet, so the top's layout rows are those of the RTL before that change.
 | Alarm path | under 200 ps | 27.0 ps at SS, extracted | top-20 | 57cff9e |
 | DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-17 | 3dbba2a, 4a2e5ce |
 | DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-20 | 57cff9e |
-| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024; the 38 full-rate streams of run `corner` (three-beat compresses, masked slide-downs and compresses of whole register groups) leave no operand cycle idle | ci-11 | CI11 |
-| `gather_epc` | at least 16 | 16 | ci-11 | CI11 |
-| `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, and the full-rate streams in run `corner` | ci-11 | CI11 |
+| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024; the 38 full-rate streams of run `corner` (three-beat compresses, masked slide-downs and compresses of whole register groups) leave no operand cycle idle | ci-11 | ef75e7e |
+| `gather_epc` | at least 16 | 16 | ci-11 | ef75e7e |
+| `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, and the full-rate streams in run `corner` | ci-11 | ef75e7e |
 | `gather_transpose_epc` | stated 16, none locked | 8.54 (bound 8 per beat, design review row R1) | lg-11 | a428f8b |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-11 | CI11 |
-| Coverage | 90% of lines and branches | 99.6% and 98.7% | ci-11 | CI11 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-11 | ef75e7e |
+| Coverage | 90% of lines and branches | 99.6% and 98.7% | ci-11 | ef75e7e |
 | Partition cells | limit 44,000 | 30,587 at synthesis, 38,172 routed | ci-06, lg-15 | 2d55d8b, 3dbba2a |
 | Top's own cells | limit 130,000 | 71,852 at synthesis; 84,423 routed, 18,959 of them buffers | top-20 | 25b66eb, 57cff9e |
 | Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-17, top-20 | 4a2e5ce, 57cff9e |
