@@ -469,6 +469,16 @@ Runs
      - 0
      - 0
      - as run lg-16; SIGNOFF OPEN on slack alone
+   * - lg-18
+     - ``vperm_lg``
+     - run lg-16's layout, sign-off at 022868d (the RTL's fourth change and its full-rate streams)
+     - sign-off command's full run and our scripts
+     - -30.1 ps in sign-off (``op_valid``), as run lg-16
+     - -0.10 ns in sign-off (13 endpoints)
+     - met at every corner
+     - 0
+     - 0
+     - as run lg-16; SIGNOFF OPEN on slack alone
    * - top-20
      - ``vperm``
      - 25b66eb (``op_ready`` drop ahead of a short compress), sign-off on 57cff9e
