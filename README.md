@@ -8,34 +8,34 @@ own Tcl hooks: four hardened lane-group partitions (`vperm_lg`, each with four 1
 file banks) and a flat spine with the gather arbiter, the sequencer, the register port and the
 droop sensor.
 
-![The routed top at the 166.86 x 83.97 um partition outline: four partitions in a column around the spine (run top-20, after its ECO stage)](runs/vperm_routed_top20.png)
+![The routed top at the 166.86 x 83.97 um partition outline: four partitions in a column around the spine (run top-21, after its ECO stage)](runs/vperm_routed_top21.png)
 
 The design is not signed off. Neither level has given SIGNOFF PASS, and `make signoff` from an
 empty build folder has not been run in one call at the current outline. The figures below come
-from runs lg-17 (partition, the layout of run lg-16 signed off again at commit 4a2e5ce), top-20
-(the top of the RTL of 25b66eb with its ECO stage, signed off at 57cff9e) and ci-11 (function,
-on the RTL of 12d036d), unless a row names another. The top of 12d036d (run top-21) is not laid
-out yet, so the top's layout rows are those of the RTL before that change.
+from runs lg-18 (partition, the layout of run lg-16 signed off again at commit 022868d), top-21
+(the top of the RTL of 12d036d with its ECO stage, signed off at 5976507) and ci-11 (function,
+ef75e7e), unless a row names another. The top's sign-off fails on two checks, `rtl` and
+`clocks` (see Status).
 
 ## Targets
 
 | Target | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold, routed partition, sign-off | met at SS and FF | setup -30.1 ps at SS (13 endpoints, `op_valid` into a clock gate's enable), hold met at every corner; output setup met | lg-15, lg-17 | 3dbba2a, 4a2e5ce |
-| Setup and hold, routed top, sign-off | met at SS and FF | routed ECO: setup -48.2 ps at SS (64 endpoints, `u_seq.net_compress` into the network's first stage), hold -6.5 ps at FF (6 endpoints) | top-20 | 57cff9e |
-| Flat timing across both levels, extracted | met at SS and FF, both modes | func setup -119.0 ps at SS (198 endpoints, `ix_valid` into `u_lg3`'s index queue clock gates), hold -6.5 ps at FF (6 endpoints, the top's own); shift slow passes | top-20 | 57cff9e |
-| Partition budgets in all four placements | met | measured on the placed top (table `constraints/vperm_lg_budgets.csv`); the routed check misses in all four placements (609 to 1,166 port checks on the routed ECO) | top-18, top-20 | 3dbba2a, 57cff9e |
+| Setup and hold, routed partition, sign-off | met at SS and FF | setup -30.1 ps at SS (13 endpoints, `op_valid` into a clock gate's enable), hold met at every corner; output setup met | lg-15, lg-18 | 3dbba2a, 022868d |
+| Setup and hold, routed top, sign-off | met at SS and FF | routed ECO: setup -46.8 ps at SS (58 endpoints, the input `op_valid` into `u_lg0`), hold -1.7 ps at FF (1 endpoint) | top-21 | 5976507 |
+| Flat timing across both levels, extracted | met at SS and FF, both modes | func setup -122.8 ps at SS (104 endpoints, `op_valid` and `ix_valid` into the queue clock gates of `u_lg0` and `u_lg3`), hold -1.7 ps at FF (1 endpoint, the top's own); shift slow passes | top-21 | 5976507 |
+| Partition budgets in all four placements | met | measured on the placed top (table `constraints/vperm_lg_budgets.csv`); the routed check misses in all four placements (217 to 1,353 port checks on the routed ECO) | top-18, top-21 | 3dbba2a, 5976507 |
 | Clock | 1.0 GHz at SS | see the two slack rows | | |
-| SLVT share | at most 32% | 1.6% (partition); 3.5% (top) | lg-15, top-20 | 3dbba2a, 57cff9e |
+| SLVT share | at most 32% | 1.6% (partition); 2.6% (top) | lg-15, top-21 | 3dbba2a, 5976507 |
 | Partition utilization | 46% | 43.7% routed | lg-15, lg-16 | 3dbba2a, 8e1cf21 |
 | Partition die area | at most 14,200 um2 | 14,011 um2 (166.86 x 83.97 um) | lg-14 | a0b0078 |
-| Top channels and strips | at most 12 um | channels 8.046 and 7.806 um, strips 9.744 and 9.696 um | top-20 | 57cff9e |
-| Static IR drop | 1% in the partition, 2% at the top (3% per rail in all) | partition: sign-off's ir passes, our estimate 0.85% and 0.87%; top: sign-off's ir passes every rail, our own estimate 2.84% on VDD and 1.90% on VSS | lg-17, top-20 | 4a2e5ce, 57cff9e |
+| Top channels and strips | at most 12 um | channels 8.046 and 7.806 um, strips 9.744 and 9.696 um | top-21 | 5976507 |
+| Static IR drop | 1% in the partition, 2% at the top (3% per rail in all) | partition: sign-off's ir passes, our estimate 0.85% and 0.87%; top: sign-off's ir passes every rail, our own estimate 3.81% on VDD and 2.81% on VSS | lg-17, top-21 | 4a2e5ce, 5976507 |
 | VDDA_TS drop | 2% | 0.05% (own estimate), passes in sign-off's ir | top-14 | db7ca94 |
 | Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply or signal wires on M1 to M3 inside | top-14 | db7ca94 |
-| Alarm path | under 200 ps | 27.0 ps at SS, extracted | top-20 | 57cff9e |
-| DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-17 | 3dbba2a, 4a2e5ce |
-| DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-20 | 57cff9e |
+| Alarm path | under 200 ps | 25.8 ps at SS, extracted | top-21 | 5976507 |
+| DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-18 | 3dbba2a, 022868d |
+| DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-21 | 5976507 |
 | `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024; the 38 full-rate streams of run `corner` (three-beat compresses, masked slide-downs and compresses of whole register groups) leave no operand cycle idle | ci-11 | ef75e7e |
 | `gather_epc` | at least 16 | 16 | ci-11 | ef75e7e |
 | `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, and the full-rate streams in run `corner` | ci-11 | ef75e7e |
@@ -43,8 +43,8 @@ out yet, so the top's layout rows are those of the RTL before that change.
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-11 | ef75e7e |
 | Coverage | 90% of lines and branches | 99.6% and 98.7% | ci-11 | ef75e7e |
 | Partition cells | limit 44,000 | 30,587 at synthesis, 38,172 routed | ci-06, lg-15 | 2d55d8b, 3dbba2a |
-| Top's own cells | limit 130,000 | 71,852 at synthesis; 84,423 routed, 18,959 of them buffers | top-20 | 25b66eb, 57cff9e |
-| Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-17, top-20 | 4a2e5ce, 57cff9e |
+| Top's own cells | limit 130,000 | 72,159 at synthesis; 86,418 routed, 20,638 of them buffers | top-21 | 12d036d, 5976507 |
+| Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-18, top-21 | 022868d, 5976507 |
 
 ## Status
 
@@ -52,10 +52,10 @@ Closed:
 - The specification, the interface document, the design review table and the integration notes
   in `doc/`, the reference model with the routing proofs, and two Murphi models of the gather
   replay rules.
-- The RTL of every unit at full size, frozen at cd8c4ea, with three changes since: a428f8b, the
+- The RTL of every unit at full size, frozen at cd8c4ea, with four changes since: a428f8b, the
   registered grant select; 3700c91 with a49728b, which mend the sequencer's count of the slots
   ahead of the next micro-op (a result beat could leave 10 cycles after its source beat) and a
-  power-up write into a counter by the register port (record ci-09); and 25b66eb, which drops
+  power-up write into a counter by the register port (record ci-09); 25b66eb, which drops
   `op_ready` ahead of a short compress only where an owed write must go alone, so full-rate
   streams of three-beat compresses keep one operand beat a cycle (record ci-10); and 12d036d,
   which makes the last write of a masked slide-down an owed write and lets a compress write run a
@@ -71,22 +71,25 @@ Closed:
   that they agree.
 
 Open, each with its figure in `signoff/pending`:
-- Partition setup -30.1 ps at SS (runs lg-15 to lg-17): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
-- The top of the RTL's third change, routed with its ECO stage at the new outline (run top-20):
-  setup -48.2 ps at SS (64 endpoints) and hold -6.5 ps at FF (6 endpoints) in sign-off, and 106
-  slew pins at SS (worst 0.426 ns). Routing, DRC, LVS and clocks pass. Flat timing misses by
-  -119.0 ps at SS on `ix_valid` into `u_lg3`, the routed budget check misses in all four
-  placements, and our own IR estimate reads 2.84% on VDD against 2%.
-- The top's tree stage needed 4,872 hold buffers in run top-20, timed with the partition's routed
-  views (6,886 in run top-19 with the views of the partition's tree, 2,429 in run top-14); the
-  cause of the rise since run top-14 is not found.
+- Partition setup -30.1 ps at SS (runs lg-15 to lg-18): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
+- The top of the RTL's fourth change, routed with its ECO stage (run top-21), fails the sign-off
+  command's `rtl` check: 2,367 of 12,125 registers' next states and 8 partition inputs differ
+  from the RTL and 1,620 registers find no partner, most of them in the gather arbiter, whose RTL
+  did not change. `equiv` (final netlist against its synthesis) and the 24 gate-level runs pass
+  on the same netlist, and `rtl` passed on run top-20. The cause is not found.
+- The same top misses setup by -46.8 ps at SS (58 endpoints, the input `op_valid` into `u_lg0`)
+  and hold by -1.7 ps at FF (1 endpoint) in sign-off, has 130 slew pins at SS (worst 0.437 ns)
+  and 6 clock pins over the clock slew limit at typical (72.5 ps against 60 ps). Routing, DRC and
+  LVS pass. Flat timing misses by -122.8 ps at SS on `op_valid` and `ix_valid` into the queue
+  clock gates of `u_lg0` and `u_lg3`, the routed budget check misses in all four placements, and
+  our own IR estimate reads 3.81% on VDD and 2.81% on VSS against 2%.
+- The top's tree stage needed 3,515 hold buffers in run top-21 (4,872 in run top-20, 2,429 in run
+  top-14); the cause of the rise since run top-14 is not found.
 - The spine takes up to 798 ps after the partitions' `xo_tag` and `xo_age` outputs at placement,
   so the measured output budgets leave the partition about 120 ps for its output flop and buffers
   (record top-18).
 - `make signoff` from an empty build folder in one call, and its run time against 5 hours.
 - The transpose gather (8.54 against 16).
-- The layout of the RTL's fourth change (12d036d): run top-21, the whole top with its ECO stage,
-  and sign-off at both levels again. The partition's RTL is unchanged.
 - Back-to-back slides and compresses of whole register groups take one operand beat a cycle.
   Shorter micro-ops do not: compresses and owing slide-downs of two source beats leave one idle
   cycle per two micro-ops, micro-ops of one source beat take a beat every second cycle, and a
