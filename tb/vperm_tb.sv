@@ -87,7 +87,7 @@ module vperm_tb;
   int seed = 0;
   int gap_percent = 0;
   int late_cycles = 0;
-  int max_cycles = 40000;
+  int max_cycles = 80000;
 
   // VECTORS
   logic [31:0] vectors [0:VECTOR_WORDS-1] = '{default: '0};
@@ -855,6 +855,7 @@ module vperm_tb;
   task automatic offer_index;
     int owner;
     int record;
+    int delay;
     if (index_offered || !reset_level) begin
       return;
     end
@@ -864,6 +865,13 @@ module vperm_tb;
     end
     owner = index_owner[index_next];
     if ((uop_control[owner] & LATE_INDICES) != 0 && cycle < uop_sent_cycle[owner] + late_cycles) begin
+      return;
+    end
+    // A beat offered here is taken at the next edge, which counts as the next cycle.
+    delay = int'((uop_pace[owner] & LAST_INDEX_DELAY) >> LAST_INDEX_DELAY_SHIFT);
+    if (delay != 0 && index_next == first_index[owner + 1] - 1 && first_operand[owner + 1] > first_operand[owner]
+        && (operand_next < first_operand[owner + 1]
+            || cycle + 1 < operand_cycle[first_operand[owner + 1] - 1] + delay)) begin
       return;
     end
     if (!chance(gap_percent)) begin

@@ -25,6 +25,8 @@ package vperm_tb_pkg;
 
   // PACE WORD OF A MICRO-OP
   localparam logic [31:0] FULL_RATE = 32'h0000_0001;     // every operand beat taken the cycle after the one before
+  localparam logic [31:0] LAST_INDEX_DELAY = 32'h0000_FF00;  // last index beat first offered this many
+  localparam int LAST_INDEX_DELAY_SHIFT = 8;                 // cycles after the last operand beat
   localparam int WRITE_CYCLE_SHIFT = 16;                 // first write, from the previous micro-op's first beat
 
   // WORKLOAD PHASES

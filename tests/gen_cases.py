@@ -36,6 +36,7 @@ PARAMETER_SHIFT = 16
 
 # PACE WORD OF A MICRO-OP
 FULL_RATE = 1 << 0     # every operand beat taken in the cycle after the beat before it
+LAST_INDEX_DELAY_SHIFT = 8  # 8 bits: the last index beat is first offered this many cycles after the last operand beat
 WRITE_CYCLE_SHIFT = 16  # writes one a cycle, the first this many cycles after the previous micro-op's first beat
 
 # Workload phases, each measured from its first to its last transfer or write
@@ -832,6 +833,62 @@ def add_owing_compress_streams(case, length=20):
             add_group_stream(case, kind, uops)
 
 
+def owing_slide_down(rng, sew64, lmul_log2):
+    # A masked slide-down by a part of a beat whose last source beat completes its last result
+    # beat, so that it owes that write with its last mask beat
+    uop = MicroOp(ref.SLIDEDOWN, sew64=sew64, lmul_log2=lmul_log2, masked=1)
+    while True:
+        uop.offset = rng.randrange(1, uop.vlmax)
+        uop.vl = rng.randint(1, uop.vlmax)
+        last_source = min(uop.vl - 1 + uop.offset, uop.vlmax - 1)
+        source_beats = last_source // uop.epb - uop.offset // uop.epb + 1
+        if uop.offset % uop.epb != 0 and source_beats - 1 == (uop.vl - 1) // uop.epb:
+            return uop
+
+
+def add_late_owed_masks(case, delays=range(2, 33), count=60):
+    # A masked slide-down whose last result beat is owed after its last source slot, and whose
+    # last mask beat is first offered 2 to 32 cycles after its last operand beat, while the next
+    # micro-ops are sent at once and their beats offered as soon as they may be. The next
+    # micro-op is a gather of vl 0, whose write must not pass the owed write, or a slide-up whose
+    # result beat 0 needs only its operand beat 0. In the third group an unmasked slide-up sits
+    # between the slide-down and a masked one, whose admission must not let the slide-up's
+    # operand beat in early.
+    rng = case.rng
+    for sew64 in (0, 1):
+        epb = 16 if sew64 else 32
+        for delay in delays:
+            pace = delay << LAST_INDEX_DELAY_SHIFT
+            first = MicroOp(ref.SLIDEDOWN, sew64=sew64, vl=4 * epb, offset=1, masked=1)
+            case.add(first, mask=[1] * first.vl, control=DRAIN, pace=pace)
+            case.add(MicroOp(ref.GATHER, sew64=sew64, vl=0, masked=delay % 2))
+            case.add(first, mask=[1] * first.vl, control=DRAIN, pace=pace)
+            case.add(MicroOp(ref.SLIDEUP, sew64=sew64, lmul_log2=1, vl=8 * epb, offset=3))
+            longer = MicroOp(ref.SLIDEDOWN, sew64=sew64, lmul_log2=2, vl=16 * epb, offset=18 >> sew64, masked=1)
+            case.add(longer, mask=[1] * longer.vl, control=DRAIN, pace=pace)
+            case.add(MicroOp(ref.GATHER, sew64=1 - sew64, vl=0, masked=1))
+            short = MicroOp(ref.SLIDEDOWN, sew64=sew64, lmul_log2=1, vl=epb + 1, offset=epb - 1, masked=1)
+            case.add(short, mask=[1] * short.vl, control=DRAIN, pace=pace)
+            case.add(MicroOp(ref.SLIDEUP, sew64=sew64, lmul_log2=1, vl=epb + 1, offset=epb))
+            case.add(owing_slide_down(rng, sew64, rng.randrange(3)))
+
+    # Random followers, each group from an idle unit
+    for _ in range(count):
+        sew64 = rng.randint(0, 1)
+        epb = 16 if sew64 else 32
+        case.add(owing_slide_down(rng, sew64, rng.randrange(4)), control=DRAIN,
+                 pace=rng.randint(2, 40) << LAST_INDEX_DELAY_SHIFT)
+        for _ in range(rng.randint(1, 3)):
+            kind = rng.randrange(5)
+            if kind == 0:
+                case.add(MicroOp(ref.GATHER, sew64=rng.randint(0, 1), vl=rng.choice((0, 1, epb)),
+                                 masked=rng.randint(0, 1)))
+            elif kind == 1:
+                case.add(owing_slide_down(rng, rng.randint(0, 1), rng.randrange(3)))
+            else:
+                case.random_uop(opcodes=[ref.SLIDEUP, ref.SLIDEDOWN, ref.COMPRESS, ref.REDSUM])
+
+
 def build_ops(case, sew64):
     case.load_all()
     for _ in range(110):
@@ -963,6 +1020,9 @@ def build_corner(case):
     # Streams of whole groups at full rate: masked slide-downs, and compresses that owe a write
     add_slide_down_streams(case)
     add_owing_compress_streams(case)
+
+    # Masked slide-downs whose owed write waits for a late last mask beat
+    add_late_owed_masks(case)
 
 
 def build_gather(case):
