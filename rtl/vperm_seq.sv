@@ -813,7 +813,17 @@ module vperm_seq
   assign ix_settled = nx_masked | (nx_kind == K_COMP)
                     | ((ix_credit_q + {1'b0, ix_add_q} - 8'(ix_take_q))
                        <= (nx_ix_admitted ? {2'b0, nx_nix} : 8'd0));
-  assign admit_nx = nx_valid & ~nx_admitted & near_end & ix_settled
+
+  // The owed write of a masked slide-down waits for its mask beat, which heads the index queue
+  // once it is taken, since every earlier mask beat has gone with its slot. Until then a current
+  // micro-op whose results count from its operand beats alone takes none of them, and the next
+  // micro-op is not admitted either, because its credits would let the current one's beats in.
+  // A masked micro-op or a compress counts from its own mask beats, which come after that one.
+  logic owed_mask_wait;
+
+  assign owed_mask_wait = owed_q & owed_use_mask & ~ixq_present & cur_active & ~cur_masked
+                        & (cur_kind != K_COMP);
+  assign admit_nx = nx_valid & ~nx_admitted & near_end & ix_settled & ~owed_mask_wait
                   & ((nx_kind == K_GATH) | (nx_kind == K_NOP)
                      | (gather_clear & ~(cur_active & (cur_kind == K_GATH))));
 
@@ -830,7 +840,7 @@ module vperm_seq
     n_ph1_fold = ph1_fold_q;
     n_rem = rem_q;
     n_owed = owed_q;
-    n_cmd_pend = cmd_pend_q & ~cmd_ready;
+    n_cmd_pend = cmd_pend_q & ~(cmd_valid & cmd_ready);
     set_owed = 1'b0;
     set_owed_beat = '0;
     set_owed_split = 6'd32;
@@ -1181,7 +1191,7 @@ module vperm_seq
   // A micro-op that finishes already holds all its beats, so nx_take need not stop its
   // admission.
   assign admit_cur = cur_active & ~cur_admitted & (phase_q != P_WAITG)
-                   & ((phase_q != P_DISC) | ((left_q + 6'(owed_q)) <= 6'd2));
+                   & ((phase_q != P_DISC) | ((left_q + 6'(owed_q)) <= 6'd2)) & ~owed_mask_wait;
   assign add_op = (admit_cur ? {1'b0, cur_n} : 7'd0) + (admit_nx ? {1'b0, nx_n} : 7'd0);
   assign admit_ix_cur = cur_active & ~cur_ix_admitted;
   assign admit_ix_nx = nx_valid & ~nx_ix_admitted;
@@ -2085,7 +2095,9 @@ module vperm_seq
   end
 
   // GATHER COMMAND
-  assign cmd_valid = cmd_pend_q;
+  // A gather's command waits while a masked slide-down's owed write is still to go, since a
+  // gather writes through the arbiter, past the slots.
+  assign cmd_valid = cmd_pend_q & ~(owed_q & owed_use_mask);
   assign cmd_sew64 = cur_sew64;
   assign cmd_group = cur_group;
   assign cmd_lmul_log2 = cur_lmul;
