@@ -195,6 +195,17 @@ slot of a slide-down with ``r`` other than 0, and only when that slot's operand 
 of the queue, so that the write never waits for the next micro-op's beat. It never makes a write
 late. Otherwise it goes alone and leaves once its mask beat is there.
 
+The slide-down itself is finished when its owed write is booked, so the next micro-op is already
+current while that write waits for a late mask beat. Until the mask beat is taken, nothing of a
+later micro-op may pass the owed write or wait behind it. A current micro-op that is neither
+masked nor a compress takes no operand beat, and the micro-op after it is not admitted, because
+the operand credits are a count and its credits would let the current one's beats in. A gather's
+command waits until the owed write has left, because a gather writes through the arbiter and not
+through the slots. A masked micro-op or a compress needs no such wait: its results count from its
+own mask beats, which come after the awaited one. However late the mask beat comes, the writes
+keep micro-op order, and every slide and compress result leaves within 9 cycles of the last beat
+that it needs.
+
 An owed write that goes alone, or a drain slot, in front of a compress holds ``op_ready`` low for
 one cycle, because the compress's beats would otherwise wait a cycle in the queue. When a compress
 owes the write and the next compress has up to three source beats, that cycle comes one cycle
