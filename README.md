@@ -36,12 +36,12 @@ ef75e7e), unless a row names another. The top's sign-off fails on two checks, `r
 | Alarm path | under 200 ps | 25.8 ps at SS, extracted | top-21 | 5976507 |
 | DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-18 | 3dbba2a, 022868d |
 | DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-21 | 5976507 |
-| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024; the 38 full-rate streams of run `corner` (three-beat compresses, masked slide-downs and compresses of whole register groups) leave no operand cycle idle | ci-11 | ef75e7e |
-| `gather_epc` | at least 16 | 16 | ci-11 | ef75e7e |
-| `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, and the full-rate streams in run `corner` | ci-11 | ef75e7e |
+| `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024; the 38 full-rate streams of run `corner` (three-beat compresses, masked slide-downs and compresses of whole register groups) leave no operand cycle idle | ci-12 | 4bfdaad |
+| `gather_epc` | at least 16 | 16 | ci-12 | 4bfdaad |
+| `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, masked slide-downs whose last mask beat comes 2 to 40 cycles after their last operand beat with the next micro-op's beats offered at once, and the full-rate streams in run `corner` | ci-12 | 4bfdaad |
 | `gather_transpose_epc` | stated 16, none locked | 8.54 (bound 8 per beat, design review row R1) | lg-11 | a428f8b |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-11 | ef75e7e |
-| Coverage | 90% of lines and branches | 99.6% and 98.7% | ci-11 | ef75e7e |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-12 | 4bfdaad |
+| Coverage | 90% of lines and branches | 99.6% and 98.7% | ci-12 | 4bfdaad |
 | Partition cells | limit 44,000 | 30,587 at synthesis, 38,172 routed | ci-06, lg-15 | 2d55d8b, 3dbba2a |
 | Top's own cells | limit 130,000 | 72,159 at synthesis; 86,418 routed, 20,638 of them buffers | top-21 | 12d036d, 5976507 |
 | Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-18, top-21 | 022868d, 5976507 |
@@ -52,7 +52,7 @@ Closed:
 - The specification, the interface document, the design review table and the integration notes
   in `doc/`, the reference model with the routing proofs, and two Murphi models of the gather
   replay rules.
-- The RTL of every unit at full size, frozen at cd8c4ea, with four changes since: a428f8b, the
+- The RTL of every unit at full size, frozen at cd8c4ea, with five changes since: a428f8b, the
   registered grant select; 3700c91 with a49728b, which mend the sequencer's count of the slots
   ahead of the next micro-op (a result beat could leave 10 cycles after its source beat) and a
   power-up write into a counter by the register port (record ci-09); 25b66eb, which drops
@@ -60,7 +60,9 @@ Closed:
   streams of three-beat compresses keep one operand beat a cycle (record ci-10); and 12d036d,
   which makes the last write of a masked slide-down an owed write and lets a compress write run a
   cycle late, so back-to-back masked slide-downs, and compresses behind a compress that owes a
-  write, keep one operand beat a cycle (record ci-11). A self-checking
+  write, keep one operand beat a cycle (record ci-11); and 1c8af05, which holds back the micro-ops
+  after a masked slide-down while its owed write waits for a late mask beat, so no write passes
+  that write and no result waits behind it past 9 cycles (record ci-12). A self-checking
   testbench of twelve runs at both levels and a four-state run, coverage and mutants in CI; the
   five surviving mutants change no port in any cycle (record ci-08).
 - The limits of the lock: the top's cell limit of 130,000 and the partition's die of at most
