@@ -499,6 +499,16 @@ Runs
      - 0
      - 41,886 after pass 0, 3 at the end; ECO route 39,262, then 0
      - die 95,170 um2, 72,159 cells at synthesis, 86,418 routed; SIGNOFF FAIL on rtl and clocks, OPEN on slack, electrical, levels
+   * - lg-19
+     - ``vperm_lg``
+     - 4d4cfd3, from an empty folder; sign-off at a9ca015 (the RTL's fifth change and its late-mask groups)
+     - ECO, GDS, routed views; sign-off command's full run and our scripts
+     - -30.1 ps in sign-off (``op_valid``), as run lg-16
+     - -0.10 ns in sign-off (13 endpoints)
+     - met at every corner
+     - 0
+     - 11,785 after pass 0, 0 at the end
+     - as run lg-16; SIGNOFF OPEN on slack alone
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
