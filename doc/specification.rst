@@ -1672,18 +1672,13 @@ runs pass, coverage reads 99.6% of lines and 98.7% of branches, and the mutants 
 and 19 of 20 with the same five survivors (run ci-11). The new uncovered branch is the last-beat
 case of a slide-down's flush slot, which now comes only ahead of zero beats.
 
-The fifth change, in commit 1c8af05, mends a defect of the fourth in ``vperm_seq`` alone. While a
-masked slide-down's owed write waited for a late mask beat, the next micro-op was already current:
-a gather's write could leave ahead of the owed write, and the operand beats of an unmasked slide
-were taken and waited behind it, so that its results left up to 37 cycles after them with the
-mask beat 32 cycles late. The owed
-write now holds back what would pass it or wait behind it (section Ordering and result slots).
-The ``corner`` run now holds slide-downs whose last mask beat comes 2 to 40 cycles after their
-last operand beat and fails on the RTL before this change. All twelve bench runs pass at both
-levels with ``slide_latency`` 9 and ``slide_bpc`` and ``compress_bpc`` 1,024, both four-state
-runs pass, the 38 full-rate streams keep one operand beat a cycle, coverage reads 99.6% of lines
-and 98.7% of branches, and the mutants stay at 26 of 30 and 19 of 20 with the same five survivors
-(run ci-12).
+The fifth change, in commit 1c8af05, also touches ``vperm_seq`` alone. While a masked
+slide-down's owed write waits for its mask beat, the micro-ops after it take no beat that would
+wait behind it and send no gather command (section Ordering and result slots). All twelve bench
+runs pass at both levels with ``slide_latency`` 9 and ``slide_bpc`` and ``compress_bpc`` 1,024,
+both four-state runs pass, the 38 full-rate streams keep one operand beat a cycle, coverage reads
+99.6% of lines and 98.7% of branches, and the mutants stay at 26 of 30 and 19 of 20 with the same
+five survivors (run ci-12).
 
 Open points
 -----------

@@ -21,7 +21,7 @@ ef75e7e), unless a row names another. The top's sign-off fails on two checks, `r
 
 | Target | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold, routed partition, sign-off | met at SS and FF | setup -30.1 ps at SS (13 endpoints, `op_valid` into a clock gate's enable), hold met at every corner; output setup met | lg-15, lg-18 | 3dbba2a, 022868d |
+| Setup and hold, routed partition, sign-off | met at SS and FF | setup -30.1 ps at SS (13 endpoints, `op_valid` into a clock gate's enable), hold met at every corner; output setup met | lg-15, lg-19 | 3dbba2a, a9ca015 |
 | Setup and hold, routed top, sign-off | met at SS and FF | routed ECO: setup -46.8 ps at SS (58 endpoints, the input `op_valid` into `u_lg0`), hold -1.7 ps at FF (1 endpoint) | top-21 | 5976507 |
 | Flat timing across both levels, extracted | met at SS and FF, both modes | func setup -122.8 ps at SS (104 endpoints, `op_valid` and `ix_valid` into the queue clock gates of `u_lg0` and `u_lg3`), hold -1.7 ps at FF (1 endpoint, the top's own); shift slow passes | top-21 | 5976507 |
 | Partition budgets in all four placements | met | measured on the placed top (table `constraints/vperm_lg_budgets.csv`); the routed check misses in all four placements (217 to 1,353 port checks on the routed ECO) | top-18, top-21 | 3dbba2a, 5976507 |
@@ -34,7 +34,7 @@ ef75e7e), unless a row names another. The top's sign-off fails on two checks, `r
 | VDDA_TS drop | 2% | 0.05% (own estimate), passes in sign-off's ir | top-14 | db7ca94 |
 | Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply or signal wires on M1 to M3 inside | top-14 | db7ca94 |
 | Alarm path | under 200 ps | 25.8 ps at SS, extracted | top-21 | 5976507 |
-| DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-18 | 3dbba2a, 022868d |
+| DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-19 | 3dbba2a, a9ca015 |
 | DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-21 | 5976507 |
 | `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024; the 38 full-rate streams of run `corner` (three-beat compresses, masked slide-downs and compresses of whole register groups) leave no operand cycle idle | ci-12 | 4bfdaad |
 | `gather_epc` | at least 16 | 16 | ci-12 | 4bfdaad |
@@ -73,7 +73,7 @@ Closed:
   that they agree.
 
 Open, each with its figure in `signoff/pending`:
-- Partition setup -30.1 ps at SS (runs lg-15 to lg-18): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
+- Partition setup -30.1 ps at SS (runs lg-15 to lg-19): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
 - The top of the RTL's fourth change, routed with its ECO stage (run top-21), fails the sign-off
   command's `rtl` check: 2,367 of 12,125 registers' next states and 8 partition inputs differ
   from the RTL and 1,620 registers find no partner, most of them in the gather arbiter, whose RTL
