@@ -509,6 +509,16 @@ Runs
      - 0
      - 11,785 after pass 0, 0 at the end
      - as run lg-16; SIGNOFF OPEN on slack alone
+   * - top-22
+     - ``vperm``
+     - 1c8af05 (the micro-ops after a masked slide-down wait for its owed write), from an empty folder
+     - routed base, final report, GDS, ECO repair; ECO route unfinished; sign-off not run
+     - base final -90.2 ps (grant loop); after ECO repair -1.5 ps, before its route
+     - -10.33 ns (310 endpoints), base final
+     - -26.3 ps at FF, base final; +10.0 ps after ECO repair
+     - 0
+     - 42,001 after pass 0, 10 at the end of the base route; ECO route 40,398, 10,826, unfinished
+     - die 95,170 um2, 72,398 cells at synthesis; no finished database
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
@@ -521,7 +531,7 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
 markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
 ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
-route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline), ``vperm_routed_top19.png`` (run top-19, the routed base of the mended RTL), ``vperm_routed_top20.png`` (run top-20, the routed ECO), ``vperm_routed_top21.png`` (run top-21, the routed ECO). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
+route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline), ``vperm_routed_top19.png`` (run top-19, the routed base of the mended RTL), ``vperm_routed_top20.png`` (run top-20, the routed ECO), ``vperm_routed_top21.png`` (run top-21, the routed ECO), ``vperm_routed_top22_base.png`` (run top-22, the routed base). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of

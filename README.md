@@ -12,10 +12,12 @@ droop sensor.
 
 The design is not signed off. Neither level has given SIGNOFF PASS, and `make signoff` from an
 empty build folder has not been run in one call at the current outline. The figures below come
-from runs lg-18 (partition, the layout of run lg-16 signed off again at commit 022868d), top-21
-(the top of the RTL of 12d036d with its ECO stage, signed off at 5976507) and ci-11 (function,
-ef75e7e), unless a row names another. The top's sign-off fails on two checks, `rtl` and
-`clocks` (see Status).
+from runs lg-19 (partition, rebuilt from an empty folder and signed off at commit a9ca015),
+top-21 (the top of the RTL of 12d036d with its ECO stage, signed off at 5976507) and ci-12
+(function, 4bfdaad), unless a row names another. The RTL now stands at 1c8af05, whose top has no
+finished layout yet: run top-21 is the last finished and signed-off top, and its RTL lacks the
+mend of 1c8af05 (see Status). The top's sign-off of run top-21 fails on two checks, `rtl` and
+`clocks`.
 
 ## Targets
 
@@ -73,6 +75,16 @@ Closed:
   that they agree.
 
 Open, each with its figure in `signoff/pending`:
+- The top of the RTL's fifth change (1c8af05) is not laid out to the end. Run top-22 built it
+  from an empty folder and was in its ECO route when this was written (started 04:45 UTC on
+  2026-12-26; 40,398 violations after the first pass, 10,826 after the second); its base route ended
+  with 10 markers, its base final report read -90.2 ps at SS and -26.3 ps hold at FF, and its ECO
+  repair -1.5 ps and +10.0 ps (record `runs/top-22-eco.rst`). Its sign-off has not run. The top
+  rows of the targets table, `signoff/pending` and `runs/signoff.csv` are those of run top-21, the last finished
+  top, whose RTL (12d036d) lets a later micro-op's write pass a masked slide-down's owed write
+  when the last mask beat comes late. From an empty folder the partition took 1 h 54 min (run
+  lg-19), and the top's stages up to its ECO repair 3 h 49 min (run top-22), with the ECO route,
+  its final report and sign-off still to come: more than a session leaves before its landing.
 - Partition setup -30.1 ps at SS (runs lg-15 to lg-19): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
 - The top of the RTL's fourth change, routed with its ECO stage (run top-21), fails the sign-off
   command's `rtl` check: 2,367 of 12,125 registers' next states and 8 partition inputs differ
@@ -85,8 +97,8 @@ Open, each with its figure in `signoff/pending`:
   LVS pass. Flat timing misses by -122.8 ps at SS on `op_valid` and `ix_valid` into the queue
   clock gates of `u_lg0` and `u_lg3`, the routed budget check misses in all four placements, and
   our own IR estimate reads 3.81% on VDD and 2.81% on VSS against 2%.
-- The top's tree stage needed 3,515 hold buffers in run top-21 (4,872 in run top-20, 2,429 in run
-  top-14); the cause of the rise since run top-14 is not found.
+- The top's tree stage needed 3,238 hold buffers in run top-22 (3,515 in run top-21, 4,872 in run
+  top-20, 2,429 in run top-14); the cause of the rise since run top-14 is not found.
 - The spine takes up to 798 ps after the partitions' `xo_tag` and `xo_age` outputs at placement,
   so the measured output budgets leave the partition about 120 ps for its output flop and buffers
   (record top-18).
