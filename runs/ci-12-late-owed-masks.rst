@@ -41,8 +41,8 @@ Test
 
 The bench's pace word gains ``LAST_INDEX_DELAY`` (bits 8 to 15): the micro-op's last index beat
 is first offered that many cycles after its last operand beat is taken. A beat offered at one edge
-is taken at the next, so with a delay of 6 the first micro-op of the issue's case takes operand
-beat 3 in cycle 42 and mask beat 3 in cycle 48. The ``corner`` run gains, after its full-rate
+is taken at the next: run alone, the 32-bit gather group below with a delay of 6 takes the
+slide-down's operand beat 3 in cycle 42 and its mask beat 3 in cycle 48. The ``corner`` run gains, after its full-rate
 streams, four fixed groups for each delay from 2 to 32 at each element width (248 groups), each
 from an idle unit:
 
