@@ -49,7 +49,7 @@ TOP_TIMING_VIEWS = $(TOP_LG_VIEWS)/vperm_lg_slow.lib $(TOP_LG_VIEWS)/vperm_lg_fa
 # The partition's own flow writes its abstract, unless other views are named.
 TOP_VIEWS = $(if $(filter $(CURDIR)/build/vperm_lg/abstract,$(TOP_LG_VIEWS)),lg-abstract)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco-repair top-eco top-report top-paths top-budgets top-picture top-congestion top-drc-map top-check top-early top-bumps top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco-repair top-eco top-report top-paths top-budgets top-picture top-congestion top-drc-map top-route-markers top-check top-early top-bumps top-clean
 
 top-synth: $(TOP_VIEWS)
 	@$(TOP_STAGE) $(TOP_STAMPS) synth - $(TOP_RESULTS)/1_2_yosys.v \
@@ -184,7 +184,7 @@ top-eco-repair: top-gds
 
 top-eco: top-eco-repair
 	@$(TOP_STAGE) $(TOP_STAMPS) eco-route eco $(TOP_ECO_RESULTS)/6_1_fill.odb \
-	  "$(TOP_FLOW)/eco_route.tcl $(TOP_COMMON)/eco.tcl $(TOP_CONFIG)#ECO" "$(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE_TRIES)" \
+	  "$(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/route_markers.tcl $(TOP_COMMON)/eco.tcl $(TOP_CONFIG)#ECO" "$(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE_TRIES)" \
 	  sh -c 'rm -f $(TOP_ECO_CLEARED) $(TOP_ECO_RESULTS)/6_1_fill.odb; try=1; \
 	    while :; do \
 	      $(TOP_ORFS_ECO) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
@@ -262,6 +262,15 @@ TOP_DRC_REPORT ?= $(TOP_REPORTS)/5_route_drc.rpt
 TOP_DRC_WINDOW ?= 0 158.76 169.506 329.424
 top-drc-map:
 	python3 scripts/drc_map.py $(TOP_DRC_REPORT) $(TOP_WORK)/vperm_drc.png $(TOP_DRC_WINDOW)
+
+# The ECO route's marker rounds (route_markers.tcl) on the base route, written as the variant
+# markers: what the rounds do with the markers that a bounded route leaves. Sign-off takes the ECO.
+top-route-markers: top-route
+	@mkdir -p $(TOP_WORK)/results/asap7/vperm/markers $(TOP_WORK)/reports/asap7/vperm/markers \
+	  $(TOP_WORK)/logs/asap7/vperm/markers
+	$(TOP_ORFS_TREE) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=markers run \
+	  RUN_SCRIPT=$(TOP_FLOW)/route_markers_base.tcl RUN_LOG_NAME_STEM=route_markers MARKER_SOURCE=$(TOP_RESULTS)
+	@grep "^eco_route: " $(TOP_WORK)/logs/asap7/vperm/markers/route_markers.log
 
 # CI holds the floorplan to its targets and runs sign-off's early checks on it, with its taps.
 # TOP_CHECK_STAGE=3_place does both on the placed database instead.

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_COMMON)/eco.tcl
+source $::env(TOP_FLOW)/route_markers.tcl
 
 # TOP ECO ON THE ROUTED DATABASE: DETAILED ROUTE
 # The repaired database (eco.tcl) is routed up to TOP_ECO_ROUTE_ARGS' last iteration, and
@@ -109,6 +110,16 @@ if {$status} {
   close $file
   exit 3
 }
+
+# MARKERS LEFT BY THE ROUTE
+# The checker runs afresh on the routed database. While it finds markers, and for at most
+# TOP_ECO_MARKER_ROUNDS rounds, the signal and clock nets that they name, and those with a wire or
+# via within TOP_ECO_MARKER_WINDOW_UM of one, lose their wires and are routed again from their
+# guides with the same bound and antenna repair; every other wire stays, and the partitions'
+# obstructions and pins with it. The markers that are left are listed, and the stage goes on:
+# sign-off's routing check judges the database.
+route_markers_rounds $::env(TOP_ECO_MARKER_ROUNDS) $::env(TOP_ECO_MARKER_WINDOW_UM) \
+  $::env(TOP_ECO_ROUTE_ARGS) $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
 
 # RESULTS
 eco_write_results $source
