@@ -269,7 +269,8 @@ top-route-markers: top-route
 	@mkdir -p $(TOP_WORK)/results/asap7/vperm/markers $(TOP_WORK)/reports/asap7/vperm/markers \
 	  $(TOP_WORK)/logs/asap7/vperm/markers
 	$(TOP_ORFS_TREE) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=markers run \
-	  RUN_SCRIPT=$(TOP_FLOW)/route_markers_base.tcl RUN_LOG_NAME_STEM=route_markers MARKER_SOURCE=$(TOP_RESULTS)
+	  RUN_SCRIPT=$(TOP_FLOW)/route_markers_base.tcl RUN_LOG_NAME_STEM=route_markers MARKER_SOURCE=$(TOP_RESULTS) \
+	  MARKER_SOURCE_REPORTS=$(TOP_REPORTS)
 	@grep "^eco_route: " $(TOP_WORK)/logs/asap7/vperm/markers/route_markers.log
 
 # CI holds the floorplan to its targets and runs sign-off's early checks on it, with its taps.

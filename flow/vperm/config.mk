@@ -192,9 +192,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export TOP_ECO_SETUP_MOVES = 100
 export TOP_ECO_ROUTE_ARGS = -droute_end_iter 15 -verbose 1 -drc_report_iter_step 1
 export TOP_ECO_ROUTE_ALL = 1
-# The route is bounded, so markers can be left at its last iteration; the checker then runs
-# afresh, and the nets within 1 um of each marker are routed again, for two rounds at most
-# (eco_route.tcl).
+# The route is bounded, so markers can be left at its last iteration; the nets within 1 um of
+# each marker in its report are then routed again, for two rounds at most (eco_route.tcl).
 export TOP_ECO_MARKER_ROUNDS = 2
 export TOP_ECO_MARKER_WINDOW_UM = 1.0
 # Registers more than 60 um from their leaf buffer move to a nearer leaf of their tree

@@ -77,6 +77,7 @@ foreach name $::env(TOP_GRT_VIAS) {
 # ROUTE
 # A stop on pins without an access point names their nets for the next try, and ends this one
 # with status 3; any other error ends it as it is.
+route_markers_forget
 set status [catch {
   tee -variable route_log [list eco_route $::env(TOP_ECO_ROUTE_ARGS) $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]
 } message]
@@ -112,14 +113,21 @@ if {$status} {
 }
 
 # MARKERS LEFT BY THE ROUTE
-# The checker runs afresh on the routed database. While it finds markers, and for at most
-# TOP_ECO_MARKER_ROUNDS rounds, the signal and clock nets that they name, and those with a wire or
-# via within TOP_ECO_MARKER_WINDOW_UM of one, lose their wires and are routed again from their
-# guides with the same bound and antenna repair; every other wire stays, and the partitions'
-# obstructions and pins with it. The markers that are left are listed, and the stage goes on:
-# sign-off's routing check judges the database.
-route_markers_rounds $::env(TOP_ECO_MARKER_ROUNDS) $::env(TOP_ECO_MARKER_WINDOW_UM) \
-  $::env(TOP_ECO_ROUTE_ARGS) $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
-
-# RESULTS
+# The routed database is written first, and stays the stage's result unless the rounds below end.
+# The route's own report of its last iteration is then read (route_markers.tcl). While it lists
+# markers, and for at most TOP_ECO_MARKER_ROUNDS rounds, the signal and clock nets that they name,
+# and those with a wire or via within TOP_ECO_MARKER_WINDOW_UM of one, lose their wires and are
+# routed again from their guides with the same bound and antenna repair; every other wire stays,
+# and the partitions' obstructions and pins with it. A round's route that stops on pins without
+# an access point runs again with their nets cleared, at most three times. When the rounds end,
+# their database replaces the first; when they stop, the log says why and the first stays. The
+# markers that are left are listed, and sign-off's routing check judges the database.
 eco_write_results $source
+if {[catch {
+  route_markers_rounds $::env(TOP_ECO_MARKER_ROUNDS) $::env(TOP_ECO_MARKER_WINDOW_UM) \
+    $::env(TOP_ECO_ROUTE_ARGS) $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+} message]} {
+  puts "eco_route: the marker rounds stopped, and the route's own database is kept: $message"
+} else {
+  eco_write_results $source
+}

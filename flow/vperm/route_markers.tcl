@@ -1,23 +1,33 @@
 # ROUTER MARKERS ON A ROUTED DATABASE
 # The detailed route is bounded, and it writes its database with whatever markers its last
-# iteration left. These procedures run the router's checker afresh on the routed database, name
-# the signal nets around each marker, and remove those nets' wires, so that a further detailed
-# route lays them again from their guides while every other wire stays (eco_route.tcl).
+# iteration left, in its own report. These procedures read that report, name the signal nets
+# around each marker, and remove those nets' wires, so that a further detailed route lays them
+# again from their guides while every other wire stays (eco_route.tcl). A fresh drt::check_drc on
+# the whole block is not used, since it also reports slivers on the lines where its tiles meet:
+# 1,640 markers on run top-23's base route, whose route left 10 (y = 259.35 um, for one, is the
+# edge of tile row 65, of 7 gcells of 0.57 um).
 
-# Markers of the router's checker on the whole block, written to REPORTS_DIR/NAME.rpt. Each is a
-# list: type, layer, x0, y0, x1, y1 (microns) and the names of the nets that it names. A line of
-# the report that is not read stops the procedure.
-proc route_markers_check {name} {
-  set report $::env(REPORTS_DIR)/$name.rpt
-  file delete -force $report
-  drt::check_drc -output_file $report -marker_name $name
-  if {![file exists $report]} {
-    error "route_markers: the checker wrote no report $report"
+# The report of the last detailed route in REPORTS_DIR: the antenna rounds' route, when it ran
+# after the first, else the first.
+proc route_markers_report {} {
+  set first $::env(REPORTS_DIR)/5_route_drc.rpt
+  set antennas $::env(REPORTS_DIR)/5_route_drc_antennas.rpt
+  if {![file exists $first]} {
+    error "route_markers: the route wrote no report $first"
   }
-  return [route_markers_read $report]
+  if {[file exists $antennas] && [file mtime $antennas] >= [file mtime $first]} {
+    return $antennas
+  }
+  return $first
 }
 
-# The markers of a checker's report, as route_markers_check returns them
+# Removes the route's reports, so that the next route's are the only ones
+proc route_markers_forget {} {
+  file delete -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_antennas.rpt
+}
+
+# The markers of a router's report. Each is a list: type, layer, x0, y0, x1, y1 (microns) and the
+# names of the nets that it names. A line of the report that is not read stops the procedure.
 proc route_markers_read {report} {
   set channel [open $report]
   set lines [split [read $channel] \n]
@@ -140,21 +150,67 @@ proc route_markers_print {prefix markers} {
   }
 }
 
-# Checks the routed block, and while markers are left, for at most the given rounds, removes the
-# wires of the nets around them and routes again with the route's own arguments and antenna
-# rounds (eco_route, flow/common/eco.tcl). Each round's markers are written to
-# REPORTS_DIR/eco_markers_N.rpt and printed. Returns the markers left.
+# The net of a pin that the router names, by the database's own name with its escapes
+proc route_markers_pin_net {pin} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "route_markers: instance of pin $pin not found"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "route_markers: pin $pin has no net"
+  }
+  return [$iterm getNet]
+}
+
+# One route of a round. A route that stops on pins without an access point (DRT-1231), whose nets
+# kept their wires, runs again with those nets' wires removed too, up to three times; any other
+# stop, or such a pin on a net already cleared, ends the stage.
+proc route_markers_route {route_args antenna_rounds} {
+  set cleared {}
+  for {set try 1} {1} {incr try} {
+    route_markers_forget
+    set status [catch {tee -variable log [list eco_route $route_args $antenna_rounds]} message]
+    if {!$status} {
+      return
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$pins eq "" || $try >= 3} {
+      error "route_markers: route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set net [route_markers_pin_net $pin]
+      if {[$net getName] in $cleared} {
+        error "route_markers: pin $pin has no access point although its net [$net getName] was cleared"
+      }
+      lappend cleared [$net getName]
+      route_markers_clear [list $net]
+      puts "eco_route: pin $pin without an access point, net [$net getName] cleared, route again"
+    }
+  }
+}
+
+# Reads the last route's report, and while markers are left, for at most the given rounds, removes
+# the wires of the nets around them and routes again with the route's own arguments and antenna
+# rounds (eco_route, flow/common/eco.tcl). Each round's report is copied to
+# REPORTS_DIR/eco_markers_N.rpt, and its markers are printed. Returns the markers left.
 proc route_markers_rounds {rounds window_um route_args antenna_rounds} {
-  set markers [route_markers_check eco_markers_0]
-  puts "eco_route: [llength $markers] markers after the route"
+  set report [route_markers_report]
+  file copy -force $report $::env(REPORTS_DIR)/eco_markers_0.rpt
+  set markers [route_markers_read $report]
+  puts "eco_route: [llength $markers] markers after the route ([file tail $report])"
   route_markers_print "eco_route: marker" $markers
   for {set round 1} {$round <= $rounds && [llength $markers] > 0} {incr round} {
     set nets [route_markers_nets $markers $window_um]
     set removed [route_markers_clear $nets]
     puts "eco_route: round $round, [llength $nets] nets within $window_um um of a marker, $removed wires removed"
-    eco_route $route_args $antenna_rounds
-    set markers [route_markers_check eco_markers_$round]
-    puts "eco_route: [llength $markers] markers after round $round"
+    route_markers_route $route_args $antenna_rounds
+    set report [route_markers_report]
+    file copy -force $report $::env(REPORTS_DIR)/eco_markers_$round.rpt
+    set markers [route_markers_read $report]
+    puts "eco_route: [llength $markers] markers after round $round ([file tail $report])"
     route_markers_print "eco_route: marker" $markers
   }
   puts "eco_route: [llength $markers] markers left"
