@@ -119,15 +119,19 @@ if {$status} {
 # and those with a wire or via within TOP_ECO_MARKER_WINDOW_UM of one, lose their wires and are
 # routed again from their guides with the same bound and antenna repair; every other wire stays,
 # and the partitions' obstructions and pins with it. A round's route that stops on pins without
-# an access point runs again with their nets cleared, at most three times. When the rounds end,
-# their database replaces the first; when they stop, the log says why and the first stays. The
-# markers that are left are listed, and sign-off's routing check judges the database.
+# an access point runs again with their nets cleared, at most three times. When the rounds end
+# with fewer markers than the route left, their database replaces the first; otherwise, or when
+# they stop, the log says why and the first stays. Sign-off's routing check judges the database.
 eco_write_results $source
+set before [llength [route_markers_read [route_markers_report]]]
 if {[catch {
   route_markers_rounds $::env(TOP_ECO_MARKER_ROUNDS) $::env(TOP_ECO_MARKER_WINDOW_UM) \
     $::env(TOP_ECO_ROUTE_ARGS) $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
-} message]} {
-  puts "eco_route: the marker rounds stopped, and the route's own database is kept: $message"
-} else {
+} left]} {
+  puts "eco_route: the marker rounds stopped, and the route's own database is kept: $left"
+} elseif {[llength $left] < $before} {
   eco_write_results $source
+  puts "eco_route: the rounds' database is written, with [llength $left] of the route's $before markers left"
+} elseif {$before > 0} {
+  puts "eco_route: the rounds left [llength $left] markers of the route's $before, and the route's own database is kept"
 }
