@@ -519,6 +519,16 @@ Runs
      - 0
      - 42,001 after pass 0, 10 at the end of the base route; ECO route 40,398, 10,826, unfinished
      - die 95,170 um2, 72,398 cells at synthesis; no finished database
+   * - top-23
+     - ``vperm``
+     - 5ce0d0f (RTL of 1c8af05), from an empty folder; marker rounds of 0de710b on its base route
+     - routed base (as run top-22); marker rounds on it unfinished; ECO and sign-off not run
+     - global route -47.5 ps, as run top-22
+     - -1.69 ns, global route
+     - global route -15.1 ps
+     - 0
+     - 42,001 after pass 0, 10 at the end of the base route, as run top-22
+     - die 95,170 um2, as run top-22; no finished database
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and

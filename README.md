@@ -10,8 +10,13 @@ droop sensor.
 
 ![The routed top at the 166.86 x 83.97 um partition outline: four partitions in a column around the spine (run top-21, after its ECO stage)](runs/vperm_routed_top21.png)
 
-The design is not signed off. Neither level has given SIGNOFF PASS, and `make signoff` from an
-empty build folder has not been run in one call at the current outline. The figures below come
+The design is not signed off. Neither level has given SIGNOFF PASS. `make signoff` of commit
+98cc074 from a clean checkout, run on two other machines, fails on one item that `signoff/pending`
+does not list: the top's `routing` check finds one M4 short between `u_lg2`'s obstruction and
+`net8989` at (9.744, 104.748) um, beside `u_lg2`'s west-edge pin `ix_mask[27]`, left by the
+bounded ECO route. The ECO route now routes again the nets around the markers that it leaves
+(commits 5ce0d0f, 0de710b and 8fff542, see Status); no ECO route has run with that change yet, so
+`signoff/pending` lists the short as a miss. The figures below come
 from runs lg-19 (partition, rebuilt from an empty folder and signed off at commit a9ca015),
 top-21 (the top of the RTL of 12d036d with its ECO stage, signed off at 5976507) and ci-12
 (function, 4bfdaad), unless a row names another. The RTL now stands at 1c8af05, whose top has no
@@ -75,16 +80,30 @@ Closed:
   that they agree.
 
 Open, each with its figure in `signoff/pending`:
-- The top of the RTL's fifth change (1c8af05) is not laid out to the end. Run top-22 built it
-  from an empty folder and was in its ECO route when this was written (started 04:45 UTC on
-  2026-12-26; 40,398 violations after the first pass, 10,826 after the second); its base route ended
-  with 10 markers, its base final report read -90.2 ps at SS and -26.3 ps hold at FF, and its ECO
-  repair -1.5 ps and +10.0 ps (record `runs/top-22-eco.rst`). Its sign-off has not run. The top
-  rows of the targets table, `signoff/pending` and `runs/signoff.csv` are those of run top-21, the last finished
-  top, whose RTL (12d036d) lets a later micro-op's write pass a masked slide-down's owed write
-  when the last mask beat comes late. From an empty folder the partition took 1 h 54 min (run
-  lg-19), and the top's stages up to its ECO repair 3 h 49 min (run top-22), with the ECO route,
-  its final report and sign-off still to come: more than a session leaves before its landing.
+- The top's `routing` check on `make signoff` of 98cc074 (the RTL of 1c8af05): one M4 short
+  between `u_lg2`'s obstruction and `net8989` at (9.744, 104.748) um, on the M4 track below the
+  pin `ix_mask[27]` at `u_lg2`'s west edge, left by the ECO route, which is bounded at 15
+  iterations. Since commits 5ce0d0f, 0de710b and 8fff542 the ECO route reads its own last report and, for
+  at most two rounds, routes again from their guides the nets within 1 um of each marker; rounds
+  that stop, or that leave no fewer markers, leave the route's own database
+  (`flow/vperm/route_markers.tcl`).
+  Tried on run top-23's base route (`make top-route-markers`, record
+  `runs/top-23-markers.rst`): that route left 10 markers, two of them the same kind of marker
+  between `u_lg1`'s obstruction and the `ix_mask[2]` broadcast on its west edge; the round's
+  route stopped twice on pins without an access point far from the markers, ran again each time
+  with their nets cleared, and was stopped in its second pass (1,628 violations at 70%, after 2,796
+  in its first) before this landing. No ECO route has run with the
+  rounds, and `make signoff` has not run on them; the row in `signoff/pending` is to go when a
+  run shows the short gone.
+- The top of the RTL's fifth change (1c8af05) has no finished layout on this machine. Run top-22
+  ended in its ECO route with its session; run top-23 repeated it up to the base route (the same
+  figures at every stage) and went no further, since the marker rounds were tried on that base. The
+  top rows of the targets table, `runs/signoff.csv` and `signoff/pending` (but for its routing
+  row) are those of run top-21, the last top finished and signed off here, whose RTL (12d036d) lets a later micro-op's
+  write pass a masked slide-down's owed write when the last mask beat comes late. From an empty
+  folder the partition and the top's stages to its base route took 4 h 25 min together, the top's
+  placement beside the partition's route (run top-23), with the ECO, the marker rounds and sign-off
+  still to come: more than a session leaves before its landing.
 - Partition setup -30.1 ps at SS (runs lg-15 to lg-19): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
 - The top of the RTL's fourth change, routed with its ECO stage (run top-21), fails the sign-off
   command's `rtl` check: 2,367 of 12,125 registers' next states and 8 partition inputs differ
@@ -139,6 +158,8 @@ placement with its floorplan check, and the early sign-off and floorplan check o
   netlists, SPEF and SDC by mode) from the final databases of `make signoff`, with the sensor's
   views, the budget table and the sign-off reports, into `build/handoff`, and reads each one back
   (integration notes, section Hand-off views). It has run on the partition only.
+- `make top-route-markers` runs the ECO route's marker rounds on the top's base route, as the
+  variant `markers`.
 - `make top-bumps` writes the bump plan `signoff/vperm.bumps.toml` from the top's floorplan.
 
 ## Required tools
