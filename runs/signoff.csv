@@ -5,19 +5,19 @@ vperm,bench_gather_epc,16
 vperm,bench_gather_transpose_epc,8.54
 vperm,bench_slide_bpc,1024
 vperm,bench_slide_latency,9
-vperm,cell_area_um2,13166.8
+vperm,cell_area_um2,13255.6
 vperm,core_area_um2,95068.9
 vperm,die_area_um2,95169.5
 vperm,excepted_endpoints,302
 vperm,exceptions,13
-vperm,hold_slack_ns,-0.001733
+vperm,hold_slack_ns,-4.8e-05
 vperm,max_delays_ns,3.7
 vperm,period_ns,1
-vperm,power_mw,206.507
-vperm,setup_slack_ns,-0.046844
-vperm,synth_cells,72154
+vperm,power_mw,206.801
+vperm,setup_slack_ns,-0.034527
+vperm,synth_cells,72393
 vperm,timed_endpoints,65058
-vperm,wire_length_um,1.24038e+06
+vperm,wire_length_um,1.24977e+06
 vperm_lg,bench_compress_bpc,1024
 vperm_lg,bench_gather_bitreverse_epc,8.54
 vperm_lg,bench_gather_epc,16
