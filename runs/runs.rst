@@ -529,6 +529,16 @@ Runs
      - 0
      - 42,001 after pass 0, 10 at the end of the base route, as run top-22
      - die 95,170 um2, as run top-22; no finished database
+   * - top-24
+     - ``vperm``
+     - 46f3f55 (RTL of 1c8af05), run top-23's base route kept; sign-off on the same commit
+     - routed ECO, GDS; sign-off command's full run with ``--record`` and our scripts
+     - -34.5 ps in sign-off (the gather arbiter's ``slot_age``)
+     - -0.60 ns in sign-off (51 endpoints)
+     - -0.05 ps at FF (1 endpoint)
+     - 0
+     - base as run top-23 (10 at the end); ECO route 40,398 after pass 0, then 0 after pass 14
+     - die 95,170 um2, 72,393 cells at synthesis, 87,234 routed; SIGNOFF FAIL on three pending rows with nothing under them (rtl, routing, clocks), OPEN on slack, electrical, levels
 
 Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (run lg-02),
 ``vperm_placed.png`` (run top-03), ``vperm_lg_routed_lg06.png`` (run lg-06), ``vperm_lg_routed.png`` and
@@ -541,7 +551,7 @@ Each run has its record beside this table. Pictures: ``vperm_lg_placed.png`` (ru
 ``vperm_routed_top12.png`` and ``vperm_drc_top12.png`` (run top-12, the routed top and its route's
 markers in the spine), ``vperm_routed_top13.png`` (run top-13, routed with no violation), ``vperm_routed_top14.png``,
 ``vperm_congestion_M4_top14.png`` and ``vperm_congestion_M7_top14.png`` (run top-14, the routed base and its global
-route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline), ``vperm_routed_top19.png`` (run top-19, the routed base of the mended RTL), ``vperm_routed_top20.png`` (run top-20, the routed ECO), ``vperm_routed_top21.png`` (run top-21, the routed ECO), ``vperm_routed_top22_base.png`` (run top-22, the routed base). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
+route's congestion), ``vperm_drc_top15_eco.png`` (run top-15, the ECO route's 243 markers on the whole die), ``vperm_drc_top16_eco.png`` (run top-16, the ECO route's 19 markers on the whole die), ``vperm_drc_top17_eco.png`` (run top-17, its 22), ``vperm_congestion_M3_top18.png`` (run top-18, global route at the new outline), ``vperm_routed_top19.png`` (run top-19, the routed base of the mended RTL), ``vperm_routed_top20.png`` (run top-20, the routed ECO), ``vperm_routed_top21.png`` (run top-21, the routed ECO), ``vperm_routed_top22_base.png`` (run top-22, the routed base), ``vperm_routed_top24.png`` (run top-24, the routed ECO). Records top-13-eco and own-03 are studies on run top-13's database and on the grant loop. Record ci-08 answers the five mutants that survived runs ci-06 and ci-07.
 
 runs/signoff.csv is written by ``signoff run --record``; its rows for ``vperm_lg`` come from the
 ECO's routed database of run lg-09 (variant eco), and those for ``vperm`` from the routed top of
@@ -557,5 +567,5 @@ from the routed ECO of run top-16 (``--only placement,slack,power,routing --reco
 full run had failed record on cell area alone (the ECO's hold buffers); run top-17's full run passes record against them. The ``vperm_lg`` rows for die, core and cell area, wire length, period and slack were written
 again from the routed ECO of run lg-15 (``--only placement,slack,routing --record``), after its
 full run had failed record on the figures that the new outline changed.
-The top's rows were written again by the full runs on the routed ECOs of runs top-20 and top-21
-(``--record``), the last of them from run top-21's hand-off database.
+The top's rows were written again by the full runs on the routed ECOs of runs top-20, top-21 and
+top-24 (``--record``), the last of them on the RTL of 1c8af05 at commit 46f3f55.

@@ -8,41 +8,43 @@ own Tcl hooks: four hardened lane-group partitions (`vperm_lg`, each with four 1
 file banks) and a flat spine with the gather arbiter, the sequencer, the register port and the
 droop sensor.
 
-![The routed top at the 166.86 x 83.97 um partition outline: four partitions in a column around the spine (run top-21, after its ECO stage)](runs/vperm_routed_top21.png)
+![The routed top at the 166.86 x 83.97 um partition outline: four partitions in a column around the spine (run top-24, after its ECO stage)](runs/vperm_routed_top24.png)
 
 The design is not signed off. Neither level has given SIGNOFF PASS. `make signoff` of commit
-98cc074 from a clean checkout, run on two other machines, fails on one item that `signoff/pending`
-does not list: the top's `routing` check finds one M4 short between `u_lg2`'s obstruction and
-`net8989` at (9.744, 104.748) um, beside `u_lg2`'s west-edge pin `ix_mask[27]`, left by the
-bounded ECO route. The ECO route now routes again the nets around the markers that it leaves
-(commits 5ce0d0f, 0de710b and 8fff542, see Status); no ECO route has run with that change yet, so
-`signoff/pending` lists the short as a miss. The figures below come
+98cc074 from a clean checkout, run on two other machines, failed on one item that `signoff/pending`
+did not list: the top's `routing` check found one M4 short between `u_lg2`'s obstruction and
+`net8989` at (9.744, 104.748) um, beside `u_lg2`'s west-edge pin `ix_mask[27]`, which the ECO
+route, bounded at 15 iterations, had left. The ECO route is now bounded at 25 iterations, and
+routes again the nets around any marker that it still leaves (see Status). On run top-24, the top
+of the RTL of 1c8af05 finished with that flow, the ECO route ends with no violation and the top's
+`routing` check passes, so the pending row of the short is removed. `make signoff`, which places
+the top with the partition's routed views and so builds another netlist than run top-24, has not
+run with the new bound: whether its route now ends clean is not known. The figures below come
 from runs lg-19 (partition, rebuilt from an empty folder and signed off at commit a9ca015),
-top-21 (the top of the RTL of 12d036d with its ECO stage, signed off at 5976507) and ci-12
-(function, 4bfdaad), unless a row names another. The RTL now stands at 1c8af05, whose top has no
-finished layout yet: run top-21 is the last finished and signed-off top, and its RTL lacks the
-mend of 1c8af05 (see Status). The top's sign-off of run top-21 fails on two checks, `rtl` and
-`clocks`.
+top-24 (the top of the RTL of 1c8af05 with its ECO stage, signed off at 46f3f55) and ci-12
+(function, 4bfdaad), unless a row names another. The top's sign-off of run top-24 fails only on
+pending rows under which nothing fails there (`rtl`, `clocks` and the short's `routing` row),
+and is open on slack, electrical and levels.
 
 ## Targets
 
 | Target | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
 | Setup and hold, routed partition, sign-off | met at SS and FF | setup -30.1 ps at SS (13 endpoints, `op_valid` into a clock gate's enable), hold met at every corner; output setup met | lg-15, lg-19 | 3dbba2a, a9ca015 |
-| Setup and hold, routed top, sign-off | met at SS and FF | routed ECO: setup -46.8 ps at SS (58 endpoints, the input `op_valid` into `u_lg0`), hold -1.7 ps at FF (1 endpoint) | top-21 | 5976507 |
-| Flat timing across both levels, extracted | met at SS and FF, both modes | func setup -122.8 ps at SS (104 endpoints, `op_valid` and `ix_valid` into the queue clock gates of `u_lg0` and `u_lg3`), hold -1.7 ps at FF (1 endpoint, the top's own); shift slow passes | top-21 | 5976507 |
-| Partition budgets in all four placements | met | measured on the placed top (table `constraints/vperm_lg_budgets.csv`); the routed check misses in all four placements (217 to 1,353 port checks on the routed ECO) | top-18, top-21 | 3dbba2a, 5976507 |
+| Setup and hold, routed top, sign-off | met at SS and FF | routed ECO: setup -34.5 ps at SS (51 endpoints, `slot_age` of lane 30 in the gather arbiter), hold -0.05 ps at FF (1 endpoint) | top-24 | 46f3f55 |
+| Flat timing across both levels, extracted | met at SS and FF, both modes | func setup -112.4 ps at SS (69 endpoints, `op_valid` and `ix_valid` into the queue clock gates of `u_lg3`, `u_lg2` and `u_lg0`), hold -0.0 ps at FF (1 endpoint, the top's own); shift slow passes | top-24 | 46f3f55 |
+| Partition budgets in all four placements | met | measured on the placed top (table `constraints/vperm_lg_budgets.csv`); the routed check misses in all four placements (875 to 1,678 port checks on the routed ECO) | top-18, top-24 | 3dbba2a, 46f3f55 |
 | Clock | 1.0 GHz at SS | see the two slack rows | | |
-| SLVT share | at most 32% | 1.6% (partition); 2.6% (top) | lg-15, top-21 | 3dbba2a, 5976507 |
+| SLVT share | at most 32% | 1.6% (partition); 2.7% (top) | lg-15, top-24 | 3dbba2a, 46f3f55 |
 | Partition utilization | 46% | 43.7% routed | lg-15, lg-16 | 3dbba2a, 8e1cf21 |
 | Partition die area | at most 14,200 um2 | 14,011 um2 (166.86 x 83.97 um) | lg-14 | a0b0078 |
-| Top channels and strips | at most 12 um | channels 8.046 and 7.806 um, strips 9.744 and 9.696 um | top-21 | 5976507 |
-| Static IR drop | 1% in the partition, 2% at the top (3% per rail in all) | partition: sign-off's ir passes, our estimate 0.85% and 0.87%; top: sign-off's ir passes every rail, our own estimate 3.81% on VDD and 2.81% on VSS | lg-17, top-21 | 4a2e5ce, 5976507 |
+| Top channels and strips | at most 12 um | channels 8.046 and 7.806 um, strips 9.744 and 9.696 um | top-24 | 46f3f55 |
+| Static IR drop | 1% in the partition, 2% at the top (3% per rail in all) | partition: sign-off's ir passes, our estimate 0.85% and 0.87%; top: sign-off's ir passes every rail, our own estimate 4.21% on VDD and 2.68% on VSS | lg-17, top-24 | 4a2e5ce, 46f3f55 |
 | VDDA_TS drop | 2% | 0.05% (own estimate), passes in sign-off's ir | top-14 | db7ca94 |
 | Sensor keep-out | 4 um, no cells, no routing below M4 | no cells, supply or signal wires on M1 to M3 inside | top-14 | db7ca94 |
-| Alarm path | under 200 ps | 25.8 ps at SS, extracted | top-21 | 5976507 |
+| Alarm path | under 200 ps | 25.3 ps at SS, extracted | top-24 | 46f3f55 |
 | DRC and LVS, partition | clean | 0 routing violations; sign-off drc and lvs pass | lg-15, lg-19 | 3dbba2a, a9ca015 |
-| DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-21 | 5976507 |
+| DRC and LVS, top | clean | 0 routing violations after the ECO route; sign-off drc and lvs pass | top-24 | 46f3f55 |
 | `slide_bpc`, `compress_bpc` | at least 1,024 | 1,024 and 1,024; the 38 full-rate streams of run `corner` (three-beat compresses, masked slide-downs and compresses of whole register groups) leave no operand cycle idle | ci-12 | 4bfdaad |
 | `gather_epc` | at least 16 | 16 | ci-12 | 4bfdaad |
 | `slide_latency` | at most 9 cycles | 9, with late last source beats, owed writes ahead of the next slide or compress, masked slide-downs whose last mask beat comes 2 to 40 cycles after their last operand beat with the next micro-op's beats offered at once, and the full-rate streams in run `corner` | ci-12 | 4bfdaad |
@@ -50,8 +52,8 @@ mend of 1c8af05 (see Status). The top's sign-off of run top-21 fails on two chec
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | ci-12 | 4bfdaad |
 | Coverage | 90% of lines and branches | 99.6% and 98.7% | ci-12 | 4bfdaad |
 | Partition cells | limit 44,000 | 30,587 at synthesis, 38,172 routed | ci-06, lg-15 | 2d55d8b, 3dbba2a |
-| Top's own cells | limit 130,000 | 72,159 at synthesis; 86,418 routed, 20,638 of them buffers | top-21 | 12d036d, 5976507 |
-| Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-18, top-21 | 022868d, 5976507 |
+| Top's own cells | limit 130,000 | 72,393 at synthesis; 87,234 routed, 21,270 of them buffers | top-24 | 46f3f55 |
+| Scan shift through every chain | passes | passes (partition, and every chain of the routed top) | lg-18, top-24 | 022868d, 46f3f55 |
 
 ## Status
 
@@ -79,43 +81,39 @@ Closed:
   the partition's constraints and sign-off configuration by `scripts/budget_table.tcl`; CI checks
   that they agree.
 
-Open, each with its figure in `signoff/pending`:
-- The top's `routing` check on `make signoff` of 98cc074 (the RTL of 1c8af05): one M4 short
-  between `u_lg2`'s obstruction and `net8989` at (9.744, 104.748) um, on the M4 track below the
-  pin `ix_mask[27]` at `u_lg2`'s west edge, left by the ECO route, which is bounded at 15
-  iterations. Since commits 5ce0d0f, 0de710b and 8fff542 the ECO route reads its own last report and, for
-  at most two rounds, routes again from their guides the nets within 1 um of each marker; rounds
-  that stop, or that leave no fewer markers, leave the route's own database
-  (`flow/vperm/route_markers.tcl`).
-  Tried on run top-23's base route (`make top-route-markers`, record
-  `runs/top-23-markers.rst`): that route left 10 markers, two of them the same kind of marker
-  between `u_lg1`'s obstruction and the `ix_mask[2]` broadcast on its west edge; the round's
-  route stopped twice on pins without an access point far from the markers, ran again each time
-  with their nets cleared, and was stopped in its second pass (1,628 violations at 70%, after 2,796
-  in its first) before this landing. No ECO route has run with the
-  rounds, and `make signoff` has not run on them; the row in `signoff/pending` is to go when a
-  run shows the short gone.
-- The top of the RTL's fifth change (1c8af05) has no finished layout on this machine. Run top-22
-  ended in its ECO route with its session; run top-23 repeated it up to the base route (the same
-  figures at every stage) and went no further, since the marker rounds were tried on that base. The
-  top rows of the targets table, `runs/signoff.csv` and `signoff/pending` (but for its routing
-  row) are those of run top-21, the last top finished and signed off here, whose RTL (12d036d) lets a later micro-op's
-  write pass a masked slide-down's owed write when the last mask beat comes late. From an empty
-  folder the partition and the top's stages to its base route took 4 h 25 min together, the top's
-  placement beside the partition's route (run top-23), with the ECO, the marker rounds and sign-off
-  still to come: more than a session leaves before its landing.
+Open (each sign-off item with a row in `signoff/pending` has its figure there):
+- The top's `routing` check on `make signoff`: at 98cc074 it found one M4 short between
+  `u_lg2`'s obstruction and `net8989` at (9.744, 104.748) um, on the M4 track below the pin
+  `ix_mask[27]` at `u_lg2`'s west edge, left by the ECO route, which was bounded at 15
+  iterations. Since commit 46f3f55 the bound is 25 iterations (`flow/vperm/config.mk`, section
+  ECO), and since 5ce0d0f, 0de710b and 8fff542 the ECO route reads its own last report and, in one
+  round, routes again from their guides the nets within 1 um of each marker left; a round that
+  stops, or that leaves no fewer markers, leaves the route's own database
+  (`flow/vperm/route_markers.tcl`). On run top-24 (record top-24-eco) the ECO route
+  reached no violation after 14 passes, so the round did not run, and the top's `routing` check
+  passes, and the short has no row in `signoff/pending`. That route converged within the old bound as well, and it is another netlist than
+  `make signoff`'s, so no run here has shown the short of 98cc074 gone; `make signoff` has not run
+  with the new bound. The marker round has not run on an ECO route; tried on run top-23's base
+  route it stopped twice on pins without an access point and was stopped unfinished (record
+  top-23-markers). On run top-23's base route, markers of that kind came from a via on the last M5
+  track west of a partition: the partition's M4 obstruction covers its whole outline up to its
+  edge, so the M4 enclosure of that via ends 13 nm from it (record top-24-eco, section The
+  markers at the partitions' west edges).
+- The top's `rtl` and `clocks` rows stay in `signoff/pending` with run top-21's figures: on run
+  top-24, placed with the partition's placed views, both checks pass and the sign-off command
+  reports that nothing fails under their rows, while `make signoff` of 98cc074, which places with
+  the routed views, listed neither row as having nothing under it. Why the comparison of the
+  netlist with the RTL failed on run top-21 is not found.
+- The top of the RTL of 1c8af05 is finished and signed off with `--record` on run top-24 (the
+  top's rows of the targets table, `runs/signoff.csv` and `signoff/pending`). It misses setup by
+  -34.5 ps at SS (51 endpoints, the gather arbiter's `slot_age` in lane 30) and hold by -0.05 ps
+  at FF (1 endpoint) in sign-off, and has 113 slew pins at SS (worst 0.401 ns). Flat timing misses
+  by -112.4 ps at SS on `op_valid` and `ix_valid` into the queue clock gates of `u_lg3`, `u_lg2`
+  and `u_lg0`, the routed budget check misses in all four placements, and our own IR estimate
+  reads 4.21% on VDD and 2.68% on VSS against 2%. Routing, DRC, LVS, `rtl` and `clocks` pass on
+  it. The partition was signed off again in the same run without `--record` (SIGNOFF OPEN on
+  slack alone, as run lg-19).
 - Partition setup -30.1 ps at SS (runs lg-15 to lg-19): `op_valid`, a broadcast from the top's west edge that reaches `u_lg3` 645 ps into the cycle on the placed top, into the operand queue's clock gate enable. Slew, clock pins, utilization, DRC and LVS of the partition pass.
-- The top of the RTL's fourth change, routed with its ECO stage (run top-21), fails the sign-off
-  command's `rtl` check: 2,367 of 12,125 registers' next states and 8 partition inputs differ
-  from the RTL and 1,620 registers find no partner, most of them in the gather arbiter, whose RTL
-  did not change. `equiv` (final netlist against its synthesis) and the 24 gate-level runs pass
-  on the same netlist, and `rtl` passed on run top-20. The cause is not found.
-- The same top misses setup by -46.8 ps at SS (58 endpoints, the input `op_valid` into `u_lg0`)
-  and hold by -1.7 ps at FF (1 endpoint) in sign-off, has 130 slew pins at SS (worst 0.437 ns)
-  and 6 clock pins over the clock slew limit at typical (72.5 ps against 60 ps). Routing, DRC and
-  LVS pass. Flat timing misses by -122.8 ps at SS on `op_valid` and `ix_valid` into the queue
-  clock gates of `u_lg0` and `u_lg3`, the routed budget check misses in all four placements, and
-  our own IR estimate reads 3.81% on VDD and 2.81% on VSS against 2%.
 - The top's tree stage needed 3,238 hold buffers in run top-22 (3,515 in run top-21, 4,872 in run
   top-20, 2,429 in run top-14); the cause of the rise since run top-14 is not found.
 - The spine takes up to 798 ps after the partitions' `xo_tag` and `xo_age` outputs at placement,
