@@ -183,22 +183,17 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO
 # The ECO on the routed top (vperm.mk, top-eco; eco.tcl) bounds setup repair as after the tree,
-# since the worst paths are the RTL's, and bounds its detailed route, which writes a database
-# whether or not the route has converged. The bound is 25 iterations: at 15, the route of make
-# signoff at 98cc074 left one M4 short at a partition's west edge, and the base route of run
-# top-23 stayed at 10 markers through iterations 13 to 15, where a pass took about 3 minutes;
-# later iterations work only around the markers left, with higher marker costs. Runs top-14 and
-# top-15 kept the wires of the nets that repair left alone; their routes made no progress after
-# the tenth pass (217 and 243 violations, new nets laid over kept ones on M7 above the inner
-# partitions, eco_route.tcl), with first passes of 12 minutes and 30 to 37 GB in use. Every net
-# is therefore routed again from the guides (TOP_ECO_ROUTE_ALL).
+# since the worst paths are the RTL's. Its detailed route lays every signal net again from the
+# guides (TOP_ECO_ROUTE_ALL): a net that kept its wires holds its M7 track over an inner partition,
+# where a new net cannot change track before the partition's far edge (eco_route.tcl). The route
+# is bounded at 25 iterations and writes its database whether or not it has converged; its late
+# iterations work only around the markers left, 3 to 5 minutes each on run top-23's base route.
 export TOP_ECO_SETUP_MOVES = 100
 export TOP_ECO_ROUTE_ARGS = -droute_end_iter 25 -verbose 1 -drc_report_iter_step 1
 export TOP_ECO_ROUTE_ALL = 1
-# The route is bounded, so markers can be left at its last iteration; the nets within 1 um of
-# each marker in its report are then routed again, in one round (eco_route.tcl). A round runs the
-# router over the whole top again: on run top-23's base route, the first pass of its third try
-# took 14 minutes.
+# Markers left at the route's last iteration are read from its report, and the nets within 1 um
+# of each are routed again, in one round, since a round runs the router over the whole top again
+# (eco_route.tcl).
 export TOP_ECO_MARKER_ROUNDS = 1
 export TOP_ECO_MARKER_WINDOW_UM = 1.0
 # Registers more than 60 um from their leaf buffer move to a nearer leaf of their tree
