@@ -102,7 +102,10 @@ Not run
 - ``make signoff`` from a clean checkout has not run on a commit with the 25-iteration bound, so
   it is not known whether its ECO route now ends without the short of 98cc074. A ``make signoff``
   in this build folder was started at 20:41 UTC at commit 0eca0e6 (the flow of 46f3f55); it
-  places with the routed views and so rebuilds the top from its resize stage, and had not finished
-  when this record was written.
+  places with the routed views and so rebuilt the top from its resize stage: the partition's
+  sign-off again (SIGNOFF OPEN on slack alone), then the top's base detailed route from 21:43 to
+  23:34 UTC, which left 10 markers after its last pass (42,468 after the first), and the ECO repair
+  (setup -89.5 ps before, -12.5 ps after). Its ECO route started at 23:51 UTC and had not finished
+  when this record was written, so its result is not known.
 - The partition budget table lists partition-late figures above 9 ns for some inputs (for
   example ``sq_in_pop_ix``, ``rst_n``, ``op_valid`` and ``ix_valid``); they were not examined.
